@@ -1,0 +1,324 @@
+Interface
+=========
+
+The slice exchanges data with carrier recovery on its west edge and with the LDPC decoder on its east edge, and is controlled through a register port on its north edge. All three data links are valid/ready links on ``clk``. The register port is a four-phase handshake on ``clk_reg``, which is asynchronous to ``clk``.
+
+``N`` is the engine count ``NUM_ENGINES``, set in the package ``dsd_pkg``. The delivered slice has ``N`` = 4.
+
+Ports
+-----
+
+Every output is driven directly by a flip-flop and every input is first captured by a flip-flop, so no combinational path runs from an input port to an output port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 800 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - core reset, active low, held at least 8 cycles
+   * - ``met_valid``
+     - in
+     - 1
+     - ``clk``
+     - metric word offered
+   * - ``met_ready``
+     - out
+     - 1
+     - ``clk``
+     - metric word accepted when both are high
+   * - ``met_data``
+     - in
+     - 128
+     - ``clk``
+     - four symbols' quadrant metrics
+   * - ``post_valid``
+     - in
+     - 1
+     - ``clk``
+     - posterior beat offered
+   * - ``post_ready``
+     - out
+     - 1
+     - ``clk``
+     - posterior beat accepted when both are high
+   * - ``post_llr``
+     - in
+     - 12N
+     - ``clk``
+     - posterior LLRs of one position, all engines
+   * - ``ext_valid``
+     - out
+     - 1
+     - ``clk``
+     - extrinsic beat offered
+   * - ``ext_ready``
+     - in
+     - 1
+     - ``clk``
+     - extrinsic beat taken when both are high
+   * - ``ext_llr``
+     - out
+     - 12N
+     - ``clk``
+     - extrinsic LLRs of one position, all engines
+   * - ``ext_slot``
+     - out
+     - 2
+     - ``clk``
+     - slot of the group
+   * - ``ext_pos``
+     - out
+     - 8
+     - ``clk``
+     - symbol position in the frame
+   * - ``ext_pass``
+     - out
+     - 2
+     - ``clk``
+     - pass that produced the beat (0, 1 or 2)
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - register port clock, 100 MHz
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - ``clk_reg``
+     - register port reset, active low, held at least 8 cycles
+   * - ``reg_req``
+     - in
+     - 1
+     - ``clk_reg``
+     - access request
+   * - ``reg_we``
+     - in
+     - 1
+     - ``clk_reg``
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 4
+     - ``clk_reg``
+     - register address
+   * - ``reg_wdata``
+     - in
+     - 16
+     - ``clk_reg``
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``clk_reg``
+     - access complete
+   * - ``reg_rdata``
+     - out
+     - 16
+     - ``clk_reg``
+     - read data, valid while ``reg_ack`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - shift
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - shift
+     - scan chain outputs
+
+LLR buses
+~~~~~~~~~
+
+An LLR is a 6-bit two's complement number, positive when a bit value of 1 is more likely. Bits [12e+5:12e] of ``post_llr`` and ``ext_llr`` carry bit b0 of the symbol of engine e, and bits [12e+11:12e+6] carry bit b1. The bit pair of a symbol is the Gray code of the quadrant step d = (q - q_prev) mod 4: d = 0 is (b0, b1) = (0, 0), 1 is (1, 0), 2 is (1, 1) and 3 is (0, 1).
+
+Metric words
+~~~~~~~~~~~~
+
+A metric word holds four consecutive symbols of one frame. Bits [32j+8q+7:32j+8q] hold the unsigned metric M[q] of quadrant q for symbol j of the word, and symbol 0 is the earliest. A larger metric means a more likely quadrant.
+
+Link transfers
+--------------
+
+A beat is transferred on a rising edge of ``clk`` at which valid and ready are both high. The sender must hold valid and the data stable until the beat is transferred. The slice never withdraws ``ext_valid`` or changes the extrinsic beat before it is taken, and it may raise or drop ``met_ready`` and ``post_ready`` in any cycle.
+
+Metric link
+~~~~~~~~~~~
+
+Carrier recovery delivers whole groups. A group is ``N`` frames of 64 words, in engine order, and the words of a frame arrive in symbol order, so word i of frame e carries symbols 4i to 4i + 3 of engine e. The slice stores each group in a slot. The first group after reset goes to slot 0, and each later group to the next slot in the order 0, 1, 2, 3, 0. The slice waits for that slot to become free and never skips to another one, so the slot of a group is its load count after reset modulo 4.
+
+A new group is started only while the ``run`` bit is 1. The bit is sampled once per group, before the first word of the group is accepted. A group that has been started is always loaded to its end, whatever ``run`` does.
+
+Extrinsic link
+~~~~~~~~~~~~~~
+
+Each group goes through three passes (0, 1 and 2). Every pass sends 256 beats, one for each symbol position, carrying the extrinsic LLRs of all engines for that position. ``ext_slot`` names the group's slot and ``ext_pass`` the pass.
+
+Within a pass, positions are sent in 16 windows of 16 positions. Windows are sent in ascending order and the positions of a window in descending order, so a pass sends positions 15, 14, ... 0, 31, 30, ... 16, and so on up to 255, 254, ... 240. Every beat of a pass is sent before the first beat of the next pass.
+
+Passes of different groups follow each other back to back. Passes that consume posteriors are taken before first passes of new groups.
+
+Posterior link
+~~~~~~~~~~~~~~
+
+After pass 0 and pass 1 of a group, the LDPC decoder returns a posterior frame for that group: 256 beats in ascending position order, each carrying the posterior LLRs of all engines for that position. Posterior frames must be returned in the order in which the slice sent the corresponding passes. The beats carry no slot or pass field, so the order is the only framing.
+
+The slice accepts no beat of a posterior frame before the last extrinsic beat of the group's previous pass has been transferred. ``post_ready`` is low while no pass is awaiting posteriors.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+With the LDPC decoder neither stalling ``ext_ready`` nor starving ``post_valid``, and metric groups offered in time, the slice starts passes back to back and sends ``N`` x 256 symbols every 768 cycles on average, which is 1.067 G symbols/s at 800 MHz with four engines.
+
+Under the same conditions, the extrinsic of a symbol is transferred within 42 cycles of the clock edge at which the slice reads the metric word that holds the symbol from its metric memory. The read is internal, so the bound is measured by the project's own latency check.
+
+Register port
+-------------
+
+Handshake
+~~~~~~~~~
+
+An access is a four-phase handshake on ``clk_reg``:
+
+1. The requester sets ``reg_we``, ``reg_addr`` and, for a write, ``reg_wdata``, and raises ``reg_req``. These must stay stable while ``reg_req`` is high.
+2. The slice performs the access once in the ``clk`` domain and raises ``reg_ack``. For a read, ``reg_rdata`` is valid from the edge at which ``reg_ack`` rises until ``reg_ack`` falls.
+3. The requester drops ``reg_req``.
+4. The slice drops ``reg_ack``. The requester may raise ``reg_req`` for the next access after it has seen ``reg_ack`` low.
+
+``reg_ack`` never rises while ``reg_req`` is low.
+
+Registers
+~~~~~~~~~
+
+Registers are 16 bits wide. Bits that are not listed read as 0 and ignore writes. A write to a read-only register or to an unused address is acknowledged and has no effect, and a read of an unused address returns 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x0
+     - ``control``
+     - read/write
+     - 0x0000
+     - bit 0 ``run``: 1 lets the loader start new groups
+   * - 0x1
+     - ``group_state``
+     - read only
+     - 0x0000
+     - bits [4g+3:4g] hold the state of slot g, coded as below
+   * - 0x2
+     - ``groups_loaded``
+     - read only
+     - 0x0000
+     - groups whose last metric word has been accepted, modulo 2^16
+   * - 0x3
+     - ``groups_done``
+     - read only
+     - 0x0000
+     - groups whose last third-pass beat has been transferred, modulo 2^16
+   * - 0x4
+     - ``config``
+     - read only
+     - ``N``
+     - bits [3:0] the engine count ``N``, bits [7:4] the slot count (4)
+
+The state of a slot is a 4-bit code. Bits [1:0] give the phase: 0 free, 1 loading, 2 waiting for its next pass, 3 running a pass. Bits [3:2] give the number of passes that the group has completed (0 to 2). A slot whose group is waiting after one or two passes is waiting for its posterior frame. A slot returns to code 0 after the last beat of its third pass.
+
+Concurrent events
+~~~~~~~~~~~~~~~~~
+
+A read returns the value of the register in the ``clk`` cycle in which the slice performs the access. A counter that increments in that same cycle is read with its value before the increment, and a slot that changes state in that cycle is read with its old state.
+
+A write to ``run`` takes effect for the next group boundary of the loader. If the write and the loader's sampling of ``run`` fall in the same ``clk`` cycle, the loader uses the old value.
+
+Contended resources
+-------------------
+
+The following internal resources have more than one user. None of them affects the data that leaves the slice, which is always that of the reference model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requesters
+     - outcome
+   * - metric memory of one engine
+     - engine read, loader write
+     - the engine read has priority. The loader holds its word and writes in the next free cycle, and ``met_ready`` falls while its word is held. The engine reads only slots of groups that are fully loaded and the loader writes only a free slot, so the two never meet on one address.
+   * - extrinsic bank
+     - prior unit read, output unit write
+     - the read has priority. A write that meets a read waits in a two-entry buffer and is written in the next cycle without a read. A position's old extrinsic is always read before its new one is written, because the read precedes the position's forward step and the write follows its backward step.
+   * - boundary memory
+     - engine pair read, engine pair write
+     - reads and writes run at fixed offsets in each window and never fall in the same cycle. A pass reads the boundaries that the previous pass of the same group wrote and writes those of the next pass, and a window's boundary is read before the same pass overwrites it.
+   * - control register ``run``
+     - register write, loader sampling
+     - as stated under concurrent events.
+   * - counters and group states
+     - register read, sequencer update
+     - as stated under concurrent events.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``rst_reg_n`` the ``clk_reg`` domain. Each is synchronized by two flip-flops in its own domain, so it acts on the third rising edge of its clock after the pin changes, and must be held low for at least 8 cycles of its clock. Both must be applied together at power-up.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` is the reset of the DSP's core clock domain and also resets carrier recovery and the LDPC decoder. While it is low:
+
+- ``met_ready``, ``post_ready`` and ``ext_valid`` fall within three rising edges of ``clk`` after ``rst_n`` falls and stay low until the reset has ended. Beats transferred in those edges are dropped, together with every group, posterior and extrinsic in flight.
+- the registers return to their reset values, so ``run`` is 0, every slot is free and the counters are 0.
+- a register access is not acknowledged. An access that the core had not performed when the reset began is performed once after the reset, on the reset values. An access that the core had already performed is acknowledged after the reset and is not performed again.
+
+After the reset, every link restarts empty: the metric link at a group boundary with slot 0 next, and the posterior link with no frame expected. The first transfer that the slice can accept after the reset is a register access, in the first ``clk_reg`` cycle. ``met_ready`` rises only after ``run`` has been written to 1, and ``post_ready`` only after a pass 0 has been sent.
+
+Register port reset
+~~~~~~~~~~~~~~~~~~~
+
+``rst_reg_n`` resets only the ``clk_reg`` side of the register port. ``reg_ack`` is low from the third edge of ``clk_reg`` after ``rst_reg_n`` falls until an access completes after the reset. The core keeps its registers and its traffic, and the links are not affected.
+
+An access that was in progress when ``rst_reg_n`` fell is performed at most once, and its acknowledge is lost. After the reset, the port ignores ``reg_req`` until it has seen it low. A request that is low during the reset and rises in the first ``clk_reg`` cycle after the reset is performed once and acknowledged.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - functional mode
+     - shift mode
+   * - ``clk``
+     - ``clk``
+     - 1.25 ns
+     - 10 ns
+   * - ``clk_reg``
+     - ``clk_reg``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns, same source as ``clk``
+
+In shift mode ``scan_en`` is 1 and every clock gate passes the clock. Scan inputs and outputs are on the north edge. ``scan_out`` is 0 in functional mode until the chains are stitched.

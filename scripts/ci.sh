@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# runs every CI step, keeps going after a failure and ends with the count
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# a signoff run passes here only with an exit code of 0 and no FAIL or ERROR verdict
+signoff_step() {
+  local log=$1
+  shift
+  "$@" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] && grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\)' "$log"
+}
+
+mkdir -p build/ci
+
+step model-test make model-test
+step vectors-check make vectors-check
+step bench-mutants signoff_step build/ci/mutants.log make mutants
+step latency make latency
+step flow-to-placement make flow-ci
+step floorplan-check make floorplan-check
+step early-signoff signoff_step build/ci/early.log make early
+
+if [ "$failed" -ne 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
