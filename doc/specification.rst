@@ -1,0 +1,431 @@
+Specification
+=============
+
+The slice ``dsd_slice`` is the iterative differential soft decoder of a 200G coherent DSP. It is built as one flat ASAP7 hard macro clocked at 800 MHz, with about 52,000 standard cells and seven single-port SRAMs. What is seen at its ports and registers is specified in Interface. This document specifies what lies behind them and how the macro is built.
+
+Function
+--------
+
+The DSP carries 60 slices for a DP-16QAM line near 31 GBd. The quadrant of every 16QAM symbol is differentially encoded, and the slice decodes that encoding as an inner code of rate one. Its trellis has four states, the quadrant of the previous symbol, and each symbol is one trellis step whose data is the change of quadrant. The slice runs windowed max-log forward and backward recursions over this trellis and trades soft bits with the LDPC decoder beside it. Every frame gets three passes. The first pass has no prior. The second and third take as prior the posterior that the LDPC decoder returned after the previous pass, less the extrinsic that the slice sent in that pass.
+
+At the rate given in Interface, section Throughput and latency, 60 slices decode 64 G symbols/s, which covers the 62 G symbols/s of two polarizations at 31 GBd. In the 100G mode the line runs at half the baud and half of the slots stay empty.
+
+The decoding follows the max-log BCJR detector of *Implementation requirements for Gbit/s optical receivers with Turbo detection and LDPC decoding*, section Receiver Structure and System Model, subsection BCJR equalizer and its implementation. That section also gives the reason for splitting a frame into windows that start from approximate boundary metrics. The trellis over quarter-phase steps is of the kind described in *Sphere Constrained Block DFE with Per-Survivor Intra-Block Processing for CCK Transmission Over ISI Channels*, section Sphere Constrained Block DFE with Per-Survivor Intra-Block Processing, subsection Optimum Decoding of CCK Codewords using a Trellis.
+
+The engine count ``NUM_ENGINES`` (N below) sets both the throughput and the area. It may be 3, 4 or 5, and it is chosen at the first synthesis as the count whose cell count comes nearest to 52,000. The delivered count is 4, pending that synthesis. Note that three engines give 0.80 G symbols/s, which is below the specification's limit of 1,040 M symbols/s for the sustained run, so only 4 or 5 can meet it.
+
+Frames, slots and passes
+------------------------
+
+A frame is 256 symbols and belongs to one engine. Each engine keeps four frame slots in its own metric SRAM, and a group is the N frames that share a slot. The engines run in lockstep on the same group, pass and position, one symbol per engine per cycle, so a pass over a group takes 256 cycles. Within a pass a frame is split into 16 windows of 16 symbols, and window w holds positions 16w to 16w + 15.
+
+The loader fills the slots in the order given in Interface, section Metric link. It samples ``run`` once per group, before the first word, and finishes every group that it has started. A group is ready for its first pass when its last word has been written. Its slot becomes free when the last beat of its third pass has been transferred.
+
+The sequencer runs passes back to back. The forward recursion of the next pass starts in the cycle after the last forward step of the current pass, while the last window of the current pass is still in the backward recursion and the LLR lanes. The next pass is chosen at the edge e_f(0) - 6 of the schedule under Pipeline, when its first position enters the prior unit. The sequencer takes, in this order:
+
+1. the next pass of the group at the head of the posterior order, if the posterior queue holds a beat of that group's frame that no position of the running pass still needs,
+2. the first pass of the oldest loaded group that has not started,
+3. no pass. The window counter keeps running and the choice is made again at the end of every window, so the engines always start a pass on a window boundary.
+
+Posterior passes go first because the LDPC decoder holds their frames until the slice takes them. The posterior order is the order in which first and second passes finished. A pass has finished when its last beat has been transferred and its extrinsic words have been written. Posterior beats of a group are accepted only after its pass has finished, so ``post_ready`` is low while no finished pass awaits its frame. A pass that consumes posteriors takes one beat per position, at its prior subtraction.
+
+With the link partners keeping up, four groups rotate through twelve passes with no idle cycle. If the posterior queue has no beat for the next position, or the output queue has no room, every engine stalls together.
+
+Arithmetic
+----------
+
+Position k of a frame moves the trellis from state S_k to state S_k+1, where S_k is the quadrant of symbol k - 1 and S_k+1 that of symbol k. The state before symbol 0 is unknown. The step data is d = (s' - s) mod 4 for a step from s to s', and it carries the bit pair (b0, b1) in the Gray map of Interface, section LLR buses. With the symbol's quadrant metrics M_k and priors La0_k and La1_k the branch metric is::
+
+   P_k(d)         = b0(d) La0_k + b1(d) La1_k          P_k = (0, La0_k, La0_k + La1_k, La1_k)
+   gamma_k(s, s') = M_k[s'] + P_k((s' - s) mod 4)
+
+The recursions are::
+
+   alpha_0(s)     = 0
+   alpha_k+1(s')  = max over s  of  alpha_k(s) + gamma_k(s, s')
+   beta_k(s)      = max over s' of  gamma_k(s, s') + beta_k+1(s')
+
+State metrics are 10-bit two's complement and every sum wraps modulo 1024. There is no correction term and no normalization inside the recursions. A candidate x beats a candidate y when bit 9 of (x - y) mod 1024 is 0 and the difference is not zero. On a tie the lower predecessor state is selected (the lower s forward, the lower s' backward). Equal candidates have the same value, so the tie rule does not change any output. It only keeps the selection one-hot.
+
+The backward recursion of window w starts from a start vector that stands for beta_16w+16. It is zero in the first pass and in window 15. Otherwise it is the boundary that the previous pass of the same group stored for window w. The recursion then computes beta_16w+15 down to beta_16w, so the backward metrics inside a window are not those of a full-frame recursion. The reference model runs the same windows and start vectors, so results are compared bit-exactly.
+
+The prior is La = posterior - extrinsic of the previous pass of the same group, per bit. Both are 6-bit LLRs in -32 to 31, so La lies in -63 to 63 and is exact in 7 bits. La is zero in the first pass. The second pass uses the posterior frame returned after the first and the extrinsics of the first. The third pass uses those of the second.
+
+Modular comparison is exact when the candidates of one comparison lie within 511 of each other. The bounds follow from three facts:
+
+- The entries of P_k lie within 126 of each other, because they differ by at most the sum of the magnitudes of La0 and La1.
+- Every alpha_k+1(s') lies between A + M_k[s'] + min P_k and A + M_k[s'] + max P_k, where A is the largest alpha_k. The forward metrics of one symbol therefore span at most 255 + 126 = 381.
+- Every beta_k(s) is the maximum over s' of B(s') + P_k(d) with B(s') = M_k[s'] + beta_k+1(s'), so it lies between max B + min P_k and max B + max P_k. The backward metrics of one symbol, including every start vector, span at most 126.
+
+The four candidates of a forward comparison, alpha_k(s) + P_k(d) for one s', then span at most 381 + 126 = 507. Those of a backward comparison, M_k[s'] + beta_k+1(s') + P_k(d) for one s, span at most 255 + 126 + 126 = 507. Both are inside 511, so the wrap never changes a decision. The bound depends on the prior being no wider than 7 bits.
+
+The LLR of symbol k takes alpha_k, gamma_k and beta_k+1 (the start vector for the last symbol of a window). The sum alpha + gamma + beta over the sixteen transitions can span 381 + 381 + 126 = 888, which the 10-bit wrap cannot order. The LLR lane therefore first subtracts the state-0 metrics modulo 1024 and then works in 12-bit two's complement without wrap::
+
+   alpha_n(s)  = (alpha_k(s)    - alpha_k(0))   mod 1024, read as signed     -381 .. 381
+   beta_n(s')  = (beta_k+1(s')  - beta_k+1(0))  mod 1024, read as signed     -126 .. 126
+   t(s, s')    = alpha_n(s) + gamma_k(s, s') + beta_n(s')                    -633 .. 888
+   L_b         = max of t with bit b = 1  -  max of t with bit b = 0        -888 .. 888
+   Le_b        = sat6(L_b - La_b)
+
+Bit b0 is 1 for d = 1 and 2, and b1 for d = 2 and 3. The branch metric lies in -126 to 381, and L_b - La_b in -951 to 951, so 12 bits hold every value exactly. sat6 limits to -32 to 31. The extrinsic Le is sent on ``ext_llr`` and stored for the next pass.
+
+When the backward recursion of window w (w >= 1) reaches beta_16w, the engine stores it for window w - 1 of the next pass. The third pass stores nothing. The boundary is stored normalized as bnd(s) = (beta_16w(s) - beta_16w(0)) mod 1024 read as signed, for s = 1 to 3. It lies in -126 to 126 and is kept in 8 bits. The start vector is rebuilt as (0, bnd(1), bnd(2), bnd(3)) sign-extended to 10 bits. Adding one constant to every start value adds the same constant, modulo 1024, to every backward metric of the window, because each step is a maximum of sums and each comparison sees only a difference. The LLR lane and the next boundary both subtract the state-0 metric, so the normalized boundary gives exactly the outputs of the raw one.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - contents
+   * - metric store
+     - ``dsd_metric_loader``, ``dsd_sram_256x128``
+     - input register and queue, write-address and group counters, one 256x128 SRAM per engine
+   * - prior unit
+     - ``dsd_prior``, ``dsd_extrinsic_store``
+     - posterior input register and queue, two 256x128 extrinsic banks with their write buffer and arbiter, the subtraction, the prior bus to the engines
+   * - window engine
+     - ``dsd_engine``, ``dsd_acs``
+     - metric word and hold registers, branch metrics, forward recursion, 16-entry reversal buffer, backward recursion, boundary capture
+   * - boundary store
+     - ``dsd_boundary_store``, ``dsd_sram_256x64``
+     - one 256x64 SRAM for all engines, with its access schedule
+   * - output unit
+     - ``dsd_llr_lane``, ``dsd_output``
+     - one LLR lane per engine, extrinsic packing and bank writes, output queue
+   * - frame sequencer
+     - ``dsd_sequencer``, ``dsd_regs``, ``dsd_reg_port``
+     - slot states, pass choice, window counter, stall, registers, register port
+   * - wrappers
+     - ``dsd_clock_gate``, ``dsd_sync``
+     - kit clock gate with test enable, two-flop synchronizer
+
+The package ``dsd_pkg`` holds ``NUM_ENGINES`` and the widths. Engine e and its metric SRAM are instantiated as ``g_engine[e]`` in ``dsd_slice``, and the SRAM wrapper instance is ``g_engine[e].u_metric_ram``.
+
+Pipeline
+--------
+
+The engines run one schedule, kept by the sequencer as a tag of slot, pass and position that moves down the pipeline with the data. The table gives the edges of one symbol relative to e_f(k), the edge at which alpha_k+1 is registered, with j = k mod 16 the forward offset in the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - registered at this edge
+   * - e_f(k) - 5
+     - extrinsic bank read of the word of positions k and k + 1, k even, in the second and third passes
+   * - e_f(k) - 4
+     - extrinsic word captured
+   * - e_f(k) - 3
+     - La = posterior - extrinsic, with the posterior beat of position k taken from the queue. Metric SRAM read of word k[7:2] when k mod 4 = 0.
+   * - e_f(k) - 2
+     - prior bus (La0, La1 and La0 + La1 of every engine) and metric word register
+   * - e_f(k) - 1
+     - forward branch metrics, 16 x 10 bits, with copies of M_k, La0_k and La1_k
+   * - e_f(k)
+     - alpha_k+1, and the reversal buffer entry with alpha_k, M_k, La0_k and La1_k
+   * - e_f(k) + 31 - 2j
+     - backward branch metrics from the buffer entry, with alpha_k and the priors
+   * - e_b(k) = e_f(k) + 32 - 2j
+     - beta_k and LLR stage 1
+   * - e_b(k) + 1 to e_b(k) + 4
+     - LLR stages 2 to 5
+   * - e_b(k) + 5
+     - output register, driving ``ext_llr``
+   * - e_b(k) + 6
+     - beat transferred
+
+The metric word register is captured at every read. Symbol 3 of a word is copied into a 32-bit hold register at the edge at which symbol 2 enters the forward branch metrics, because the next read may overwrite the word register before symbol 3 is used when a stall falls between them. The LLR lane forms the normalized metrics in stage 1, the sixteen sums and the first level of the maxima in stage 2, the four maxima in stage 3, the two LLRs in stage 4 and the extrinsic with saturation in stage 5.
+
+The backward recursion of window w runs while the forward recursion runs window w + 1, one cycle behind it. The reversal buffer is a single set of 16 entries. In window w the entry of offset j is (dir_w ? 15 - j : j), and dir toggles at every window, across pass boundaries too. In forward offset j of window w + 1 the buffer is read for symbol 16w + 15 - j, at the same entry that the forward recursion writes in that cycle, so every entry is read in the cycle in which it is overwritten. The output of a window therefore leaves in descending position order. At the last backward step of a window, beta_16w goes to the boundary capture register and the beta register loads the start vector of the next window.
+
+A pass switch keeps the schedule unbroken. With E = e_f(255) of pass P:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pass P
+     - pass P + 1
+   * - E - 5
+     -
+     - chosen, first extrinsic bank read at the next edge
+   * - E - 2
+     -
+     - first posterior beat taken, first metric read
+   * - E
+     - alpha_256 discarded, buffer entry of symbol 255
+     - alpha register loads zero
+   * - E + 1
+     - beta register loads the zero start vector of window 15
+     - alpha_1
+   * - E + 17
+     - beta_240 captured for the boundary store
+     - beta register loads the start vector of window 0
+   * - E + 23
+     - last beat (position 240) transferred
+     -
+   * - E + 24
+     -
+     - first beat (position 15) transferred
+
+A forward or backward step is an addition, a four-way maximum and a wrap in one cycle, with the branch metrics already registered. The recursions also restart. The backward register loads a start vector at the end of every window, and the forward register loads zero right after the last step of every pass. The start value is a fifth input of the final one-hot selection of the maximum, and its select is registered, so the restart adds no gate level to the loop beyond a wider selection (Design review, finding DR2). ``dsd_acs`` is synthesized with this input from the first trial.
+
+Every stall comes from one signal, ``advance``, which is decoded from registers only: the posterior queue level with the tag of the stage that takes a posterior, and the output queue occupancy with the tag of the last LLR stage. No input port feeds it. It reaches the datapath only through clock-gate enables and SRAM chip enables, never through a multiplexer in a recursion loop. All edges in the tables count advancing cycles only. Every SRAM read is captured at the next edge by a register whose clock gate is enabled by the registered read strobe, whatever ``advance`` does (Design review, finding DR3). An SRAM output holds only until the next access, and the kit's model drives X in a cycle without chip enable, so a word read just before a stall would otherwise be lost to the next user of the SRAM.
+
+Each link has a queue at its edge. The link side of the queue (the edge and skid registers and the pointer on that side) is clocked whenever a beat is transferred on the link, because the handshake is part of every clock-gate enable above it, and never waits for ``advance``. An empty or full queue can therefore always take or give the next beat (Design review, finding DR10). Every ready output is registered.
+
+Latency
+-------
+
+The bound of Interface, section Throughput and latency, is 42 cycles from the read edge of a metric word to the transfer of each of its symbols, when the LDPC decoder neither stalls nor starves the slice. The worst symbol is the first of a window. Its word is read at the start of the window and its LLR is the last of the window. The design budget is 41 cycles, which keeps one register in reserve for a repeater stage found in layout. With r = e_f(16w) - 3 the read edge of symbol 16w:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edges
+     - registers
+     - cycles
+   * - r + 1
+     - metric word register (the SRAM read)
+     - 1
+   * - r + 2
+     - forward branch metrics
+     - 1
+   * - r + 3 to r + 18
+     - alpha_16w+1 to alpha_16w+16, the forward recursion across the window
+     - 16
+   * - r + 19
+     - backward branch metrics from the reversal buffer
+     - 1
+   * - r + 20 to r + 35
+     - the backward recursion across the window, with LLR stage 1 of symbol 16w at r + 35
+     - 16
+   * - r + 36 to r + 39
+     - LLR stages 2 to 5, prior subtraction and saturation in stage 5
+     - 4
+   * - r + 40
+     - output register
+     - 1
+   * - r + 41
+     - transfer
+     - 1
+   * - 
+     - total
+     - 41
+
+Symbol k of a window leaves at e_f(k) + 38 - 2j, and its word was read at e_f(k) - 3 - (k mod 4), so its latency is 41 - 2j + (k mod 4). Only j = 0 reaches 41. The prior path lies beside the metric path and adds nothing. A further register anywhere on this path uses the reserve.
+
+The read is internal, so the bound is measured by the project's own latency script. It watches the read strobes of ``g_engine[e].u_metric_ram`` (a rising ``clk`` edge with ``ce`` = 1 and ``we`` = 0, address {slot, word}) and the output handshake in ``test=latency``. Each beat is matched to the latest read of its slot and word, and the script fails if any beat leaves more than 42 cycles after that read.
+
+Memories
+--------
+
+Every SRAM is single-ported and sits behind its wrapper. A read is captured as stated under Pipeline. The loads below are for four engines with back-to-back passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - address and word
+     - accesses
+     - load
+   * - metric SRAM, one per engine
+     - {slot, word}, word i holds positions 4i to 4i + 3
+     - engine read every 4 cycles with priority, loader writes in the other cycles
+     - reads 25%, writes 64 per group
+   * - extrinsic bank 0 and 1
+     - bank = position bit 1, address {slot, position[7:2]}, position k (even) in bits [12N-1:0] and k + 1 in [24N-1:12N]
+     - prior read every 4 cycles with priority, output write every 4 cycles
+     - 50% in the second pass
+   * - boundary SRAM
+     - {engine pair, slot, window}, engines 2p and 2p + 1 in bits [23:0] and [47:24]
+     - one read and one write per engine pair per window
+     - 25% in the second pass, 38% with five engines
+
+The engines read only slots whose group is fully loaded, and the loader writes only a free slot, so the two never meet on one address. When a read takes the cycle the loader holds its word and ``met_ready`` falls. At three loader cycles in four a group loads in about 340 cycles, well inside the 768 cycles of the rotation.
+
+The first pass writes the extrinsic banks and reads nothing. The second reads and writes, and the third reads only. A word is written once its even position has left the LLR lanes. When a write meets a read of the same bank, the read goes first and the write waits in a two-entry buffer, which writes in the next cycle without a read of that bank. The old extrinsic of a position is always read before the new one is written, because its read precedes the forward step and its write follows the backward step of the same pass. A later pass of the same group reads only after the pass before it has finished.
+
+The boundary SRAM holds 3 x 8 bits per engine, so two engines share one 64-bit word. Its accesses sit at fixed forward offsets j of every window. Engine pair p reads at j = 2 + p the start vector of the window that the forward recursion is running, which the backward recursion loads at the end of the next window's first cycle. Pair p writes at j = 8 + p the boundary beta_16v that the backward recursion of window v captured at the end of j = 0, into window v - 1 under the slot of its own pass. Reads and writes therefore never fall in the same cycle. A window's boundary is read before the same pass overwrites it, because the write into window v - 1 comes three windows after the same pass read it. First passes read nothing, third passes write nothing, and window 15 reads nothing. Four engines use 128 words and five use 192.
+
+Clocks, resets and modes
+------------------------
+
+The clocks and their periods per mode are given in Interface, section Clocks and modes. Setup is checked at SS, 0.63 V and 100 C, and hold at SS and at FF. Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode, with 5% derates on cells and nets and 10% on the SRAMs, which have a typical view only. SRAM figures are therefore estimates. The ports are constrained per interface:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - input delay
+     - output delay
+   * - metric link (``met_*``)
+     - ``clk``
+     - 650 ps
+     - 650 ps
+   * - posterior link (``post_*``)
+     - ``clk``
+     - 450 ps
+     - 450 ps
+   * - extrinsic link (``ext_*``)
+     - ``clk``
+     - 450 ps
+     - 450 ps
+   * - register port (``reg_*``)
+     - ``clk_reg``
+     - 4 ns
+     - 4 ns
+
+Every crossing between ``clk`` and ``clk_reg`` passes through a ``dsd_sync`` or is data held stable while a synchronized control qualifies it. The crossings carry a ``set_max_delay -ignore_clock_latency`` of one core period (1.25 ns) and a hold false path, so the qualified data settles before the control that enables it.
+
+``rst_n`` and ``rst_reg_n`` each pass a ``dsd_sync`` in their own domain and act synchronously from the third edge of their clock (Interface, section Resets), because no ASAP7 scan flop has an asynchronous reset. Only control state is reset. Every clock-gate enable includes its domain's synchronized reset, so that the reset value reaches control flops behind closed gates (Design review, finding DR7). Each reset must be held at least 8 cycles of its clock to pass the synchronizer and the nested gates. At power-up both are applied together for at least 8 ``clk_reg`` cycles.
+
+The phase of the register handshake is kept on the ``clk_reg`` side (Design review, finding DR5). That side raises an internal request only when ``reg_req`` is high and the returned completion is low, and holds address, write enable and data in registers. After its own reset it first waits until it has seen ``reg_req`` low. The request reaches ``clk`` through one ``dsd_sync``. The core performs the access in the cycle in which the synchronized request is high, its done flag is low and the core is out of reset, and loads the read data into a holding register in that cycle. The done flag and a completion flag both follow the synchronized request one cycle later. The completion returns through a second ``dsd_sync``. On seeing it the ``clk_reg`` side withdraws its request at once, takes the read data, raises ``reg_ack`` and holds it until ``reg_req`` falls.
+
+The completion flag is reset by ``rst_n``, but the done flag keeps its value through a core reset for as long as the synchronized request stays high, and the request synchronizer and the read-data register have no reset. A core reset between an access and the return of its completion would otherwise clear the done flag while the request is still high, and the access would be performed a second time. An access already performed is therefore acknowledged after the reset and not repeated, and a pending one is performed once after it. The done flag is defined at power-up because ``rst_reg_n`` clears the request, and the flag clears while the synchronized request is low.
+
+In the ``shift`` mode the tester drives both clock ports from one 100 MHz source and holds ``scan_en`` at 1. ``scan_en`` is the test enable of every ``dsd_clock_gate``, so every gate passes the clock. ``scan_en`` is 0 in the ``func`` mode.
+
+Power intent
+------------
+
+Clock gates sit at three levels. Each engine has its own gate, enabled while the pipeline holds work and ``advance`` is high. The prior unit, the output unit and the boundary store each have a unit gate, enabled while the pipeline holds work or their link transfers a beat. Below these, each reversal-buffer entry, each queue entry and each pipeline register bank has its own gate, so only one buffer entry is clocked per cycle. The loader has only its queue-entry gates, which open on the metric handshake. The sequencer, the synchronizers, the link valid flags and the register port stay on the free clock. At least 90% of the flops must be behind a gate, and 95% is planned.
+
+Operand isolation is applied at the registers that feed the recursion and LLR adders. They are gated with their datapath, and the metric and prior inputs of the branch-metric registers are forced to zero while the engine is idle. The isolation sits one stage before the loop, so the loop itself carries no isolation gate.
+
+At idle, with the clock running and no frames, only the ungated flops, the clock tree above the gates and leakage draw power. Standard-cell power at idle must be at most 15% of full load, and at half load at most 58%. Half load is about half of full load plus half of idle, so 58% allows an idle share of 16% at most. The design aims at an idle share below about 10%, which keeps three points of margin on the half-load target for the activity that the linear estimate misses, such as pass starts and queue traffic. Power is analysed at the typical corner from the activity of the bench runs. The full-load figure comes from ``test=sustained``, and the idle and half-load figures from ``test=idle`` and ``test=halfload``.
+
+Test
+----
+
+Scan replaces every flop with ``SDFHx1``, the kit's scan flop, which has only an inverted output ``QN``. Stitching from ``QN`` inverts the data at each flop, so the shift simulation expects each chain's output inverted once for every such flop. Eight chains are stitched by placement, and the longest must be at most 10% longer than the shortest. A lockup latch is inserted where a chain passes from a ``clk_reg`` flop to a ``clk`` flop, because in ``shift`` the ``clk`` tree is the deeper of the two and would otherwise give a hold race. No chain ends on the first stage of a synchronizer. The SRAMs are not in the chains. A scan shift simulation passes a pattern through every chain.
+
+The testbench is written from this specification and Interface, and checks every output bit-exactly against vectors from the reference model. The vectors are committed with their generator. All runs together take less than 40 s on RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - traffic
+     - passes when
+   * - ``test=sustained``
+     - groups offered back to back, LDPC model neither stalls nor starves
+     - all beats match and ``FIGURE msym_per_s`` meets the specification's limit
+   * - ``test=idle``
+     - clock running, no frames, under 50,000 cycles
+     - no beat leaves and the run gives the idle activity
+   * - ``test=halfload``
+     - groups offered at half the sustained rate, under 50,000 cycles
+     - all beats match
+   * - ``test=latency``
+     - as sustained, watched by the latency script
+     - no beat later than 42 cycles
+   * - ``test=stalls``
+     - random valid and ready on every link, loading that overlaps output stalls
+     - all beats match and no deadlock
+   * - ``test=reset_core``
+     - ``rst_n`` pulsed in mid-traffic and inside register accesses at each handshake phase, with the link models reset by it
+     - Interface, section Core reset, holds, and traffic and a transfer in the first cycle after reset match
+   * - ``test=reset_reg``
+     - ``rst_reg_n`` pulsed inside accesses and in mid-traffic
+     - Interface, section Register port reset, holds and the core traffic matches
+   * - ``test=registers``
+     - every register and address, accesses that meet loader and sequencer events
+     - values as in Interface, section Registers
+
+The throughput is measured between the last third-pass beat of group g and the last third-pass beat of group g + k, with k a multiple of four and at least eight, as k x N x 256 symbols over that time (Design review, finding DR1). The third passes leave in bursts within the rotation, so a window that starts or ends at another event misstates the rate. A short four-state simulation in Icarus checks that no control output is X after reset.
+
+Floorplan and clocking
+----------------------
+
+The die is a rectangle of width W = 1.3 H, sized for 54% utilization of cells and macros. The SRAMs are 16.72 x 84 um (256x128) and 16.72 x 42 um (256x64), so six large and one small take 6 x 1,404.5 + 702.2 = 9,129 um2. With about 7,000 um2 of cells after scan and clock tree the core needs 16,130 / 0.54 = 29,870 um2, which gives H = 151.6 um and W = 197.1 um, about 197 x 152 um. The outline is fixed from the measured cell area at RTL freeze, and every position below is derived from the die edges so that it moves with the outline.
+
+Every SRAM has its pins on one long side on M4 and stays unrotated (R0 or MY), so the pins are reached in the preferred direction. Two 84 um SRAMs cannot share a column in a 152 um die. The six large ones therefore alternate between a north row touching the north edge (y from H - 84 to H) and a south row touching the south edge (y from 0 to 84), each in its own x range. Macros either abut back to back or leave at least 10 um to each other, to the keep-out and to the die edge, so that no strip of rows is left that the placer cannot reach. The keep-out for the thermal and process monitor is 14 x 14 um centered at X_k = 0.4 W and 0.6 H, which is x 71.8 to 85.8 and y 84.0 to 98.0 um. The macros next to it are placed from X_k, and the rest from them or from the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - row
+     - west edge at
+     - x (um)
+     - orientation
+     - pins face
+   * - metric, engine 0
+     - north
+     - X_k - 60.84
+     - 17.98 to 34.70
+     - MY
+     - east, engine 0
+   * - metric, engine 2
+     - south
+     - X_k - 33.92
+     - 44.90 to 61.62
+     - R0
+     - west, engine 2
+   * - boundary
+     - south, y 0 to 42
+     - X_k - 17.20
+     - 61.62 to 78.34
+     - MY
+     - east, engines 1 and 3
+   * - metric, engine 1
+     - north
+     - X_k + 17.20
+     - 96.02 to 112.74
+     - MY
+     - east, engine 1
+   * - metric, engine 3
+     - south
+     - X_k + 46.40
+     - 125.22 to 141.94
+     - R0
+     - west, engine 3
+   * - extrinsic bank 1
+     - south
+     - X_k + 63.12
+     - 141.94 to 158.66
+     - MY
+     - east, output and prior units
+   * - extrinsic bank 0
+     - north
+     - W - 16.72
+     - 180.33 to 197.05
+     - R0
+     - west, output and prior units
+
+Metric SRAM 2 and the boundary SRAM abut back to back, as do metric SRAM 3 and extrinsic bank 1. The two rows overlap in y from 67.6 to 84.0 um, so a north and a south macro must also keep 10 um apart in x. The closest spacings are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - between
+     - spacing (um)
+   * - west edge and metric SRAM 0
+     - 17.98
+   * - metric SRAM 0 and metric SRAM 2
+     - 10.20
+   * - metric SRAM 2 and the keep-out
+     - 10.20
+   * - the keep-out and metric SRAM 1
+     - 10.20
+   * - metric SRAM 1 and metric SRAM 3
+     - 12.48
+   * - extrinsic bank 1 and extrinsic bank 0
+     - 21.67
+   * - boundary SRAM and the north row
+     - 25.58
+   * - boundary SRAM and the keep-out
+     - 41.95
+
+The offsets from X_k hold for any outline, and the spacings to the west edge and between the extrinsic banks stay above 10 um for W of at least 178 um. Positions are snapped to the placement grid before the floorplan check measures them. The engines sit beside their SRAMs around the keep-out, the loader is at the west edge, and the output and prior units are between the two extrinsic banks at the east.
+
+The keep-out has a hard placement blockage, no rows, and routing blockages on M1 to M4, so the followpin rails stop at its edges. The metric pins sit in the middle of the west edge. The LDPC pins are on the east edge below extrinsic bank 0 (y below H - 84). The register, scan, clock and reset pins are on the north edge in the gap between metric SRAM 1 and extrinsic bank 0 (x from 112.7 to 180.3 um).
+
+Signals are routed on M2 to M7. The power grid is followpin rails on M1 and M2 and a mesh of M8 horizontal and M9 vertical straps, with via stacks down to the rails and, over each SRAM, down to its M4 supply pins. The IR analysis feeds each rail at the chip's bumps, modelled as source points on the M9 straps under each bump of a 50 um grid per rail, with the VDD and VSS grids offset by half a pitch. The SRAMs are counted at 1.6 mW (256x128) and 0.9 mW (256x64). Static drop must stay within 3% on each rail.
+
+The clock enters at the north edge at about x = 116 um, just east of metric SRAM 1 and near the center of the register mass. The tree is built with M5 wire parasitics, and the SRAM clock pins hang on the register tree rather than on a separate macro tree. The registers at the ports must receive the clock within 30 ps of their mean arrival. Cells are RVT first, with LVT and SLVT only where timing needs them, and SLVT at most 32% of cells.
