@@ -243,7 +243,7 @@ Registers are 16 bits wide. Bits that are not listed read as 0 and ignore writes
      - ``N``
      - bits [3:0] the engine count ``N``, bits [7:4] the slot count (4)
 
-The state of a slot is a 4-bit code. Bits [1:0] give the phase: 0 free, 1 loading, 2 waiting for its next pass, 3 running a pass. Bits [3:2] give the number of passes that the group has completed (0 to 2). A slot whose group is waiting after one or two passes is waiting for its posterior frame. A slot returns to code 0 after the last beat of its third pass.
+The state of a slot is a 4-bit code. Bits [1:0] give the phase: 0 free, 1 loading (from the first accepted word of the group until its last word is stored), 2 waiting for its next pass, 3 running a pass (from the choice of the pass until its last beat has been transferred and its extrinsic words are written). Bits [3:2] give the number of passes that the group has completed (0 to 2). A slot whose group is waiting after one or two passes is waiting for its posterior frame. A slot returns to code 0 after the last beat of its third pass.
 
 Concurrent events
 ~~~~~~~~~~~~~~~~~
@@ -300,7 +300,7 @@ Register port reset
 
 ``rst_reg_n`` resets only the ``clk_reg`` side of the register port. ``reg_ack`` is low from the third edge of ``clk_reg`` after ``rst_reg_n`` falls until an access completes after the reset. The core keeps its registers and its traffic, and the links are not affected.
 
-An access that was in progress when ``rst_reg_n`` fell is performed at most once, and its acknowledge is lost. After the reset, the port ignores ``reg_req`` until it has seen it low. A request that is low during the reset and rises in the first ``clk_reg`` cycle after the reset is performed once and acknowledged.
+An access that was in progress when ``rst_reg_n`` fell is performed at most once, and its acknowledge is lost. After the reset, the port ignores ``reg_req`` until it has seen it low, and a request that was low at any edge of ``clk_reg`` while the reset was applied counts as seen low. A request that rises in the first ``clk_reg`` cycle after ``rst_reg_n`` rises is therefore performed once and acknowledged, while one held high through the whole reset is ignored until it has fallen.
 
 Clocks and modes
 ----------------

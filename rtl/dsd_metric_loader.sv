@@ -33,7 +33,7 @@ module dsd_metric_loader
 
   assign accept = met_valid & met_ready;
   assign activate = ~active & run & (group_state[load_slot] == 4'd0);
-  assign load_start = activate;
+  assign load_start = accept & (accepted == 9'd0);
 
   // input queue, clocked by the handshake
   logic [DEPTH-1:0][127:0] queue;

@@ -10,7 +10,7 @@ module dsd_prior
   input  logic                          post_valid,
   output logic                          post_ready,
   input  logic [LLR_BUS_WIDTH-1:0]      post_llr,
-  output logic [2:0]                    post_count,
+  output logic [3:0]                    post_count,
   output logic                          post_accept,
   input  logic                          post_open_next,
 
@@ -23,7 +23,9 @@ module dsd_prior
   output logic [NUM_ENGINES-1:0][7:0]   prior_sum
 );
 
-  localparam int DEPTH = 4;
+  // eight entries, so the first beat of the next frame is present while the
+  // last three beats of the running pass are still queued
+  localparam int DEPTH = 8;
 
   logic unit_clk;
 
@@ -36,15 +38,15 @@ module dsd_prior
 
   // posterior queue; its link side runs on the handshake alone
   logic [DEPTH-1:0][LLR_BUS_WIDTH-1:0] queue;
-  logic [1:0] queue_write;
-  logic [1:0] queue_read;
+  logic [2:0] queue_write;
+  logic [2:0] queue_read;
   logic pop;
-  logic [2:0] count_next;
+  logic [3:0] count_next;
   logic [DEPTH-1:0] entry_clk;
 
   assign post_accept = post_valid & post_ready;
   assign pop = advance & subtract_tag.valid & (subtract_tag.pass != 2'd0);
-  assign count_next = post_count + {2'b00, post_accept} - {2'b00, pop};
+  assign count_next = post_count + {3'b000, post_accept} - {3'b000, pop};
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_queue
     dsd_clock_gate u_gate (
@@ -71,13 +73,13 @@ module dsd_prior
       post_ready <= 1'b0;
     end else begin
       if (post_accept) begin
-        queue_write <= queue_write + 2'd1;
+        queue_write <= queue_write + 3'd1;
       end
       if (pop) begin
-        queue_read <= queue_read + 2'd1;
+        queue_read <= queue_read + 3'd1;
       end
       post_count <= count_next;
-      post_ready <= post_open_next & (count_next < 3'(DEPTH));
+      post_ready <= post_open_next & (count_next < 4'(DEPTH));
     end
   end
 

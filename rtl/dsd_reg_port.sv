@@ -24,6 +24,7 @@ module dsd_reg_port (
 
   logic request_in;
   logic seen_low;
+  logic reset_seen;
   logic [1:0] state;
   logic request;
   logic complete_sync;
@@ -34,16 +35,24 @@ module dsd_reg_port (
 
   always_ff @(posedge clk_reg) begin
     request_in <= reg_req;
+    reset_seen <= rst_reg;
+  end
+
+  // a request held high through the whole reset is ignored until it falls
+  always_ff @(posedge clk_reg) begin
+    if (rst_reg && !reset_seen) begin
+      seen_low <= ~request_in;
+    end else begin
+      seen_low <= seen_low | ~request_in;
+    end
   end
 
   always_ff @(posedge clk_reg) begin
     if (rst_reg) begin
-      seen_low <= ~request_in;
       state <= IDLE;
       request <= 1'b0;
       reg_ack <= 1'b0;
     end else begin
-      seen_low <= seen_low | ~request_in;
       case (state)
         IDLE: begin
           if (request_in && seen_low && !complete_sync) begin

@@ -11,7 +11,7 @@ module dsd_sequencer
   input  logic [1:0]  done_slot,
   input  logic [1:0]  done_pass,
 
-  input  logic [2:0]  post_count,
+  input  logic [3:0]  post_count,
   input  logic        post_accept,
   output logic        post_open_next,
   input  logic        output_room,
@@ -52,7 +52,7 @@ module dsd_sequencer
   assign need_post_capture = capture_tag.valid & (capture_tag.pass != 2'd0);
   assign need_post_issue = issue_tag.valid & (issue_tag.pass != 2'd0);
 
-  assign advance = ~(need_post_subtract & (post_count == 3'd0)) & ~(lane_tag[5].valid & ~output_room);
+  assign advance = ~(need_post_subtract & (post_count == 4'd0)) & ~(lane_tag[5].valid & ~output_room);
 
   // posterior frames awaited, in the order the passes were sent
   logic [3:0][1:0] expect_slot;
@@ -97,10 +97,10 @@ module dsd_sequencer
   logic start_post;
   logic start_new;
   logic [1:0] next_new;
-  logic [2:0] post_reserved;
+  logic [3:0] post_reserved;
 
   assign boundary = advance & (issue_tag.pos[3:0] == 4'd15) & (~issue_tag.valid | (issue_tag.pos == 8'd255));
-  assign post_reserved = {2'b00, need_post_subtract} + {2'b00, need_post_capture} + {2'b00, need_post_issue};
+  assign post_reserved = {3'b000, need_post_subtract} + {3'b000, need_post_capture} + {3'b000, need_post_issue};
   assign post_ready_to_start = (expect_read != expect_write) & (post_count > post_reserved);
   assign start_post = boundary & post_ready_to_start;
   assign start_new = boundary & ~post_ready_to_start & (phase[next_new] == WAITING) & (passes[next_new] == 2'd0);

@@ -109,7 +109,7 @@ module dsd_slice
   logic pass_done;
   logic [1:0] done_slot;
   logic [1:0] done_pass;
-  logic [2:0] post_count;
+  logic [3:0] post_count;
   logic post_accept;
   logic post_open_next;
   logic output_room;
