@@ -282,7 +282,7 @@ The following internal resources have more than one user. None of them affects t
 Resets
 ------
 
-``rst_n`` resets the ``clk`` domain and ``rst_reg_n`` the ``clk_reg`` domain. Each is synchronized by two flip-flops in its own domain, so it acts on the third rising edge of its clock after the pin changes, and must be held low for at least 8 cycles of its clock. Both must be applied together at power-up.
+``rst_n`` resets the ``clk`` domain and ``rst_reg_n`` the ``clk_reg`` domain. Each is synchronized by two flip-flops in its own domain, so it acts on the third rising edge of its clock after the pin changes, and must be held low for at least 8 cycles of its clock. At power-up both must be applied together and held for at least 8 cycles of ``clk_reg`` (80 ns), so that the register port's side is reset before the core leaves reset and no access is performed from its power-up state.
 
 Core reset
 ~~~~~~~~~~

@@ -37,6 +37,7 @@ step model-test make model-test
 step vectors-check make vectors-check
 step bench-mutants signoff_step build/ci/mutants.log make mutants
 step latency make latency
+step four-state sh tests/fourstate/run.sh
 step flow-to-placement make flow-ci
 step floorplan-check make floorplan-check
 step early-signoff signoff_step build/ci/early.log make early

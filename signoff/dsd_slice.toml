@@ -32,3 +32,13 @@ workload = "test=sustained"
 [[fault]]
 patch = "tests/faults/slow_sequencer.patch"
 fails = "goals"
+
+[[fault]]
+patch = "tests/faults/extra_output_stage.patch"
+command = "bash tests/latency/run.sh"
+says = "latency: FAIL"
+
+[[fault]]
+patch = "tests/faults/reset_gate_missing.patch"
+command = "sh tests/fourstate/run.sh"
+says = "FOURSTATE FAIL"
