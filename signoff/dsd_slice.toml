@@ -31,7 +31,7 @@ workload = "test=sustained"
 
 [[fault]]
 patch = "tests/faults/slow_sequencer.patch"
-fails = "goals"
+fails = "bench"
 
 [[fault]]
 patch = "tests/faults/extra_output_stage.patch"
