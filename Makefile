@@ -7,7 +7,7 @@ CONFIG := signoff/dsd_slice.toml
 KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
 RTL := rtl/dsd_pkg.sv $(filter-out rtl/dsd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: lint model-test vectors vectors-check bench mutants latency flow-ci floorplan-check early ci signoff clean
+.PHONY: lint model-test vectors vectors-check bench verify latency fourstate flow-ci floorplan-check early ci signoff clean
 
 lint:
 	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-SPECIFYIGN -Irtl $(RTL) sim/asap7_icg.v \
@@ -25,11 +25,14 @@ vectors-check:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
-mutants:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+verify:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants,faults -j 8 --out build/signoff/verify
 
 latency:
 	bash tests/latency/run.sh
+
+fourstate:
+	sh tests/fourstate/run.sh
 
 flow-ci:
 	$(MAKE) -f flow/Makefile ci

@@ -85,3 +85,15 @@ The slice architecture was reviewed against the statement of work before any des
      - The specification states the three-edge window, and beats taken in it are dropped with the groups.
      - ``test=reset_core``
      - not yet run
+   * - DR13
+     - The extrinsic write buffer of the plan never holds an entry. The prior unit reads in cycles with an odd forward offset and the output unit writes in cycles with an even one, so a write never meets a read, and the buffer and its arbiter are logic that no input can reach. Line coverage of the bench showed the buffer's branches unreached.
+     - minor
+     - Buffer and arbiter removed. An assertion in the extrinsic store fails any simulation in which a read and a write fall in one cycle.
+     - every bench run (the assertion) and ``test=stalls``
+     - not yet run
+   * - DR14
+     - At power-up the core reset can end before the ``clk_reg`` side of the register port has been reset. The core then samples the port's request flop in its power-up state and may perform an access with a random address and data, such as a write of ``run``.
+     - serious
+     - The interface requires both resets to be held for at least 8 ``clk_reg`` cycles at power-up, so the port is reset before the core leaves reset.
+     - four-state run (tests/fourstate), which fails with a core reset of 12 ``clk`` cycles and passes with 96
+     - not yet run

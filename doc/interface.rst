@@ -268,7 +268,7 @@ The following internal resources have more than one user. None of them affects t
      - the engine read has priority. The loader holds its word and writes in the next free cycle, and ``met_ready`` falls while its word is held. The engine reads only slots of groups that are fully loaded and the loader writes only a free slot, so the two never meet on one address.
    * - extrinsic bank
      - prior unit read, output unit write
-     - the read has priority. A write that meets a read waits in a two-entry buffer and is written in the next cycle without a read. A position's old extrinsic is always read before its new one is written, because the read precedes the position's forward step and the write follows its backward step.
+     - reads and writes fall in cycles of opposite parity in the window, so they never meet. A position's old extrinsic is always read before its new one is written, because the read precedes the position's forward step and the write follows its backward step.
    * - boundary memory
      - engine pair read, engine pair write
      - reads and writes run at fixed offsets in each window and never fall in the same cycle. A pass reads the boundaries that the previous pass of the same group wrote and writes those of the next pass, and a window's boundary is read before the same pass overwrites it.

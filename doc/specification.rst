@@ -85,7 +85,7 @@ Units
      - input register and queue, write-address and group counters, one 256x128 SRAM per engine
    * - prior unit
      - ``dsd_prior``, ``dsd_extrinsic_store``
-     - posterior input register and queue, two 256x128 extrinsic banks with their write buffer and arbiter, the subtraction, the prior bus to the engines
+     - posterior input register and queue, two 256x128 extrinsic banks, the subtraction, the prior bus to the engines
    * - window engine
      - ``dsd_engine``, ``dsd_acs``
      - metric word and hold registers, branch metrics, forward recursion, 16-entry reversal buffer, backward recursion, boundary capture
@@ -247,7 +247,7 @@ Every SRAM is single-ported and sits behind its wrapper. A read is captured as s
 
 The engines read only slots whose group is fully loaded, and the loader writes only a free slot, so the two never meet on one address. When a read takes the cycle the loader holds its word and ``met_ready`` falls. At three loader cycles in four a group loads in about 340 cycles, well inside the 768 cycles of the rotation.
 
-The first pass writes the extrinsic banks and reads nothing. The second reads and writes, and the third reads only. A word is written once its even position has left the LLR lanes. When a write meets a read of the same bank, the read goes first and the write waits in a two-entry buffer, which writes in the next cycle without a read of that bank. The old extrinsic of a position is always read before the new one is written, because its read precedes the forward step and its write follows the backward step of the same pass. A later pass of the same group reads only after the pass before it has finished.
+The first pass writes the extrinsic banks and reads nothing. The second reads and writes, and the third reads only. A word is written once its even position has left the LLR lanes. A read and a write never fall in the same cycle, so the banks need no arbiter. The prior unit reads in the cycles in which the issue stage holds an even position, which are the cycles with an odd forward offset j, while the output unit writes in the cycle after the LLR lanes deliver an even position, which is a cycle with an even j. The tags of all stages advance together, so the two parities hold through stalls and pass switches. An assertion in the extrinsic store checks it in every simulation. The old extrinsic of a position is always read before the new one is written, because its read precedes the forward step and its write follows the backward step of the same pass. A later pass of the same group reads only after the pass before it has finished.
 
 The boundary SRAM holds 3 x 8 bits per engine, so two engines share one 64-bit word. Its accesses sit at fixed forward offsets j of every window. Engine pair p reads at j = 2 + p the start vector of the window that the forward recursion is running, which the backward recursion loads at the end of the next window's first cycle. Pair p writes at j = 8 + p the boundary beta_16v that the backward recursion of window v captured at the end of j = 0, into window v - 1 under the slot of its own pass. Reads and writes therefore never fall in the same cycle. A window's boundary is read before the same pass overwrites it, because the write into window v - 1 comes three windows after the same pass read it. First passes read nothing, third passes write nothing, and window 15 reads nothing. Four engines use 128 words and five use 192.
 

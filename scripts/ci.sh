@@ -35,9 +35,9 @@ mkdir -p build/ci
 
 step model-test make model-test
 step vectors-check make vectors-check
-step bench-mutants signoff_step build/ci/mutants.log make mutants
+step verification signoff_step build/ci/verify.log make verify
 step latency make latency
-step four-state sh tests/fourstate/run.sh
+step four-state make fourstate
 step flow-to-placement make flow-ci
 step floorplan-check make floorplan-check
 step early-signoff signoff_step build/ci/early.log make early
