@@ -1,0 +1,100 @@
+# run from the repository root, for example make -f flow/Makefile ci
+# ci runs synthesis to global placement and checks both SDC modes and the floorplan, and dpl goes on to
+# detailed placement. Logs go to $(BUILD)/logs, reports and layout pictures to $(BUILD)/reports.
+# Each stage keeps a stamp with the hashes of its inputs beside its output and is redone only when that
+# content changes, so a fresh checkout or a copied tree with new dates rebuilds nothing that is current.
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build/flow
+RTL ?= rtl/dsd_pkg.sv $(filter-out rtl/dsd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_init -exit
+export FLOW_HOME BUILD RTL
+export TMPDIR = /tmp
+
+COMMON = flow/settings.tcl flow/common.tcl
+LOGS = $(BUILD)/logs
+
+.PHONY: synth floorplan pdn scan gpl dpl sdc floorplan-check floorplan-check-bad ci clean FORCE
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+scan: $(BUILD)/4_scan.odb
+gpl: $(BUILD)/5_gpl.odb
+dpl: $(BUILD)/6_dpl.odb
+
+ci: gpl sdc floorplan-check
+
+# $(1).built keeps the hashes that its output was made from; when they equal the current ones the stamp
+# takes the output's date, and otherwise a newer one, so dates alone never decide
+define stamp
+@mkdir -p $(LOGS)
+@{ sha256sum $(filter-out FORCE,$^); echo "RTL $(RTL)"; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@if [ -e $(1) ] && cmp -s $@ $(1).built; then touch -r $(1) $@; else touch $@; fi
+endef
+
+# a stage writes $@.tmp, which becomes $@ only when the whole stage succeeds
+define run
+@echo "$(1) -> $(LOGS)/$(2).log"
+@$(1) > $(LOGS)/$(2).log 2>&1 || { tail -30 $(LOGS)/$(2).log; exit 1; }
+@mv $@.tmp $@
+@cp $< $@.built
+endef
+
+$(BUILD)/1_synth.inputs: $(RTL) flow/synth.tcl flow/settings.tcl FORCE
+	$(call stamp,$(BUILD)/1_synth.v)
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.inputs
+	$(call run,$(YOSYS) -c flow/synth.tcl,1_synth)
+
+$(BUILD)/2_floorplan.inputs: $(BUILD)/1_synth.v flow/floorplan.tcl constraints/func.sdc $(COMMON) FORCE
+	$(call stamp,$(BUILD)/2_floorplan.odb)
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.inputs
+	$(call run,$(OPENROAD) flow/floorplan.tcl,2_floorplan)
+
+$(BUILD)/3_pdn.inputs: $(BUILD)/2_floorplan.odb flow/pdn.tcl constraints/func.sdc $(COMMON) FORCE
+	$(call stamp,$(BUILD)/3_pdn.odb)
+$(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.inputs
+	$(call run,$(OPENROAD) flow/pdn.tcl,3_pdn)
+
+$(BUILD)/4_scan.inputs: $(BUILD)/3_pdn.odb flow/scan.tcl constraints/func.sdc $(COMMON) FORCE
+	$(call stamp,$(BUILD)/4_scan.odb)
+$(BUILD)/4_scan.odb: $(BUILD)/4_scan.inputs
+	$(call run,$(OPENROAD) flow/scan.tcl,4_scan)
+
+$(BUILD)/5_gpl.inputs: $(BUILD)/4_scan.odb flow/global_place.tcl flow/layout_image.py constraints/func.sdc $(COMMON) FORCE
+	$(call stamp,$(BUILD)/5_gpl.odb)
+$(BUILD)/5_gpl.odb: $(BUILD)/5_gpl.inputs
+	$(call run,$(OPENROAD) flow/global_place.tcl,5_gpl)
+
+$(BUILD)/6_dpl.inputs: $(BUILD)/5_gpl.odb flow/detail_place.tcl flow/layout_image.py constraints/func.sdc $(COMMON) FORCE
+	$(call stamp,$(BUILD)/6_dpl.odb)
+$(BUILD)/6_dpl.odb: $(BUILD)/6_dpl.inputs
+	$(call run,$(OPENROAD) flow/detail_place.tcl,6_dpl)
+
+# both modes, read strictly on the scan netlist
+$(BUILD)/sdc.inputs: $(BUILD)/4_scan.odb flow/check_sdc.tcl constraints/func.sdc constraints/shift.sdc $(COMMON) FORCE
+	$(call stamp,$(BUILD)/sdc.done)
+$(BUILD)/sdc.done: $(BUILD)/sdc.inputs
+	@echo "constraints -> $(LOGS)/sdc_func.log $(LOGS)/sdc_shift.log"
+	@MODE=func $(OPENROAD) flow/check_sdc.tcl > $(LOGS)/sdc_func.log 2>&1 || { tail -30 $(LOGS)/sdc_func.log; exit 1; }
+	@MODE=shift $(OPENROAD) flow/check_sdc.tcl > $(LOGS)/sdc_shift.log 2>&1 || { tail -30 $(LOGS)/sdc_shift.log; exit 1; }
+	@touch $@
+	@cp $< $@.built
+sdc: $(BUILD)/sdc.done
+
+# PLACED=$(BUILD)/6_dpl.odb checks the detailed placement instead
+PLACED ?= $(BUILD)/5_gpl.odb
+floorplan-check: $(PLACED)
+	FLOORPLAN_DB=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl
+
+# the check must reject the floorplan with a rotated sram
+floorplan-check-bad:
+	@mkdir -p $(LOGS)
+	@if FLOORPLAN_DESCRIPTION=tests/cases/floorplan/rotated_macro.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(LOGS)/floorplan_check_bad.log 2>&1; then cat $(LOGS)/floorplan_check_bad.log; echo "the rotated sram passed"; exit 1; fi
+	@grep "FAIL\|FLOORPLAN CHECK" $(LOGS)/floorplan_check_bad.log
+	@grep -q "^FAIL macro orientation" $(LOGS)/floorplan_check_bad.log
+
+clean:
+	rm -rf $(BUILD)

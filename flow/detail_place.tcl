@@ -1,0 +1,20 @@
+source flow/common.tcl
+
+read_libraries
+read_db $build/5_gpl.odb
+read_flow_constraints
+keep_flop_sizes
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_supplies
+estimate_parasitics -placement
+
+stage_report 6_dpl
+save_stage 6_dpl
+congestion_report 6_dpl
+layout_image 6_dpl

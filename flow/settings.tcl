@@ -1,0 +1,84 @@
+# kit
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $kit_dir/lib/NLDM
+set design dsd_slice
+set thread_count 8
+
+# libraries
+# placement sees RVT only, LVT and SLVT wait for timing repair after the tree
+set vt_flavors {R L SL}
+set liberty_flavors {R}
+set slow_corner SS
+set macro_masters {fakeram_256x128 fakeram_256x64}
+
+proc kit_libs {corner flavors} {
+  global lib_dir
+  set found {}
+  foreach flavor $flavors {
+    set vt [dict get {R RVT L LVT SL SLVT} $flavor]
+    foreach family {AO INVBUF OA SIMPLE SEQ} {
+      set files [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib*]
+      if {[llength $files] != 1} { error "expected one $family $vt $corner library, found [llength $files]" }
+      lappend found {*}$files
+    }
+  }
+  return $found
+}
+
+proc kit_lefs {flavors} {
+  global kit_dir macro_masters
+  set found [list $kit_dir/lef/asap7_tech_1x_201209.lef]
+  foreach flavor $flavors { lappend found $kit_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef }
+  foreach master $macro_masters { lappend found $kit_dir/lef/$master.lef }
+  return $found
+}
+
+# synthesis
+set synth_flavors {R}
+set clock_period 1250
+set flop_cell DFFHQNx1_ASAP7_75t_R
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set abc_script $::env(FLOW_HOME)/scripts/abc_area.script
+set tie_low {TIELOx1_ASAP7_75t_R L}
+set tie_high {TIEHIx1_ASAP7_75t_R H}
+set port_buffer {BUFx2_ASAP7_75t_R A Y}
+
+# floorplan
+set utilization 0.54
+set aspect 1.3
+set growth_allowance 0.12
+set site asap7sc7p5t
+set macro_clearance 10.0
+set keepout_size 14.0
+set keepout_center {0.40 0.60}
+set keepout_layers {M1 M2 M3 M4}
+set clock_pin_fraction [expr {116.0 / 197.0}]
+set pin_layer_east_west M4
+set pin_layer_north M5
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_row_halo 2.0
+
+# scan
+# placement repair may not resize a flop, so that every one stays an SDFHx1
+set scan_cell SDFHx1_ASAP7_75t_R
+set kept_sequential {DFF* DHL* DLL* SDFHx2* SDFHx3* SDFHx4* SDFL*}
+set scan_enable_port scan_en
+set scan_tie_fanout 8
+
+# grid
+set rail_width 0.018
+set m8_rail_width 0.2
+set strap_width 1.6
+set strap_pitch 10.8
+set strap_offset 2.7
+
+# placement
+set path_groups {
+  recursion {g_engine*.u_forward.* g_engine*.u_backward.*} {g_engine*.u_forward.* g_engine*.u_backward.*}
+  llr_lane {g_engine*.u_llr_lane.*} {g_engine*.u_llr_lane.*}
+}
+set signal_layers {M2 M7}
+set clock_wire_layer M5
+set placement_density 0.62
+set layer_adjustment 0.25

@@ -1,0 +1,387 @@
+# reads FLOORPLAN_DB, a placed database, or FLOORPLAN_DESCRIPTION, a floorplan written as a Tcl dict
+source flow/settings.tcl
+
+set targets {
+  utilization 0.54
+  aspect 1.3
+  keepout_size 14.0
+  keepout_center {0.40 0.60}
+  keepout_layers {M1 M2 M3 M4}
+  clearance 10.0
+  signal_layers {M2 M7}
+  supply_layers {M8 M9}
+  clock_x 0.5888
+}
+set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad}
+set epsilon 0.0005
+
+# macro roles: instance name, master, row, orientation that faces the pins to their logic
+set roles {
+  {g_engine[0].u_metric_ram.u_macro} fakeram_256x128 north MY
+  {g_engine[1].u_metric_ram.u_macro} fakeram_256x128 north MY
+  {g_engine[2].u_metric_ram.u_macro} fakeram_256x128 south R0
+  {g_engine[3].u_metric_ram.u_macro} fakeram_256x128 south R0
+  {u_boundary_store.u_ram.u_macro} fakeram_256x64 south MY
+  {u_extrinsic_store.g_bank[0].u_ram.u_macro} fakeram_256x128 north R0
+  {u_extrinsic_store.g_bank[1].u_ram.u_macro} fakeram_256x128 south MY
+}
+
+set failures 0
+proc item {ok name figure} {
+  global failures
+  if {!$ok} { incr failures }
+  puts [format "%-4s %-28s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $figure]
+}
+
+proc near {a b {tolerance 0.0005}} { expr {abs($a - $b) <= $tolerance} }
+proc on_grid {value step} { expr {abs($value / $step - round($value / $step)) < 1e-4} }
+proc layer_index {layer} { lsearch $::layer_order $layer }
+
+# description from the database
+proc describe_database {file} {
+  global tap_cell
+  read_db $file
+  set block [ord::get_db_block]
+  proc um {dbu} { ord::dbu_to_microns $dbu }
+  proc box {rect} { list [um [$rect xMin]] [um [$rect yMin]] [um [$rect xMax]] [um [$rect yMax]] }
+  proc clean {name} { string map {\\[ [ \\] ]} $name }
+
+  dict set found die [box [$block getDieArea]]
+  dict set found core [box [$block getCoreArea]]
+  set row [lindex [$block getRows] 0]
+  dict set found site [list [um [[$row getSite] getWidth]] [um [[$row getSite] getHeight]]]
+  dict set found rows [lmap row [$block getRows] { box [$row getBBox] }]
+
+  set cells 0.0
+  set taps 0.0
+  set macros {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      lappend macros [list [clean [$inst getName]] [$master getName] [$inst getOrient] {*}[box [$inst getBBox]]]
+    } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} || [$master getName] eq $tap_cell} {
+      set taps [expr {$taps + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  dict set found cell_area $cells
+  dict set found tap_area $taps
+  dict set found macros $macros
+  foreach key {cell_area allowance utilization} {
+    set property [odb::dbDoubleProperty_find $block floorplan_$key]
+    dict set found floorplan $key [expr {$property eq "NULL" ? "" : [$property getValue]}]
+  }
+
+  dict set found blockages [lmap blockage [$block getBlockages] {
+    list {*}[box [$blockage getBBox]] [$blockage isSoft]
+  }]
+  dict set found obstructions [lmap obstruction [$block getObstructions] {
+    list [[[$obstruction getBBox] getTechLayer] getName] {*}[box [$obstruction getBBox]]
+  }]
+
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach shape [$bpin getBoxes] {
+        lappend pins [list [clean [$bterm getName]] [[$shape getTechLayer] getName] {*}[box $shape]]
+      }
+    }
+  }
+  dict set found pins $pins
+
+  set supply {}
+  set supply_pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia]} continue
+        set layer [[$shape getTechLayer] getName]
+        set long [expr {max([um [$shape getDX]], [um [$shape getDY]])}]
+        dict lappend supply $layer [list [$shape getWireShapeType] $long]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] { lappend supply_pins [[$shape getTechLayer] getName] }
+      }
+    }
+  }
+  dict set found supply [dict map {layer shapes} $supply {
+    set kinds {}
+    set longest 0.0
+    foreach shape $shapes {
+      lassign $shape kind long
+      if {$kind ni $kinds} { lappend kinds $kind }
+      set longest [expr {max($longest, $long)}]
+    }
+    list $kinds $longest
+  }]
+  dict set found supply_pins [lsort -unique $supply_pins]
+
+  set keepout_cells 0
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    foreach inst [$block getInsts] {
+      if {![$inst isPlaced]} continue
+      set bbox [$inst getBBox]
+      if {[$bbox xMin] < [$area xMax] && [$bbox xMax] > [$area xMin] && [$bbox yMin] < [$area yMax] && [$bbox yMax] > [$area yMin]} {
+        incr keepout_cells
+      }
+    }
+  }
+  dict set found keepout_cells $keepout_cells
+
+  # legalized when every standard cell sits on a row and a site
+  set rows_y {}
+  foreach row [$block getRows] { dict set rows_y [[$row getBBox] yMin] 1 }
+  set core_x [[$block getCoreArea] xMin]
+  set site_step [ord::microns_to_dbu [lindex [dict get $found site] 0]]
+  set legalized 1
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} continue
+    lassign [$inst getLocation] x y
+    if {![dict exists $rows_y $y] || ($x - $core_x) % $site_step} {
+      set legalized 0
+      break
+    }
+  }
+  dict set found legalized $legalized
+  return $found
+}
+
+if {[info exists ::env(FLOORPLAN_DB)]} {
+  set description [describe_database $::env(FLOORPLAN_DB)]
+  puts "floorplan of $::env(FLOORPLAN_DB)"
+} elseif {[info exists ::env(FLOORPLAN_DESCRIPTION)]} {
+  source $::env(FLOORPLAN_DESCRIPTION)
+  puts "floorplan described in $::env(FLOORPLAN_DESCRIPTION)"
+} else {
+  error "set FLOORPLAN_DB or FLOORPLAN_DESCRIPTION"
+}
+
+lassign [dict get $description die] die_x0 die_y0 width height
+lassign [dict get $description core] core_x0 core_y0 core_x1 core_y1
+lassign [dict get $description site] site_width row_height
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+
+# flow settings
+set settings_ok [expr {$utilization == [dict get $targets utilization] && $aspect == [dict get $targets aspect]
+  && $keepout_size == [dict get $targets keepout_size] && $keepout_center eq [dict get $targets keepout_center]
+  && $keepout_layers eq [dict get $targets keepout_layers] && $macro_clearance >= [dict get $targets clearance]
+  && $signal_layers eq [dict get $targets signal_layers] && abs($clock_pin_fraction - [dict get $targets clock_x]) < 0.01}]
+item $settings_ok "flow settings" [format "utilization %.2f, aspect %.2f, keep-out %.1f um at %s on %s, clearance %.1f um, signals %s, clk at %.3f W" \
+  $utilization $aspect $keepout_size $keepout_center $keepout_layers $macro_clearance [join $signal_layers -] $clock_pin_fraction]
+
+# utilization
+set macro_area 0.0
+foreach macro [dict get $description macros] {
+  lassign $macro name master orientation x0 y0 x1 y1
+  set macro_area [expr {$macro_area + ($x1 - $x0) * ($y1 - $y0)}]
+}
+set plan [dict get $description floorplan]
+set cells [dict get $description cell_area]
+set taps [dict get $description tap_area]
+if {[dict get $plan utilization] eq ""} {
+  item 0 "utilization" "the database holds no floorplan sizing"
+} else {
+  set planned [expr {([dict get $plan cell_area] * (1 + [dict get $plan allowance]) + $macro_area) / $core_area}]
+  item [expr {[near [dict get $plan utilization] [dict get $targets utilization] 1e-6] && abs($planned - [dict get $targets utilization]) <= 0.01}] \
+    "utilization" [format "%.1f%% planned: %.1f um2 of cells after scan with %.0f%% allowance and %.1f um2 of macros in %.1f um2 of core (target %.0f%%)" \
+    [expr {100 * $planned}] [dict get $plan cell_area] [expr {100 * [dict get $plan allowance]}] $macro_area $core_area [expr {100 * [dict get $targets utilization]}]]
+  set growth [expr {($cells + $taps) / [dict get $plan cell_area] - 1}]
+  item [expr {$growth <= [dict get $plan allowance]}] "utilization, placed" \
+    [format "%.1f%% (cells %.1f um2, taps %.1f um2), %.1f%% of cell growth since scan against the %.0f%% allowance" \
+    [expr {100 * ($cells + $taps + $macro_area) / $core_area}] $cells $taps [expr {100 * $growth}] [expr {100 * [dict get $plan allowance]}]]
+}
+
+# outline
+item [expr {$die_x0 == 0 && $die_y0 == 0 && abs($width / $height - [dict get $targets aspect]) <= 0.005
+  && $core_x0 >= $die_x0 && $core_y0 >= $die_y0 && $core_x1 <= $width && $core_y1 <= $height}] \
+  "outline" [format "die %.3f x %.3f um, aspect %.4f (target %.2f), core %.3f %.3f to %.3f %.3f" \
+  $width $height [expr {$width / $height}] [dict get $targets aspect] $core_x0 $core_y0 $core_x1 $core_y1]
+
+# keep-out
+set size [dict get $targets keepout_size]
+set center_x [expr {[lindex [dict get $targets keepout_center] 0] * $width}]
+set center_y [expr {[lindex [dict get $targets keepout_center] 1] * $height}]
+set hard [lsearch -all -inline -index 4 [dict get $description blockages] 0]
+if {[llength $hard] != 1} {
+  item 0 "keep-out" "[llength $hard] hard placement blockages, expected one"
+  set keepout {0 0 0 0}
+} else {
+  set keepout [lrange [lindex $hard 0] 0 3]
+  lassign $keepout x0 y0 x1 y1
+  item [expr {[near [expr {$x1 - $x0}] $size 0.002] && [near [expr {$y1 - $y0}] $size 0.002]
+    && [near [expr {($x0 + $x1) / 2}] $center_x 0.002] && [near [expr {($y0 + $y1) / 2}] $center_y 0.002]}] \
+    "keep-out" [format "hard blockage %.3f x %.3f um centred at %.3f %.3f (target %.1f um at %.3f %.3f)" \
+    [expr {$x1 - $x0}] [expr {$y1 - $y0}] [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $size $center_x $center_y]
+  set blocked {}
+  foreach obstruction [dict get $description obstructions] {
+    lassign $obstruction layer ox0 oy0 ox1 oy1
+    if {$ox0 <= $x0 + $epsilon && $oy0 <= $y0 + $epsilon && $ox1 >= $x1 - $epsilon && $oy1 >= $y1 - $epsilon} { lappend blocked $layer }
+  }
+  set missing [lmap layer [dict get $targets keepout_layers] { expr {$layer in $blocked ? [continue] : $layer} }]
+  item [expr {![llength $missing]}] "keep-out routing" "blocked on [join [lsort -unique $blocked] {, }][expr {[llength $missing] ? ", open on [join $missing {, }]" : ""}]"
+  set rows 0
+  foreach row [dict get $description rows] {
+    lassign $row rx0 ry0 rx1 ry1
+    if {$rx0 < $x1 - $epsilon && $rx1 > $x0 + $epsilon && $ry0 < $y1 - $epsilon && $ry1 > $y0 + $epsilon} { incr rows }
+  }
+  set inside [dict get $description keepout_cells]
+  item [expr {$rows == 0}] "keep-out rows" "$rows rows overlap it"
+  # global placement leaves overlaps that legalization removes, so cells are judged once they sit on rows
+  if {[dict get $description legalized]} {
+    item [expr {$inside == 0}] "keep-out cells" "$inside cells overlap it"
+  } else {
+    puts [format "%-4s %-28s %s" NOTE "keep-out cells" "$inside cells overlap it before legalization, judged on the legalized placement"]
+  }
+}
+
+# macros
+set placed {}
+foreach macro [dict get $description macros] { dict set placed [lindex $macro 0] $macro }
+set problems {}
+foreach {name master row orientation} $roles {
+  if {![dict exists $placed $name]} { lappend problems "$name missing"; continue }
+  if {[lindex [dict get $placed $name] 1] ne $master} { lappend problems "$name is a [lindex [dict get $placed $name] 1]" }
+}
+foreach name [dict keys $placed] {
+  if {[lsearch -exact [lmap {role master row orientation} $roles { set role }] $name] < 0} { lappend problems "$name has no role" }
+}
+item [expr {![llength $problems]}] "macros found" [expr {[llength $problems] ? [join $problems {; }] : "[dict size $placed] srams by master and name"}]
+
+set wrong {}
+foreach {name master row orientation} $roles {
+  if {![dict exists $placed $name]} continue
+  set actual [lindex [dict get $placed $name] 2]
+  if {$actual ni {R0 MY} || $actual ne $orientation} { lappend wrong "$name $actual (expected $orientation)" }
+}
+item [expr {![llength $wrong]}] "macro orientation" [expr {[llength $wrong] ? [join $wrong {; }] : "all R0 or MY with pins toward their logic"}]
+
+set wrong {}
+foreach {name master row orientation} $roles {
+  if {![dict exists $placed $name]} continue
+  lassign [dict get $placed $name] - - - x0 y0 x1 y1
+  if {$row eq "north" && ![near $y1 $height]} { lappend wrong "$name top at [format %.3f $y1]" }
+  if {$row eq "south" && ![near $y0 0]} { lappend wrong "$name bottom at [format %.3f $y0]" }
+  if {$x0 < -$epsilon || $y0 < -$epsilon || $x1 > $width + $epsilon || $y1 > $height + $epsilon} { lappend wrong "$name outside the die" }
+  # of two abutted srams only one can sit on the site grid
+  set abutted 0
+  foreach other [dict values $placed] {
+    lassign $other - - - ox0 oy0 ox1 oy1
+    if {([near $ox1 $x0] || [near $ox0 $x1]) && [on_grid $ox0 $site_width]} { set abutted 1 }
+  }
+  if {![on_grid $x0 0.001] || ![on_grid $y0 0.001] || !([on_grid $x0 $site_width] || $abutted) || ![on_grid [expr {$y0 - $core_y0}] $row_height]} {
+    lappend wrong "$name at [format {%.3f %.3f} $x0 $y0] is off the manufacturing, site or row grid"
+  }
+}
+item [expr {![llength $wrong]}] "macro rows and grid" [expr {[llength $wrong] ? [join $wrong {; }] : "north row on the north edge, south row on the south edge, on the site and row grid"}]
+
+# clearances: at least the target, or back-to-back abutment; the die edge may be touched
+proc gap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set dx [expr {max($bx0 - $ax1, $ax0 - $bx1, 0)}]
+  set dy [expr {max($by0 - $ay1, $ay0 - $by1, 0)}]
+  set overlap [expr {$bx0 < $ax1 - $::epsilon && $ax0 < $bx1 - $::epsilon && $by0 < $ay1 - $::epsilon && $ay0 < $by1 - $::epsilon}]
+  return [list [expr {$overlap ? -1 : hypot($dx, $dy)}] $dx $dy]
+}
+proc back_side {orientation} { expr {$orientation eq "MY" ? "west" : "east"} }
+set clearance [dict get $targets clearance]
+set wrong {}
+set closest $width
+set names [dict keys $placed]
+for {set i 0} {$i < [llength $names]} {incr i} {
+  set first [dict get $placed [lindex $names $i]]
+  for {set j [expr {$i + 1}]} {$j < [llength $names]} {incr j} {
+    set second [dict get $placed [lindex $names $j]]
+    lassign [gap [lrange $first 3 6] [lrange $second 3 6]] distance dx dy
+    if {$distance < 0} { lappend wrong "[lindex $first 0] overlaps [lindex $second 0]"; continue }
+    if {$distance >= $clearance - $epsilon} { set closest [expr {min($closest, $distance)}]; continue }
+    set left [expr {[lindex $first 3] < [lindex $second 3] ? $first : $second}]
+    set right [expr {[lindex $first 3] < [lindex $second 3] ? $second : $first}]
+    set abutted [expr {$distance < $epsilon && [near [lindex $left 5] [lindex $right 3]]
+      && [back_side [lindex $left 2]] eq "east" && [back_side [lindex $right 2]] eq "west"}]
+    if {!$abutted} { lappend wrong "[lindex $first 0] and [lindex $second 0] [format %.2f $distance] um apart" }
+  }
+  lassign [gap [lrange $first 3 6] $keepout] distance
+  if {$distance < $clearance - $epsilon} { lappend wrong "[lindex $first 0] [format %.2f $distance] um from the keep-out" }
+  lassign [lrange $first 3 6] x0 y0 x1 y1
+  foreach edge [list $x0 $y0 [expr {$width - $x1}] [expr {$height - $y1}]] {
+    if {$edge > $epsilon && $edge < $clearance - $epsilon} { lappend wrong "[lindex $first 0] [format %.2f $edge] um from the die edge" }
+  }
+}
+item [expr {![llength $wrong]}] "macro clearances" [expr {[llength $wrong] ? [join $wrong {; }] : [format "abutted back to back or at least %.2f um apart (target %.1f um)" $closest $clearance]}]
+
+# pins
+proc side {x0 y0 x1 y1} {
+  global width height epsilon
+  if {$x0 < $epsilon} { return west }
+  if {$x1 > $width - $epsilon} { return east }
+  if {$y1 > $height - $epsilon} { return north }
+  if {$y0 < $epsilon} { return south }
+  return inside
+}
+set metric1 [expr {[dict exists $placed {g_engine[1].u_metric_ram.u_macro}] ? [lindex [dict get $placed {g_engine[1].u_metric_ram.u_macro}] 5] : 0}]
+set bank0 [expr {[dict exists $placed {u_extrinsic_store.g_bank[0].u_ram.u_macro}] ? [lrange [dict get $placed {u_extrinsic_store.g_bank[0].u_ram.u_macro}] 3 4] : {0 0}}]
+set groups {metric 0 links 0 north 0}
+set wrong {}
+set clock_x ""
+foreach pin [dict get $description pins] {
+  lassign $pin name layer x0 y0 x1 y1
+  set where [side $x0 $y0 $x1 $y1]
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  if {[string match met_* $name]} {
+    dict incr groups metric
+    if {$where ne "west" || $y < 0.25 * $height || $y > 0.75 * $height} { lappend wrong "$name $where at y [format %.2f $y]" }
+  } elseif {[string match post_* $name] || [string match ext_* $name]} {
+    dict incr groups links
+    if {$where ne "east" || $y1 > [lindex $bank0 1] + $epsilon} { lappend wrong "$name $where at y [format %.2f $y]" }
+  } elseif {[regexp {^(reg_.*|scan_.*|clk|clk_reg|rst_n|rst_reg_n)$} $name]} {
+    dict incr groups north
+    if {$where ne "north" || $x0 < $metric1 - $epsilon || $x1 > [lindex $bank0 0] + $epsilon} { lappend wrong "$name $where at x [format %.2f $x]" }
+    if {$name eq "clk"} { set clock_x $x }
+  } else {
+    lappend wrong "$name has no edge"
+  }
+}
+dict for {group count} $groups { if {!$count} { lappend wrong "no $group pins" } }
+item [expr {![llength $wrong]}] "pin sides" [expr {[llength $wrong] ? [join [lrange $wrong 0 9] {; }] : \
+  "[dict get $groups metric] metric pins mid-west, [dict get $groups links] link pins east below extrinsic bank 0, [dict get $groups north] north between metric sram 1 and extrinsic bank 0"}]
+set target_x [expr {[dict get $targets clock_x] * $width}]
+item [expr {$clock_x ne "" && abs($clock_x - $target_x) <= 0.02 * $width}] "clock pin" \
+  [expr {$clock_x eq "" ? "clk not found" : [format "clk at x %.2f um (target %.2f)" $clock_x $target_x]}]
+
+# layers
+lassign [dict get $targets signal_layers] lowest highest
+set wrong {}
+foreach pin [dict get $description pins] {
+  set index [layer_index [lindex $pin 1]]
+  if {$index < [layer_index $lowest] || $index > [layer_index $highest]} { lappend wrong "pin [lindex $pin 0] on [lindex $pin 1]" }
+}
+item [expr {![llength $wrong]}] "signal layers" [expr {[llength $wrong] ? [join [lrange $wrong 0 9] {; }] : \
+  "pins on [join [lsort -unique [lmap pin [dict get $description pins] { lindex $pin 1 }]] {, }], routing $lowest to $highest in the settings"}]
+
+# supply: rails on M1 and M2, M8 rails and M9 straps; other layers carry only via landings
+set wrong {}
+set supply [dict get $description supply]
+foreach layer [dict get $targets supply_layers] { if {![dict exists $supply $layer]} { lappend wrong "nothing on $layer" } }
+dict for {layer shape} $supply {
+  lassign $shape kinds longest
+  if {$layer in [dict get $targets supply_layers]} continue
+  if {$layer in {M1 M2} && $kinds eq "FOLLOWPIN"} continue
+  if {$longest <= $strap_width + $epsilon} continue
+  lappend wrong "$layer carries [join $kinds /] shapes up to [format %.2f $longest] um long"
+}
+if {[dict get $description supply_pins] ne [lindex [dict get $targets supply_layers] end]} { lappend wrong "supply pins on [dict get $description supply_pins]" }
+item [expr {![llength $wrong]}] "supply layers" [expr {[llength $wrong] ? [join $wrong {; }] : \
+  "rails on M1 and M2, mesh on [join [dict get $targets supply_layers] { and }], landings on [join [lmap layer [dict keys $supply] { expr {$layer in {M1 M2 M8 M9} ? [continue] : $layer} }] {, }], pins on [dict get $description supply_pins]"}]
+
+puts [expr {$failures ? "FLOORPLAN CHECK FAIL ($failures items)" : "FLOORPLAN CHECK PASS"}]
+exit [expr {$failures ? 1 : 0}]
