@@ -1,7 +1,7 @@
 Design review
 =============
 
-The slice architecture was reviewed against the statement of work before any design work, by reading only. The review worked concrete cases through the plan, recomputed its budgets and reported only faults that it could show with a failing case. The plan was then changed as stated below, and no requirement was relaxed. Each finding names the test or run that covers it, and the last column states whether that coverage has run.
+The slice architecture was reviewed against the statement of work before any design work, by reading only. The review worked concrete cases through the plan, recomputed its budgets and reported only faults that it could show with a failing case. The plan was then changed as stated below, and no requirement was relaxed. Findings DR13 and DR14 came later, from the coverage report and the four-state run, and changed the plan in the same way. Each finding names the test or run that covers it, and the last column states whether that coverage has run.
 
 .. list-table::
    :header-rows: 1
@@ -18,82 +18,83 @@ The slice architecture was reviewed against the statement of work before any des
      - serious
      - Measure between the last third-pass beat of group g and that of group g + k, with k a multiple of four and at least eight, as k x N x 256 symbols.
      - ``test=sustained`` printing ``FIGURE msym_per_s``, and a run with a sequencer slowed to one idle cycle in five, which must fail the goal
-     - not yet run
+     - run: ``test=sustained`` prints 1,066.7 M symbols/s and fails with the slowed-sequencer fault (``signoff run --only bench,faults``, commit 909f643)
    * - DR2
      - The backward register must load a start vector every 16 cycles and the forward register zero at symbol 0 of each back-to-back pass, so a selection lands on the one-cycle loop that was to hold only the register. A bubble instead costs 1/17 of the throughput and makes the latency 43 cycles.
      - serious
      - The start value is a fifth input of the final one-hot selection of the maximum, with a registered select, and the trial synthesis of ``dsd_acs`` includes it.
      - placed timing of the ``dsd_acs`` paths at SS in the trial run, and ``test=sustained``
-     - not yet run
+     - run: recursion group +34.8 ps at SS after detailed placement (run r05); clock tree not yet built
    * - DR3
      - An engine reads word 17 in cycle t and ``ext_ready`` falls. The gated word register does not capture, the loader writes the same SRAM at t + 1, and the word register later takes the loader's data.
      - serious
      - Every SRAM read is captured at the next edge by a register gated only by the read, whatever the stall.
      - ``test=stalls`` with loading that overlaps output stalls, checked bit-exactly
-     - not yet run
+     - run: ``test=stalls`` with two seeds passes bit-exactly (commit 909f643)
    * - DR4
      - The metric read is internal, so the testbench cannot time it, and the budget of 1 + 16 + 16 + 9 cycles is exactly 42, so one added repeater stage breaks the bound unseen.
      - minor
      - Design budget of 41 cycles, measured by the project's latency script from the read strobes of the metric SRAM wrappers.
      - latency script on ``test=latency``, also run once with two extra output registers, which must fail (one extra register uses the reserve and still passes)
-     - not yet run
+     - run: latency check gives 41 cycles and fails at 43 with the two-stage fault (commit 909f643)
    * - DR5
      - The core performs a write of ``run`` = 1 and raises its completion, then ``rst_n`` clears the core side while ``reg_req`` is still high. The core performs the write again after the reset, and ``reg_ack`` can fall and rise within one request.
      - serious
      - The handshake phase lives on the ``clk_reg`` side, which withdraws its request when the completion arrives and holds ``reg_ack`` until ``reg_req`` falls. The core's completion flag is cleared only by a low request, never by ``rst_n``.
      - ``test=reset_core`` with ``rst_n`` pulsed inside a register access at each handshake phase
-     - not yet run
+     - run: ``test=reset_core`` passes (commit 909f643)
    * - DR6
      - After a core reset alone, carrier recovery resumes in mid-group and the LDPC decoder returns posteriors of a pass from before the reset. Neither link carries a marker, so every later frame is misaligned.
      - serious
      - ``rst_n`` is the reset of the core clock domain, which carrier recovery and the LDPC decoder also use, so they are reset with the slice. Every link restarts empty, the metric link at a group boundary.
      - ``test=reset_core`` in mid-traffic with the link models reset by ``rst_n``, then bit-exact traffic and a transfer in the first cycle after the reset
-     - not yet run
+     - run: ``test=reset_core`` passes (commit 909f643)
    * - DR7
      - Unit gates open only with work in flight, so during a synchronous reset the queue pointers and loader counters behind them are never clocked and keep random values, and ``ext_valid`` is X in the four-state run.
      - serious
      - Every clock-gate enable includes its domain's synchronized reset, and each reset is held at least 8 cycles.
      - four-state Icarus run with no control output X after reset, and gate-level runs from random initial states
-     - not yet run
+     - partly run: the four-state run passes and fails on its fault (commit 909f643); gate-level runs from random starts pass on the synthesized netlist, not yet on a final netlist
    * - DR8
      - At 54% utilization the die is about 197 x 152 um, so extrinsic bank 0 at x 183 to 200 and the north row at y 71 to 155 lay outside it, while 200 x 155 um gives only 52%.
      - serious
      - Die of about 197 x 152 um, macro positions derived from the die edges, and 10 um clearances or back-to-back abutment.
      - floorplan check script in CI (utilization, outline, macro legality and clearances, keep-out)
-     - not yet run
+     - run: floorplan check passes on the trial placement (run r05)
    * - DR9
      - Facing west, the 139 pins of the boundary SRAM look into a 3.3 um slot against the back of metric SRAM 2, where no cell fits.
      - serious
      - Boundary SRAM in MY, abutting metric SRAM 2 back to back, with its pins facing east toward engines 1 and 3.
      - global-route overflow report of the trial placement
-     - not yet run
+     - run: no overflow in the global-route estimate after placement (run r05); detailed routing not yet run
    * - DR10
      - In a second pass ``post_valid`` drops for one cycle, the posterior queue empties, the prior unit's gate closes, and the queue can no longer take the next beat, so the slice deadlocks. The output queue locks the same way with ``ext_ready`` low.
      - serious
      - The link side of each queue is clocked by the link handshake, never by the pipeline advance.
      - ``test=stalls`` with random valid and ready on every link
-     - not yet run
+     - run: ``test=stalls`` with two seeds passes (commit 909f643)
    * - DR11
      - The clock pin at the center of the north edge (x = 100 um) lies on metric SRAM 1, which touches that edge.
      - minor
      - Clock pin at about x = 116 um, just east of metric SRAM 1.
      - floorplan check script (pin sides and positions)
-     - not yet run
+     - run: floorplan check passes with the clock pin at x = 137.05 um of a 232.774 um die (run r05)
    * - DR12
      - With a synchronized reset, ``met_ready`` and ``post_ready`` stay high for up to three edges after ``rst_n`` falls, so the statement that they are low while it is asserted was false.
      - minor
      - The specification states the three-edge window, and beats taken in it are dropped with the groups.
      - ``test=reset_core``
-     - not yet run
+     - run: ``test=reset_core`` passes (commit 909f643)
    * - DR13
      - The extrinsic write buffer of the plan never holds an entry. The prior unit reads in cycles with an odd forward offset and the output unit writes in cycles with an even one, so a write never meets a read, and the buffer and its arbiter are logic that no input can reach. Line coverage of the bench showed the buffer's branches unreached.
      - minor
      - Buffer and arbiter removed. An assertion in the extrinsic store fails any simulation in which a read and a write fall in one cycle.
      - every bench run (the assertion) and ``test=stalls``
-     - not yet run
+     - run: the assertion holds in all nine bench runs (commit 909f643)
    * - DR14
      - At power-up the core reset can end before the ``clk_reg`` side of the register port has been reset. The core then samples the port's request flop in its power-up state and may perform an access with a random address and data, such as a write of ``run``.
      - serious
      - The interface requires both resets to be held for at least 8 ``clk_reg`` cycles at power-up, so the port is reset before the core leaves reset.
      - four-state run (tests/fourstate), which fails with a core reset of 12 ``clk`` cycles and passes with 96
-     - not yet run
+     - run: four-state run passes with the specified power-up reset (commit 6275cce)
+
