@@ -18,7 +18,7 @@ The outline follows from the synthesized cell area: 11,367 um2 of cells, 950 um2
 
 The recursion loop of the ACS, which the design review's finding DR2 put at risk with the restart select, has 34.8 ps of slack. The worst paths run from the forward stage's tag through the reversal buffer's entry address (the direction select and 15 - j), a 16-way read multiplexer with fanouts of 33 and 51, and the backward branch adders, to the backward branch registers (-19.8 ps).
 
-Two ways of forming the buffer address a cycle ahead were tried and not kept. A registered one-hot select with an AND-OR read multiplexer passed the bench but added about 1,000 cells to each engine, and a registered binary address added about 1,700, against 14,206 before. Both runs were stopped before placement, so their timing was not measured. The address path stays as it was for the trial netlist.
+Two ways of forming the buffer address a cycle ahead were tried and not kept. A registered one-hot select with an AND-OR read multiplexer passed the bench but added about 1,000 cells to each engine, against 14,206 before. Its global placement brought the clk group to +10.7 ps but the recursion loop down to +2.0 ps. A registered binary address added about 1,700 cells to each engine, and its run was stopped after synthesis. The address path stays as it was for the trial netlist.
 
 The CI run of the same commit, through global placement only, gave -33.0 ps (TNS -213.0 ps) with the recursion loop at +35.7 ps, in 15 minutes of flow time. In a placement of the one-hot variant, ``repair_design`` buffered ``scan_en`` to its 12,000 SE pins as one chain of about 25 buffers, 1.64 ns long, which broke the one-period bound to the ``clk_reg`` flops. The scan enable needs a buffer tree and its own timing in the flow before the clock tree is built.
 
