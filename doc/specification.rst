@@ -342,9 +342,11 @@ The throughput is measured between the last third-pass beat of group g and the l
 Floorplan and clocking
 ----------------------
 
-The die is a rectangle of width W = 1.3 H, sized for 54% utilization of cells and macros. The SRAMs are 16.72 x 84 um (256x128) and 16.72 x 42 um (256x64), so six large and one small take 6 x 1,404.5 + 702.2 = 9,129 um2. With about 7,000 um2 of cells after scan and clock tree the core needs 16,130 / 0.54 = 29,870 um2, which gives H = 151.6 um and W = 197.1 um, about 197 x 152 um. The outline is fixed from the measured cell area at RTL freeze, and every position below is derived from the die edges so that it moves with the outline.
+The die is a rectangle of width W = 1.3 H, sized for 54% utilization of cells and macros. The SRAMs are 16.72 x 84 um (256x128) and 16.72 x 42 um (256x64), so six large and one small take 6 x 1,404.5 + 702.2 = 9,129 um2. With about 7,000 um2 of cells after scan and clock tree the core needs 16,130 / 0.54 = 29,870 um2, which gives H = 151.6 um and W = 197.1 um, about 197 x 152 um in the plan. The outline is fixed from the measured cell area at RTL freeze, and every position below is derived from the die edges so that it moves with the outline.
 
-Every SRAM has its pins on one long side on M4 and stays unrotated (R0 or MY), so the pins are reached in the preferred direction. Two 84 um SRAMs cannot share a column in a 152 um die. The six large ones therefore alternate between a north row touching the north edge (y from H - 84 to H) and a south row touching the south edge (y from 0 to 84), each in its own x range. Macros either abut back to back or leave at least 10 um to each other, to the keep-out and to the die edge, so that no strip of rows is left that the placer cannot reach. The keep-out for the thermal and process monitor is 14 x 14 um centered at X_k = 0.4 W and 0.6 H, which is x 71.8 to 85.8 and y 84.0 to 98.0 um. The macros next to it are placed from X_k, and the rest from them or from the east edge.
+Every SRAM has its pins on one long side on M4 and stays unrotated (R0 or MY), so the pins are reached in the preferred direction. Two 84 um SRAMs cannot share a column in a die of 152 to 179 um. The six large ones therefore alternate between a north row touching the north edge (y from H - 84 to H) and a south row touching the south edge (y from 0 to 84), each in its own x range. Macros either abut back to back or leave at least 10 um to each other, to the keep-out and to the die edge, so that no strip of rows is left that the placer cannot reach. The keep-out for the thermal and process monitor is 14 x 14 um centered at X_k = 0.4 W and 0.6 H, which is x 86.1 to 100.1 and y 100.4 to 114.4 um on the trial die. The macros next to it are placed from X_k, and the rest from them or from the east edge.
+
+The trial netlist has 12,000 um2 of cells after scan (run r05 of runs/), so with the 12% allowance for the tree and repair the core is 41,790 um2 and the die 232.774 x 179.040 um, rounded to whole rows. Each macro's west edge is derived from the keep-out center X_k = 0.4 W and from the die edges, then snapped to the placement grid. The x positions below are those of that die.
 
 .. list-table::
    :header-rows: 1
@@ -357,74 +359,52 @@ Every SRAM has its pins on one long side on M4 and stays unrotated (R0 or MY), s
      - pins face
    * - metric, engine 0
      - north
-     - X_k - 60.84
-     - 17.98 to 34.70
+     - X_k - 60.44
+     - 32.62 to 49.34
      - MY
      - east, engine 0
    * - metric, engine 2
      - south
-     - X_k - 33.92
-     - 44.90 to 61.62
+     - X_k - 33.72
+     - 59.35 to 76.07
      - R0
      - west, engine 2
    * - boundary
      - south, y 0 to 42
-     - X_k - 17.20
-     - 61.62 to 78.34
+     - abutting metric SRAM 2
+     - 76.07 to 92.79
      - MY
      - east, engines 1 and 3
    * - metric, engine 1
      - north
-     - X_k + 17.20
-     - 96.02 to 112.74
+     - X_k + 17.00
+     - 110.16 to 126.88
      - MY
      - east, engine 1
    * - metric, engine 3
      - south
-     - X_k + 46.40
-     - 125.22 to 141.94
+     - X_k + 43.72
+     - 136.89 to 153.61
      - R0
      - west, engine 3
    * - extrinsic bank 1
      - south
-     - X_k + 63.12
-     - 141.94 to 158.66
+     - abutting metric SRAM 3
+     - 153.61 to 170.33
      - MY
      - east, output and prior units
    * - extrinsic bank 0
      - north
      - W - 16.72
-     - 180.33 to 197.05
+     - 216.05 to 232.77
      - R0
      - west, output and prior units
 
-Metric SRAM 2 and the boundary SRAM abut back to back, as do metric SRAM 3 and extrinsic bank 1. The two rows overlap in y from 67.6 to 84.0 um, so a north and a south macro must also keep 10 um apart in x. The closest spacings are:
+Metric SRAM 2 and the boundary SRAM abut back to back, as do metric SRAM 3 and extrinsic bank 1. Metric SRAMs 0 and 2, metric SRAM 2 and the keep-out, the keep-out and metric SRAM 1, and metric SRAMs 1 and 3 are each 10 um apart in x, which is the least clearance. The north row starts at y = 95.04 um and the south row ends at y = 84 um, so the rows are 11 um apart, and the floorplan check measures every spacing on the placed database. The plan's table, written for a 197 um die, placed metric SRAM 3 5.3 um from extrinsic bank 1 and metric SRAM 2 4.1 um from the keep-out, which is why the positions are derived from the keep-out.
 
-.. list-table::
-   :header-rows: 1
+The engines sit beside their SRAMs around the keep-out, the loader is at the west edge, and the output and prior units are between the two extrinsic banks at the east.
 
-   * - between
-     - spacing (um)
-   * - west edge and metric SRAM 0
-     - 17.98
-   * - metric SRAM 0 and metric SRAM 2
-     - 10.20
-   * - metric SRAM 2 and the keep-out
-     - 10.20
-   * - the keep-out and metric SRAM 1
-     - 10.20
-   * - metric SRAM 1 and metric SRAM 3
-     - 12.48
-   * - extrinsic bank 1 and extrinsic bank 0
-     - 21.67
-   * - boundary SRAM and the north row
-     - 25.58
-   * - boundary SRAM and the keep-out
-     - 41.95
-
-The offsets from X_k hold for any outline, and the spacings to the west edge and between the extrinsic banks stay above 10 um for W of at least 178 um. Positions are snapped to the placement grid before the floorplan check measures them. The engines sit beside their SRAMs around the keep-out, the loader is at the west edge, and the output and prior units are between the two extrinsic banks at the east.
-
-The keep-out has a hard placement blockage, no rows, and routing blockages on M1 to M4, so the followpin rails stop at its edges. The metric pins sit in the middle of the west edge. The LDPC pins are on the east edge below extrinsic bank 0 (y below H - 84). The register, scan, clock and reset pins are on the north edge in the gap between metric SRAM 1 and extrinsic bank 0 (x from 112.7 to 180.3 um).
+The keep-out has a hard placement blockage, no rows, and routing blockages on M1 to M4, so the followpin rails stop at its edges. The metric pins sit in the middle of the west edge. The LDPC pins are on the east edge below extrinsic bank 0 (y below H - 84). The register, scan, clock and reset pins are on the north edge in the gap between metric SRAM 1 and extrinsic bank 0 (x from 126.9 to 216.1 um on the trial die), with ``clk`` at x = 137.1 um, the plan's 116 um of 197 scaled to the die.
 
 Signals are routed on M2 to M7. The power grid is followpin rails on M1 and M2 and a mesh of M8 horizontal and M9 vertical straps, with via stacks down to the rails and, over each SRAM, down to its M4 supply pins. The IR analysis feeds each rail at the chip's bumps, modelled as source points on the M9 straps under each bump of a 50 um grid per rail, with the VDD and VSS grids offset by half a pitch. The SRAMs are counted at 1.6 mW (256x128) and 0.9 mW (256x64). Static drop must stay within 3% on each rail.
 
