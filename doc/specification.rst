@@ -408,4 +408,4 @@ The keep-out has a hard placement blockage, no rows, and routing blockages on M1
 
 Signals are routed on M2 to M7. The power grid is followpin rails on M1 and M2 and a mesh of M8 horizontal and M9 vertical straps, with via stacks down to the rails and, over each SRAM, down to its M4 supply pins. The IR analysis feeds each rail at the chip's bumps, modelled as source points on the M9 straps under each bump of a 50 um grid per rail, with the VDD and VSS grids offset by half a pitch. The SRAMs are counted at 1.6 mW (256x128) and 0.9 mW (256x64). Static drop must stay within 3% on each rail.
 
-The clock enters at the north edge at about x = 116 um, just east of metric SRAM 1 and near the center of the register mass. The tree is built with M5 wire parasitics, and the SRAM clock pins hang on the register tree rather than on a separate macro tree. The registers at the ports must receive the clock within 30 ps of their mean arrival. Cells are RVT first, with LVT and SLVT only where timing needs them, and SLVT at most 32% of cells.
+The clock enters at the north edge at 0.59 W (x = 137.1 um on the trial die, 116 um of the plan's 197), just east of metric SRAM 1 and near the center of the register mass. The tree is built with M5 wire parasitics, and the SRAM clock pins hang on the register tree rather than on a separate macro tree. The registers at the ports must receive the clock within 30 ps of their mean arrival. Cells are RVT first, with LVT and SLVT only where timing needs them, and SLVT at most 32% of cells.
