@@ -34,9 +34,9 @@ proc read_flow_constraints {} {
   read_constraints constraints/func.sdc
   unset_case_analysis [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
-  # scan_en changes only between shift and capture, so it gets the 10 ns shift period, which also
-  # takes its paths into clk_reg flops out of the one-period bound between the clocks
-  set_max_delay 10000 -from [get_ports scan_en]
+  # scan_en changes only between shift and capture, at the 10 ns shift period
+  set_multicycle_path 8 -setup -from [get_ports scan_en]
+  set_multicycle_path 7 -hold -from [get_ports scan_en]
 }
 
 proc check_constraints {{checks {}}} {
