@@ -23,3 +23,6 @@ Two ways of forming the buffer address a cycle ahead were tried and not kept. A 
 The CI run of the same commit, through global placement only, gave -33.0 ps (TNS -213.0 ps) with the recursion loop at +35.7 ps, in 15 minutes of flow time. In a placement of the one-hot variant, ``repair_design`` buffered ``scan_en`` to its 12,000 SE pins as one chain of about 25 buffers, 1.64 ns long, which broke the one-period bound to the ``clk_reg`` flops. The scan enable needs a buffer tree and its own timing in the flow before the clock tree is built.
 
 The worst slack lies within the 62 ps (5% of the period) that the trial netlist allows. Hold, the clock tree and routing were not run.
+
+The flow frees ``scan_en`` from its case analysis so that shift paths are repaired, and bounds it with a multicycle of 8 to the 10 ns shift period. A variant that bounds it with a 10 ns maximum delay instead, which also covers its paths into ``clk_reg`` flops, passed the CI target in 14 minutes and gave -56.2 ps (TNS -1,752.5 ps, 59 endpoints, all on the buffer read path) after detailed placement, with the recursion loop at +22.1 ps and one metric-link path at -2.6 ps (``met_valid`` through eight gates to ``met_ready`` after its 650 ps budget). It is not committed. The same placement moved by 35 ps between the two scan enable constraints, so the worst slack of this netlist should be read as -20 to -56 ps until the address path and the scan enable tree are fixed.
+
