@@ -26,6 +26,7 @@ Figures come from the runs named in the last column, on the commit given there.
 
 - The synthesized netlist has 87,783 cells against the 52,000 of the statement of work (r01). The specification's limits give 104,000 cells as the planned size, which the size check uses. Both figures are listed in signoff/pending.
 - No routed layout exists, so every layout, deck, timing and power check of the sign-off tool is still open.
+- The worst placed paths are the reversal buffer's read address in each engine and `met_valid` to `met_ready`; placed slack moved between -20 and -56 ps with the flow's scan enable constraint, and the scan enable net needs a buffer tree (r05).
 - Three mutants survive the draw; they change nothing that a test at the ports can see (r04).
 
 ## Use
