@@ -66,7 +66,10 @@
       "+test=stalls +seed=2",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=registers"
+      "+test=registers",
+      "+test=pass_gaps",
+      "+test=ldpc_hold",
+      "+test=reset_crossing"
     ]
   },
   "spec": "doc/specification.rst",

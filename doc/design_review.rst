@@ -1,7 +1,7 @@
 Design review
 =============
 
-The slice architecture was reviewed against the statement of work before any design work, by reading only. The review worked concrete cases through the plan, recomputed its budgets and reported only faults that it could show with a failing case. The plan was then changed as stated below, and no requirement was relaxed. Findings DR13 and DR14 came later, from the coverage report and the four-state run, and changed the plan in the same way. Each finding names the test or run that covers it, and the last column states whether that coverage has run.
+The slice architecture was reviewed against the statement of work before any design work, by reading only. The review worked concrete cases through the plan, recomputed its budgets and reported only faults that it could show with a failing case. The plan was then changed as stated below, and no requirement was relaxed. Findings DR13 and DR14 came later, from the coverage report and the four-state run, and changed the plan in the same way. Findings DR15 to DR17 came from a second review of the plan. Each finding names the test or run that covers it, and the last column states whether that coverage has run.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ The slice architecture was reviewed against the statement of work before any des
    * - DR5
      - The core performs a write of ``run`` = 1 and raises its completion, then ``rst_n`` clears the core side while ``reg_req`` is still high. The core performs the write again after the reset, and ``reg_ack`` can fall and rise within one request.
      - serious
-     - The handshake phase lives on the ``clk_reg`` side, which withdraws its request when the completion arrives and holds ``reg_ack`` until ``reg_req`` falls. The core's completion flag is cleared only by a low request, never by ``rst_n``.
+     - The handshake phase lives on the ``clk_reg`` side, which withdraws its request when the completion arrives and holds ``reg_ack`` until ``reg_req`` falls. The core's done flag, which marks a performed access, is cleared only by a low request and never by ``rst_n``. The completion flag is reset and follows the request again after the reset.
      - ``test=reset_core`` with ``rst_n`` pulsed inside a register access at each handshake phase
      - run: ``test=reset_core`` passes (commit 909f643)
    * - DR6
@@ -97,4 +97,21 @@ The slice architecture was reviewed against the statement of work before any des
      - The interface requires both resets to be held for at least 8 ``clk_reg`` cycles at power-up, so the port is reset before the core leaves reset.
      - four-state run (tests/fourstate), which fails with a core reset of 12 ``clk`` cycles and passes with 96
      - run: four-state run passes with the specified power-up reset (commit 6275cce)
-
+   * - DR15
+     - The boundary SRAM has fixed access offsets and no arbiter. Pass 1 of group A ends its last forward step in cycle 0 and writes the boundaries of its window 15 in cycles 19 and 20. Pass 2 of group B, following at once, reads its window-0 boundaries in cycles 14 and 15. If B's first posterior beat comes 5 cycles late and B starts 5 cycles late, the read falls in cycles 19 and 20 and meets the write.
+     - serious
+     - None needed. A pass starts only on a window boundary of the running window counter, so a late posterior beat delays it by whole windows and the offsets hold. Interface states the resulting start times at the ports, and the boundary SRAM text says why no change of pass can move a read onto a write.
+     - ``test=pass_gaps``, which offers the first posterior beat of 192 passes from 8 cycles early to 39 cycles late after each change from pass 0 to 1, 1 to 1, 1 to 2 and 2 to 2
+     - run: passes bit-exactly with every start on the window grid (RTL of commit 909f643). It failed with two sequencer faults applied by hand and not kept as fault patches: a posterior pass allowed to start in any idle cycle, and two queued beats needed to start one.
+   * - DR16
+     - The decoder's buffering was unspecified. A decoder with room for two groups lowers ``ext_ready`` when full. The first passes of groups A and B fill it, the sequencer starts the first pass of group C, the output queue fills and every engine stalls. The slice then takes only the beats of A's frame that its posterior queue holds, because the second pass of A waits for the end of C's pass, which waits for ``ext_ready``.
+     - serious
+     - Interface requires that ``ext_ready`` never depends on the acceptance of posterior beats. That needs room for 4 x 256 extrinsic beats, each freed when the posterior beat of its position is accepted, or five frames if a frame is freed only at its last posterior beat.
+     - the LDPC model's room check in every bench run, and ``test=ldpc_hold``, in which the model returns no posterior frame until all groups wait for one
+     - run: passes with room for four groups. With ``+ldpc_room=3`` the room check fails, and with the check taken out a model with room for two or three groups deadlocks the slice (RTL of commit 909f643).
+   * - DR17
+     - The core writes ``run`` and raises its completion, which needs two to three ``clk_reg`` cycles to cross and withdraw the internal request. ``rst_n`` falls in that interval for the minimum of 8 cycles. If the reset clears the completion while the request is still high, the core writes ``run`` again after the reset. If the completion is not reset, it can be acknowledged during the reset.
+     - serious
+     - The done flag keeps a performed access through the reset (DR5). Interface states that such an access is acknowledged exactly once, possibly while ``rst_n`` is still low, is not performed again, and that the reset clears its effect, so ``run`` reads 0 afterwards.
+     - ``test=reset_crossing``, with the 8-cycle reset falling in each ``clk`` cycle across a write of ``run``, a read of ``control`` and a write of ``config``
+     - run: passes (RTL of commit 909f643). 23 of 80 resets fell between a performed write of ``run`` and its ``reg_ack``, and 8 of those writes were acknowledged while ``rst_n`` was low.

@@ -182,12 +182,18 @@ After pass 0 and pass 1 of a group, the LDPC decoder returns a posterior frame f
 
 The slice accepts no beat of a posterior frame before the last extrinsic beat of the group's previous pass has been transferred. ``post_ready`` is low while no pass is awaiting posteriors.
 
+The LDPC decoder must never make ``ext_ready`` depend on ``post_ready`` or on the slice accepting posterior beats. It may lower ``ext_ready`` for its own work, but it must take every extrinsic beat of every pass while its posterior beats wait. Every slot can hold a group that waits for its posterior frame, and the group whose frame is being returned sends its next pass while the slice is still taking that frame. The decoder therefore needs room for 4 x 256 beats of first- and second-pass extrinsics, where a beat holds its place from its transfer until the posterior beat of the same group and position has been accepted. A decoder that frees a frame only when its last posterior beat has been accepted needs room for five frames.
+
+With less room the two blocks can deadlock. The first passes of groups A and B fill a decoder with room for two frames, and the slice starts the first pass of group C, whose beats the decoder refuses. The output queue fills and every engine stalls. The decoder offers A's posterior frame, but the slice takes only the beats that its posterior queue can hold, because the second pass of A can start only after the pass of C ends, and that pass waits for ``ext_ready``.
+
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 With the LDPC decoder neither stalling ``ext_ready`` nor starving ``post_valid``, and metric groups offered in time, the slice starts passes back to back and sends ``N`` x 256 symbols every 768 cycles on average, which is 1.067 G symbols/s at 800 MHz with four engines.
 
 Under the same conditions, the extrinsic of a symbol is transferred within 42 cycles of the clock edge at which the slice reads the metric word that holds the symbol from its metric memory. The read is internal, so the bound is measured by the project's own latency check.
+
+A pass starts only on a boundary of the slice's 16-cycle window grid, which advances in every cycle in which the slice does not stall, whether or not a pass runs. A pass that had to wait therefore starts whole windows late and never a few cycles late. When neither link stalls the slice, the first beat of a pass leaves 256 + 16m cycles after the first beat of the pass before it, with m >= 0 idle windows. For a pass that consumes posteriors and is not preceded by a first pass that the slice starts meanwhile, let t be the edge at which its first posterior beat is transferred, counted from the edge at which the last beat of the pass before it is transferred. Then m = 0 if t <= -29, and m = ceil((t + 29) / 16) otherwise.
 
 Register port
 -------------
@@ -271,7 +277,7 @@ The following internal resources have more than one user. None of them affects t
      - reads and writes fall in cycles of opposite parity in the window, so they never meet. A position's old extrinsic is always read before its new one is written, because the read precedes the position's forward step and the write follows its backward step.
    * - boundary memory
      - engine pair read, engine pair write
-     - reads and writes run at fixed offsets in each window and never fall in the same cycle. A pass reads the boundaries that the previous pass of the same group wrote and writes those of the next pass, and a window's boundary is read before the same pass overwrites it.
+     - reads and writes run at fixed offsets in each window and never fall in the same cycle. A pass that waits starts whole windows late (section Throughput and latency), so the offsets also hold across every change of pass. A pass reads the boundaries that the previous pass of the same group wrote and writes those of the next pass, and a window's boundary is read before the same pass overwrites it.
    * - control register ``run``
      - register write, loader sampling
      - as stated under concurrent events.
@@ -291,7 +297,9 @@ Core reset
 
 - ``met_ready``, ``post_ready`` and ``ext_valid`` fall within three rising edges of ``clk`` after ``rst_n`` falls and stay low until the reset has ended. Beats transferred in those edges are dropped, together with every group, posterior and extrinsic in flight.
 - the registers return to their reset values, so ``run`` is 0, every slot is free and the counters are 0.
-- a register access is not acknowledged. An access that the core had not performed when the reset began is performed once after the reset, on the reset values. An access that the core had already performed is acknowledged after the reset and is not performed again.
+- no register access is performed. An access that the core had not performed when the reset acted is performed once after the reset, on the reset values, and acknowledged then. An access that the core had performed before the reset acted is acknowledged exactly once and is never performed again. Its ``reg_ack`` rises within three rising edges of ``clk_reg`` after ``rst_n`` falls if its completion was already crossing to ``clk_reg``, and otherwise after the reset. The reset clears what such an access wrote, so a write of ``run`` performed before the reset leaves ``run`` at 0, and a read returns the value from before the reset.
+
+An access whose ``reg_req`` rises after ``rst_n`` falls, or less than 4 ns before, is always performed after the reset, because ``reg_req`` is captured at an edge of ``clk_reg`` and then crosses to ``clk``. For a request that reaches the core near the edge at which the reset acts, the synchronizers decide which of the two cases applies, and only the outcome (the acknowledge once, and the value of ``run`` or the read data) shows it.
 
 After the reset, every link restarts empty: the metric link at a group boundary with slot 0 next, and the posterior link with no frame expected. The first transfer that the slice can accept after the reset is a register access, in the first ``clk_reg`` cycle. ``met_ready`` rises only after ``run`` has been written to 1, and ``post_ready`` only after a pass 0 has been sent.
 

@@ -27,7 +27,7 @@ The sequencer runs passes back to back. The forward recursion of the next pass s
 2. the first pass of the oldest loaded group that has not started,
 3. no pass. The window counter keeps running and the choice is made again at the end of every window, so the engines always start a pass on a window boundary.
 
-Posterior passes go first because the LDPC decoder holds their frames until the slice takes them. The posterior order is the order in which first and second passes finished. A pass has finished when its last beat has been transferred and its extrinsic words have been written. Posterior beats of a group are accepted only after its pass has finished, so ``post_ready`` is low while no finished pass awaits its frame. A pass that consumes posteriors takes one beat per position, at its prior subtraction.
+Posterior passes go first because the LDPC decoder holds their frames until the slice takes them. The sequencer also starts first passes while other groups wait for their frames, so it relies on the decoder taking extrinsic beats whatever happens on the posterior link (Interface, section Posterior link). If the decoder stopped taking them until the slice had accepted a posterior frame, the output queue would fill, every engine would stall, and the pass that needs that frame could never start (Design review, finding DR16). The posterior order is the order in which first and second passes finished. A pass has finished when its last beat has been transferred and its extrinsic words have been written. Posterior beats of a group are accepted only after its pass has finished, so ``post_ready`` is low while no finished pass awaits its frame. A pass that consumes posteriors takes one beat per position, at its prior subtraction.
 
 With the link partners keeping up, four groups rotate through twelve passes with no idle cycle. If the posterior queue has no beat for the next position, or the output queue has no room, every engine stalls together.
 
@@ -249,7 +249,7 @@ The engines read only slots whose group is fully loaded, and the loader writes o
 
 The first pass writes the extrinsic banks and reads nothing. The second reads and writes, and the third reads only. A word is written once its even position has left the LLR lanes. A read and a write never fall in the same cycle, so the banks need no arbiter. The prior unit reads in the cycles in which the issue stage holds an even position, which are the cycles with an odd forward offset j, while the output unit writes in the cycle after the LLR lanes deliver an even position, which is a cycle with an even j. The tags of all stages advance together, so the two parities hold through stalls and pass switches. An assertion in the extrinsic store checks it in every simulation. The old extrinsic of a position is always read before the new one is written, because its read precedes the forward step and its write follows the backward step of the same pass. A later pass of the same group reads only after the pass before it has finished.
 
-The boundary SRAM holds 3 x 8 bits per engine, so two engines share one 64-bit word. Its accesses sit at fixed forward offsets j of every window. Engine pair p reads at j = 2 + p the start vector of the window that the forward recursion is running, which the backward recursion loads at the end of the next window's first cycle. Pair p writes at j = 8 + p the boundary beta_16v that the backward recursion of window v captured at the end of j = 0, into window v - 1 under the slot of its own pass. Reads and writes therefore never fall in the same cycle. A window's boundary is read before the same pass overwrites it, because the write into window v - 1 comes three windows after the same pass read it. First passes read nothing, third passes write nothing, and window 15 reads nothing. Four engines use 128 words and five use 192.
+The boundary SRAM holds 3 x 8 bits per engine, so two engines share one 64-bit word. Its accesses sit at fixed forward offsets j of every window. Engine pair p reads at j = 2 + p the start vector of the window that the forward recursion is running, which the backward recursion loads at the end of the next window's first cycle. Pair p writes at j = 8 + p the boundary beta_16v that the backward recursion of window v captured at the end of j = 0, into window v - 1 under the slot of its own pass. Reads and writes therefore never fall in the same cycle. This holds across every change of pass, because a pass starts only on a window boundary of the running window counter, so a pass whose first posterior beat or metric group comes late starts whole windows late with the same offsets (Design review, finding DR15). A window's boundary is read before the same pass overwrites it, because the write into window v - 1 comes three windows after the same pass read it. First passes read nothing, third passes write nothing, and window 15 reads nothing. Four engines use 128 words and five use 192.
 
 Clocks, resets and modes
 ------------------------
@@ -286,7 +286,7 @@ Every crossing between ``clk`` and ``clk_reg`` passes through a ``dsd_sync`` or 
 
 The phase of the register handshake is kept on the ``clk_reg`` side (Design review, finding DR5). That side raises an internal request only when ``reg_req`` is high and the returned completion is low, and holds address, write enable and data in registers. After its own reset it first waits until it has seen ``reg_req`` low. The request reaches ``clk`` through one ``dsd_sync``. The core performs the access in the cycle in which the synchronized request is high, its done flag is low and the core is out of reset, and loads the read data into a holding register in that cycle. The done flag and a completion flag both follow the synchronized request one cycle later. The completion returns through a second ``dsd_sync``. On seeing it the ``clk_reg`` side withdraws its request at once, takes the read data, raises ``reg_ack`` and holds it until ``reg_req`` falls.
 
-The completion flag is reset by ``rst_n``, but the done flag keeps its value through a core reset for as long as the synchronized request stays high, and the request synchronizer and the read-data register have no reset. A core reset between an access and the return of its completion would otherwise clear the done flag while the request is still high, and the access would be performed a second time. An access already performed is therefore acknowledged after the reset and not repeated, and a pending one is performed once after it. The done flag is defined at power-up because ``rst_reg_n`` clears the request, and the flag clears while the synchronized request is low.
+The completion flag is reset by ``rst_n``, but the done flag keeps its value through a core reset for as long as the synchronized request stays high, and the request synchronizer and the read-data register have no reset. A core reset between an access and the return of its completion would otherwise clear the done flag while the request is still high, and the access would be performed a second time. An access already performed is therefore acknowledged once and not repeated, and a pending one is performed once after the reset. A completion that has entered the ``clk_reg`` synchronizer before the reset cleared the flag still raises ``reg_ack``, which can then rise while ``rst_n`` is low (Design review, finding DR17). Otherwise the completion flag rises again after the reset, because it follows the synchronized request. The done flag is defined at power-up because ``rst_reg_n`` clears the request, and the flag clears while the synchronized request is low.
 
 In the ``shift`` mode the tester drives both clock ports from one 100 MHz source and holds ``scan_en`` at 1. ``scan_en`` is the test enable of every ``dsd_clock_gate``, so every gate passes the clock. ``scan_en`` is 0 in the ``func`` mode.
 
@@ -336,6 +336,17 @@ The testbench is written from this specification and Interface, and checks every
    * - ``test=registers``
      - every register and address, accesses that meet loader and sequencer events
      - values as in Interface, section Registers
+   * - ``test=pass_gaps``
+     - 96 groups, two loaded at a time, no stalls. The first posterior beat of each pass comes 8 cycles early to 39 cycles late in steps of one cycle, for each change from pass 0 to 1, 1 to 1, 1 to 2 and 2 to 2
+     - all beats match, and every pass starts after the idle windows given in Interface, section Throughput and latency
+   * - ``test=ldpc_hold``
+     - 12 groups. The LDPC model returns no posterior frame until every group in the slice waits for one, with random ``ext_ready`` and long stalls
+     - all beats match, and all four groups wait together at least six times
+   * - ``test=reset_crossing``
+     - ``rst_n`` held for 8 cycles, falling in each ``clk`` cycle from before the request to after ``reg_ack`` of a write of ``run``, a read of ``control`` and a write of ``config``
+     - one ``reg_ack`` per access, ``run`` and the read data as in Interface, section Core reset, at least one reset between a performed access and its ``reg_ack``, then matching traffic
+
+The bench's LDPC model takes extrinsic beats independently of its posterior link and has the room that Interface, section Posterior link, requires. Every run fails if the model would need more, and ``test=ldpc_hold`` fails with ``+ldpc_room=3`` (room for three frames).
 
 The throughput is measured between the last third-pass beat of group g and the last third-pass beat of group g + k, with k a multiple of four and at least eight, as k x N x 256 symbols over that time (Design review, finding DR1). The third passes leave in bursts within the rotation, so a window that starts or ends at another event misstates the rate. A short four-state simulation in Icarus checks that no control output is X after reset.
 

@@ -13,7 +13,11 @@ module dsd_slice_tb;
   localparam int QUEUE_DEPTH = 16;
   localparam int MAX_GROUPS = 256;
   localparam int ACK_LIMIT = 400;
+  localparam real RESET_FIRST_NS = 4.0;
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
+  localparam int GAP_FIRST = -8;
+  localparam int GAP_COUNT = 48;
+  localparam int GAP_KINDS = 9;
   localparam logic [15:0] CONFIG_VALUE = 16'((SLOTS << 4) | N);
 
   logic clk = 1'b0;
@@ -88,12 +92,16 @@ module dsd_slice_tb;
   int carrier_budget = 0;
   int carrier_interval = 0;
   int carrier_valid_percent = 100;
+  int carrier_in_flight = SLOTS;
   longint carrier_next_start = 0;
   int ldpc_latency_min = 200;
   int ldpc_latency_max = 200;
   int post_valid_percent = 100;
   int ext_ready_percent = 100;
   bit long_stalls = 1'b0;
+  int ldpc_room_frames = SLOTS;
+  bit ldpc_hold = 1'b0;
+  bit gap_sweep = 1'b0;
 
   // core clock domain state
   longint cycle = 0;
@@ -114,6 +122,19 @@ module dsd_slice_tb;
   int frame_count = 0;
   int post_beat = 0;
   int ext_stall_left = 0;
+  int ldpc_held = 0;
+  int hold_batch = 0;
+  int hold_rounds = 0;
+
+  // posterior frames delayed by the gap sweep
+  bit frame_timed [QUEUE_DEPTH];
+  int frame_offset [QUEUE_DEPTH];
+  longint frame_reference [QUEUE_DEPTH];
+  longint last_start = NEVER;
+  int last_start_pass = 0;
+  int gap_step [GAP_KINDS];
+  int gap_windows [GAP_KINDS][GAP_COUNT];
+  int gap_late_starts = 0;
 
   int slot_group [SLOTS];
   int slot_index [SLOTS];
@@ -156,6 +177,12 @@ module dsd_slice_tb;
   bit ack_prev = 1'b0;
   int ack_rises = 0;
   bit req_held_through_reset = 1'b0;
+
+  // event times of one register access under a core reset
+  realtime request_time = 0.0;
+  realtime ack_time = 0.0;
+  realtime reset_fall_time = 0.0;
+  realtime reset_rise_time = 0.0;
 
   function automatic void fail(string reason);
     if (!failed)
@@ -220,6 +247,8 @@ module dsd_slice_tb;
     ext_waiting = 1'b0;
     met_ready_allowed = run_request_pending;
     watch_met_ready = 1'b0;
+    ldpc_held = 0;
+    last_start = NEVER;
     clear_first_group_events();
   endfunction
 
@@ -233,6 +262,8 @@ module dsd_slice_tb;
     frame_count = 0;
     post_beat = 0;
     ext_stall_left = 0;
+    ldpc_held = 0;
+    hold_batch = 0;
   endfunction
 
   // per-edge link checks
@@ -246,6 +277,12 @@ module dsd_slice_tb;
         fail("met_ready high after core reset before run was written");
       if (ext_valid && !(slot_busy[ext_slot] && slot_loaded[ext_slot]))
         fail($sformatf("ext_valid for slot %0d, which holds no loaded group (pass %0d pos %0d)", ext_slot, ext_pass, ext_pos));
+
+      // the decoder model frees room only as posterior beats are accepted, so running out of it
+      // would tie ext_ready to posterior acceptance
+      if (ext_valid && ext_pass < 2 && ldpc_held >= ldpc_room_frames * 256)
+        fail($sformatf("LDPC decoder model holds %0d beats, its room of %0d frames, and would make ext_ready wait for posterior acceptance",
+                       ldpc_held, ldpc_room_frames));
       if (ext_waiting) begin
         if (!ext_valid)
           fail("ext_valid dropped before the beat was taken");
@@ -268,7 +305,70 @@ module dsd_slice_tb;
     frame_pass[tail] = pass;
     frame_index[tail] = slot_index[slot];
     frame_time[tail] = cycle + latency;
+    frame_timed[tail] = 1'b0;
+
+    // the next pass start sets the time
+    if (gap_sweep)
+      frame_time[tail] = cycle + 600;
     frame_count++;
+  endfunction
+
+  function automatic int busy_slots();
+    int count;
+    count = 0;
+    for (int s = 0; s < SLOTS; s++)
+      if (slot_busy[s])
+        count++;
+    return count;
+  endfunction
+
+  // every pass starts on the window grid, so without stalls the first beats of two passes are
+  // 256 + 16m cycles apart. The frame that the next pass needs is offered at an offset from 226
+  // cycles after the first beat of the running pass, the last transfer that still lets the next
+  // pass be chosen at edge E - 5.
+  function automatic void note_pass_start(int pass);
+    longint idle;
+    int windows;
+    int expected;
+    int offset;
+    int kind;
+    int index;
+    if (!gap_sweep)
+      return;
+
+    if (last_start != NEVER) begin
+      idle = cycle - last_start - 256;
+      if (idle < 0 || idle % 16 != 0)
+        fail($sformatf("pass %0d starts %0d cycles after the previous pass, off the window grid", pass, cycle - last_start));
+      if (pass > 0 && frame_count > 0 && frame_timed[frame_head] && frame_reference[frame_head] == last_start) begin
+        offset = frame_offset[frame_head];
+        windows = int'(idle / 16);
+        expected = (offset <= 0) ? 0 : (offset + 15) / 16;
+        if (windows != expected)
+          fail($sformatf("pass %0d after pass %0d: first posterior beat %0d cycles late, %0d windows waited, %0d expected",
+                         pass, last_start_pass, offset, windows, expected));
+        kind = last_start_pass * 3 + pass;
+        gap_windows[kind][offset - GAP_FIRST] = windows;
+        if (offset > 0)
+          gap_late_starts++;
+      end
+    end
+    last_start = cycle;
+    last_start_pass = pass;
+
+    for (int i = 0; i < frame_count; i++) begin
+      index = (frame_head + i) % QUEUE_DEPTH;
+      if (!frame_timed[index] && !(i == 0 && (post_valid || post_beat > 0))) begin
+        kind = pass * 3 + frame_pass[index] + 1;
+        offset = GAP_FIRST + gap_step[kind] % GAP_COUNT;
+        gap_step[kind]++;
+        frame_time[index] = cycle + 225 + offset;
+        frame_timed[index] = 1'b1;
+        frame_offset[index] = offset;
+        frame_reference[index] = cycle;
+        break;
+      end
+    end
   endfunction
 
   function automatic void check_beat();
@@ -294,7 +394,10 @@ module dsd_slice_tb;
     expected = extrinsic_beats[(group * 3 + pass) * 256 + position];
     if (ext_llr != expected)
       fail($sformatf("extrinsic mismatch: group %0d pass %0d pos %0d expected %h actual %h", group, pass, position, expected, ext_llr));
+    if (pass < 2)
+      ldpc_held++;
     if (beat == 0) begin
+      note_pass_start(pass);
       if (pass > 0) begin
         if (order_count == 0 || order_slot[order_head] != slot)
           fail($sformatf("pass %0d of group %0d started out of the posterior frame order", pass, group));
@@ -366,7 +469,8 @@ module dsd_slice_tb;
     bit offer;
     if (met_valid && !met_ready)
       return;
-    offer = carrier_active && (carrier_word != 0 || (carrier_groups < carrier_budget && cycle >= carrier_next_start));
+    offer = carrier_active && (carrier_word != 0 || (carrier_groups < carrier_budget && cycle >= carrier_next_start
+                                                     && busy_slots() < carrier_in_flight));
     offer = offer && ($urandom % 100 < carrier_valid_percent);
     met_valid <= offer;
     if (offer)
@@ -381,12 +485,15 @@ module dsd_slice_tb;
     if (post_beat == 0 && frame_index[frame_head] == 0)
       frame_first_cycle[frame_pass[frame_head]] = cycle;
     post_beat++;
+    ldpc_held--;
     if (post_beat == 256) begin
       post_beat = 0;
       frame_head = (frame_head + 1) % QUEUE_DEPTH;
       frame_count--;
       frames_owed--;
       post_grace = 1'b1;
+      if (hold_batch > 0)
+        hold_batch--;
     end
   endfunction
 
@@ -395,6 +502,7 @@ module dsd_slice_tb;
     if (post_valid && !post_ready)
       return;
     offer = frame_count > 0 && cycle >= frame_time[frame_head] && ($urandom % 100 < post_valid_percent);
+    offer = offer && (!ldpc_hold || hold_batch > 0);
     post_valid <= offer;
     if (offer)
       post_llr <= posterior_beats[(frame_group[frame_head] * 2 + frame_pass[frame_head]) * 256 + post_beat];
@@ -407,7 +515,7 @@ module dsd_slice_tb;
       ext_stall_left--;
       ext_ready <= 1'b0;
     end else begin
-      ext_ready <= ($urandom % 100 < ext_ready_percent);
+      ext_ready <= ($urandom % 100 < ext_ready_percent) && ldpc_held < ldpc_room_frames * 256;
     end
   endfunction
 
@@ -449,6 +557,13 @@ module dsd_slice_tb;
       models_in_reset = 1'b0;
     end
 
+    // the held decoder returns nothing until every group in the slice waits for its frame
+    if (ldpc_hold && !models_in_reset && hold_batch == 0 && frame_count > 0 && frame_count == busy_slots() && !pass_open) begin
+      hold_batch = frame_count;
+      if (frame_count == SLOTS)
+        hold_rounds++;
+    end
+
     if (models_in_reset) begin
       met_valid <= 1'b0;
       post_valid <= 1'b0;
@@ -481,8 +596,8 @@ module dsd_slice_tb;
       if (reg_ack && !ack_prev) begin
         if (!req_prev)
           fail("reg_ack rose while reg_req was low");
-        // a completion already crossing when rst_n fell may still arrive
-        if (core_reset_prev >= 6)
+        // a completion already crossing when rst_n fell may arrive up to the third clk_reg edge
+        if (core_reset_prev >= 4)
           fail("reg_ack rose while the core was in reset");
         if (req_held_through_reset)
           fail("reg_ack rose for a request held high through rst_reg_n");
@@ -501,6 +616,18 @@ module dsd_slice_tb;
     reg_reset_prev = reg_reset_edges;
     core_reset_prev = core_reset_reg_edges;
   end
+
+  always @(posedge reg_req)
+    request_time = $realtime;
+
+  always @(posedge reg_ack)
+    ack_time = $realtime;
+
+  always @(negedge rst_n)
+    reset_fall_time = $realtime;
+
+  always @(posedge rst_n)
+    reset_rise_time = $realtime;
 
   // register accesses
   task automatic reg_raise(input bit write, input logic [3:0] address, input logic [15:0] data);
@@ -914,6 +1041,157 @@ module dsd_slice_tb;
     finish_run();
   endtask
 
+  task automatic test_pass_gaps();
+    int kinds [4];
+    string line;
+    max_cycles = 120000;
+    for (int k = 0; k < GAP_KINDS; k++)
+      for (int i = 0; i < GAP_COUNT; i++)
+        gap_windows[k][i] = -1;
+    gap_sweep = 1'b1;
+    carrier_in_flight = 2;
+    reg_write(4'h0, 16'h0001);
+    carrier_active = 1'b1;
+    carrier_budget = 96;
+    wait_done(96);
+
+    // every offset after each kind of pass change, pass 1 before pass 2 of another group among them
+    kinds = '{1, 4, 5, 8};
+    foreach (kinds[k])
+      for (int i = 0; i < GAP_COUNT; i++)
+        if (gap_windows[kinds[k]][i] < 0)
+          fail($sformatf("no pass %0d followed a pass %0d with its first posterior beat %0d cycles late",
+                         kinds[k] % 3, kinds[k] / 3, GAP_FIRST + i));
+    line = "";
+    for (int i = 0; i < GAP_COUNT; i++)
+      line = {line, $sformatf(" %0d", gap_windows[5][i])};
+    $display("windows that pass 2 waited after pass 1 for a first posterior beat %0d to %0d cycles late:%s",
+             GAP_FIRST, GAP_FIRST + GAP_COUNT - 1, line);
+    $display("%0d late pass starts", gap_late_starts);
+    finish_run();
+  endtask
+
+  task automatic test_ldpc_hold();
+    max_cycles = 80000;
+    ldpc_hold = 1'b1;
+    ldpc_latency_min = 1;
+    ldpc_latency_max = 60;
+    post_valid_percent = 80;
+    ext_ready_percent = 60;
+    long_stalls = 1'b1;
+    reg_write(4'h0, 16'h0001);
+    carrier_active = 1'b1;
+    carrier_budget = 12;
+    wait_done(12);
+    $display("%0d rounds with all %0d groups waiting for posteriors", hold_rounds, SLOTS);
+    if (hold_rounds < 6)
+      fail($sformatf("only %0d rounds had all four groups waiting for posteriors", hold_rounds));
+    finish_run();
+  endtask
+
+  // a core reset of the minimum length falls delay clk cycles after an anchor edge of clk_reg,
+  // and the request rises two clk_reg edges after the anchor
+  task automatic access_under_reset(input int delay, input bit write, input logic [3:0] address,
+                                    input logic [15:0] data, output logic [15:0] read_data);
+    logic [15:0] value;
+    @(posedge clk_reg);
+    fork
+      begin
+        wait_cycles(delay);
+        core_reset(8);
+      end
+      begin
+        @(posedge clk_reg);
+        reg_raise(write, address, data);
+        met_ready_seen = 1'b0;
+        watch_met_ready = 1'b1;
+        reg_wait_ack(value);
+      end
+    join
+    read_data = value;
+    reg_drop();
+    @(posedge clk_reg);
+    reg_wait_ack_low();
+    reg_check_once();
+  endtask
+
+  task automatic test_reset_crossing();
+    logic [15:0] value;
+    bit done_first;
+    bit asked_late;
+    int hits;
+    int during;
+    max_cycles = 150000;
+    ldpc_latency_min = 20;
+    ldpc_latency_max = 150;
+    carrier_active = 1'b1;
+    carrier_budget = 1000;
+
+    // write of run from 0: a write done before the reset leaves run at 0, one done after sets it
+    hits = 0;
+    during = 0;
+    for (int delay = 0; delay < 80; delay++) begin
+      access_under_reset(delay, 1'b1, 4'h0, 16'h0001, value);
+      done_first = reset_fall_time > request_time && (met_ready_seen || ack_time < reset_rise_time);
+      asked_late = reset_fall_time < request_time + RESET_FIRST_NS;
+      if (done_first && ack_time > reset_fall_time)
+        hits++;
+      if (ack_time > reset_fall_time && ack_time < reset_rise_time)
+        during++;
+      reg_read(4'h0, value);
+      if (done_first && value != 16'h0000)
+        fail($sformatf("write of run done before the core reset was done again after it (delay %0d)", delay));
+      if (asked_late && value != 16'h0001)
+        fail($sformatf("write of run requested after the core reset fell was lost (delay %0d)", delay));
+      if (value != 16'h0000)
+        core_reset(8);
+    end
+    $display("write of run: %0d resets inside the completion crossing, %0d acknowledges while rst_n was low", hits, during);
+    if (hits == 0)
+      fail("no core reset fell between the write of run and its acknowledge");
+
+    // read of control with run at 1: 1 if read before the reset, 0 after it
+    hits = 0;
+    during = 0;
+    for (int delay = 0; delay < 80; delay++) begin
+      reg_write(4'h0, 16'h0001);
+      access_under_reset(delay, 1'b0, 4'h0, 16'h0000, value);
+      done_first = reset_fall_time > request_time && ack_time < reset_rise_time;
+      asked_late = reset_fall_time < request_time + RESET_FIRST_NS;
+      if (value != 16'h0000 && value != 16'h0001)
+        fail($sformatf("read of control returns %h under a core reset (delay %0d)", value, delay));
+      if (done_first && value != 16'h0001)
+        fail($sformatf("read of control acknowledged before the core reset ended returns %h (delay %0d)", value, delay));
+      if (asked_late && value != 16'h0000)
+        fail($sformatf("read of control requested after the core reset fell returns %h (delay %0d)", value, delay));
+      if (value == 16'h0001 && ack_time > reset_fall_time)
+        hits++;
+      if (ack_time > reset_fall_time && ack_time < reset_rise_time)
+        during++;
+      reg_expect(4'h0, 16'h0000);
+    end
+    $display("read of control: %0d resets inside the completion crossing, %0d acknowledges while rst_n was low", hits, during);
+    if (hits == 0)
+      fail("no core reset fell between the read of control and its acknowledge");
+
+    // write of the read-only config register
+    for (int delay = 0; delay < 80; delay++) begin
+      access_under_reset(delay, 1'b1, 4'h4, 16'h0000, value);
+      reg_expect(4'h4, CONFIG_VALUE);
+      reg_expect(4'h0, 16'h0000);
+    end
+
+    // traffic from the first clk_reg cycle after a last reset
+    carrier_budget = carrier_groups;
+    core_reset(8);
+    reg_write(4'h0, 16'h0001);
+    carrier_budget = carrier_groups + 3;
+    wait_done(3);
+    reg_expect_count(4'h2);
+    reg_expect_count(4'h3);
+    finish_run();
+  endtask
+
   // group_state of slot 0 that the bench can tell for certain over the access, else -1
   function automatic int known_state(longint from, longint to);
     if (to < first_word_cycle)
@@ -1045,6 +1323,7 @@ module dsd_slice_tb;
     end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("ldpc_room=%d", ldpc_room_frames));
     void'($urandom(seed));
     load_vectors();
     power_up();
@@ -1057,6 +1336,9 @@ module dsd_slice_tb;
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
       "registers": test_registers();
+      "pass_gaps": test_pass_gaps();
+      "ldpc_hold": test_ldpc_hold();
+      "reset_crossing": test_reset_crossing();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
   end
