@@ -46,5 +46,11 @@ early:
 ci:
 	bash scripts/ci.sh
 
+# hours: the flow to GDS and views, the whole sign-off run and the project's own checks
+signoff:
+	bash scripts/signoff.sh
+
 clean:
 	rm -rf build/*
+include tests/scan/targets.mk
+include scripts/targets.mk

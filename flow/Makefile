@@ -13,15 +13,21 @@ export FLOW_HOME BUILD RTL
 export TMPDIR = /tmp
 
 COMMON = flow/settings.tcl flow/common.tcl
+BACKEND = $(COMMON) flow/backend.tcl
 LOGS = $(BUILD)/logs
 
-.PHONY: synth floorplan pdn scan gpl dpl sdc floorplan-check floorplan-check-bad ci clean FORCE
+.PHONY: synth floorplan pdn scan gpl dpl cts repair grt route final sdc floorplan-check floorplan-check-bad floorplan-check-bad-chains ci clean FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 scan: $(BUILD)/4_scan.odb
 gpl: $(BUILD)/5_gpl.odb
 dpl: $(BUILD)/6_dpl.odb
+cts: $(BUILD)/7_cts.odb
+repair: $(BUILD)/8_repair.odb
+grt: $(BUILD)/9_grt.odb
+route: $(BUILD)/10_route.odb
+final: $(BUILD)/10_final.odb
 
 ci: gpl sdc floorplan-check
 
@@ -62,7 +68,7 @@ $(BUILD)/4_scan.inputs: $(BUILD)/3_pdn.odb flow/scan.tcl constraints/func.sdc $(
 $(BUILD)/4_scan.odb: $(BUILD)/4_scan.inputs
 	$(call run,$(OPENROAD) flow/scan.tcl,4_scan)
 
-$(BUILD)/5_gpl.inputs: $(BUILD)/4_scan.odb flow/global_place.tcl flow/layout_image.py constraints/func.sdc $(COMMON) FORCE
+$(BUILD)/5_gpl.inputs: $(BUILD)/4_scan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/layout_image.py constraints/func.sdc $(COMMON) FORCE
 	$(call stamp,$(BUILD)/5_gpl.odb)
 $(BUILD)/5_gpl.odb: $(BUILD)/5_gpl.inputs
 	$(call run,$(OPENROAD) flow/global_place.tcl,5_gpl)
@@ -71,6 +77,32 @@ $(BUILD)/6_dpl.inputs: $(BUILD)/5_gpl.odb flow/detail_place.tcl flow/layout_imag
 	$(call stamp,$(BUILD)/6_dpl.odb)
 $(BUILD)/6_dpl.odb: $(BUILD)/6_dpl.inputs
 	$(call run,$(OPENROAD) flow/detail_place.tcl,6_dpl)
+
+$(BUILD)/7_cts.inputs: $(BUILD)/6_dpl.odb flow/clock_tree.tcl constraints/func.sdc $(BACKEND) FORCE
+	$(call stamp,$(BUILD)/7_cts.odb)
+$(BUILD)/7_cts.odb: $(BUILD)/7_cts.inputs
+	$(call run,$(OPENROAD) flow/clock_tree.tcl,7_cts)
+
+$(BUILD)/8_repair.inputs: $(BUILD)/7_cts.odb flow/repair_tree.tcl flow/layout_image.py constraints/func.sdc $(BACKEND) FORCE
+	$(call stamp,$(BUILD)/8_repair.odb)
+$(BUILD)/8_repair.odb: $(BUILD)/8_repair.inputs
+	$(call run,$(OPENROAD) flow/repair_tree.tcl,8_repair)
+
+$(BUILD)/9_grt.inputs: $(BUILD)/8_repair.odb flow/global_route.tcl flow/layout_image.py constraints/func.sdc $(BACKEND) FORCE
+	$(call stamp,$(BUILD)/9_grt.odb)
+$(BUILD)/9_grt.odb: $(BUILD)/9_grt.inputs
+	$(call run,$(OPENROAD) flow/global_route.tcl,9_grt)
+
+$(BUILD)/10_route.inputs: $(BUILD)/9_grt.odb flow/detail_route.tcl $(BACKEND) FORCE
+	$(call stamp,$(BUILD)/10_route.odb)
+$(BUILD)/10_route.odb: $(BUILD)/10_route.inputs
+	$(call run,$(OPENROAD) flow/detail_route.tcl,10_route)
+
+# the database, DEF, netlist and SPEF of the routed block
+$(BUILD)/10_final.inputs: $(BUILD)/10_route.odb flow/final.tcl flow/layout_image.py constraints/func.sdc $(BACKEND) FORCE
+	$(call stamp,$(BUILD)/10_final.odb)
+$(BUILD)/10_final.odb: $(BUILD)/10_final.inputs
+	$(call run,$(OPENROAD) flow/final.tcl,10_final)
 
 # both modes, read strictly on the scan netlist
 $(BUILD)/sdc.inputs: $(BUILD)/4_scan.odb flow/check_sdc.tcl constraints/func.sdc constraints/shift.sdc $(COMMON) FORCE
@@ -96,5 +128,16 @@ floorplan-check-bad:
 	@grep "FAIL\|FLOORPLAN CHECK" $(LOGS)/floorplan_check_bad.log
 	@grep -q "^FAIL macro orientation" $(LOGS)/floorplan_check_bad.log
 
+# the check must reject broken scan chains on every chain item and on nothing else
+floorplan-check-bad-chains:
+	@mkdir -p $(LOGS)
+	@if FLOORPLAN_DESCRIPTION=tests/cases/floorplan/unbalanced_chain.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(LOGS)/floorplan_check_bad_chains.log 2>&1; then cat $(LOGS)/floorplan_check_bad_chains.log; echo "the broken chains passed"; exit 1; fi
+	@grep "FAIL\|FLOORPLAN CHECK" $(LOGS)/floorplan_check_bad_chains.log
+	@for item in "scan chains" "scan flops" "flop masters" "chain balance" "lockup latches" "chain ends" "scan ports"; do \
+	  grep -q "^FAIL $$item " $(LOGS)/floorplan_check_bad_chains.log || { echo "$$item did not fail"; exit 1; }; done
+	@test "$$(grep -c '^FAIL' $(LOGS)/floorplan_check_bad_chains.log)" -eq 7 || { echo "an item outside the chains failed"; exit 1; }
+
 clean:
 	rm -rf $(BUILD)
+include flow/views.mk

@@ -8,6 +8,11 @@ source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
+# repair runs in a session of its own, because the resizer crashed (SIGSEGV in repair_design) in the
+# session that placed by timing and stitched the chains
+estimate_parasitics -placement
+repair_design
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -11,8 +11,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
 global_placement -timing_driven -density $placement_density
+source flow/scan_stitch.tcl
 estimate_parasitics -placement
-repair_design
 
 # cells are off the rows until legalized, so only their supply nets are checked here
 check_supplies 0

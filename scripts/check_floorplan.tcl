@@ -11,6 +11,10 @@ set targets {
   signal_layers {M2 M7}
   supply_layers {M8 M9}
   clock_x 0.5888
+  scan_chains 8
+  chain_balance 0.10
+  scan_cell SDFHx1_ASAP7_75t_R
+  lockup_cell DLLx1_ASAP7_75t_R
 }
 set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad}
 set epsilon 0.0005
@@ -151,6 +155,103 @@ proc describe_database {file} {
     }
   }
   dict set found legalized $legalized
+
+  # flops and latches: every cell with a clock pin except the clock gates
+  set clocked {}
+  set sequential {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set name [$master getName]
+    if {![dict exists $clocked $name]} {
+      set types [lmap mterm [$master getMTerms] { $mterm getSigType }]
+      dict set clocked $name [expr {"CLOCK" in $types && ![string match ICG* $name]}]
+    }
+    if {[dict get $clocked $name]} { lappend sequential [list [clean [$inst getName]] $name] }
+  }
+  dict set found sequential $sequential
+
+  # the clock port behind a clock pin, through the tree's buffers and inverters and the clock gates
+  proc clock_port {net} {
+    for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return [clean [$bterm getName]] }
+      }
+      set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
+      if {[llength $drivers] != 1} { return none }
+      set driver [lindex $drivers 0]
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        set net [[$driver findITerm CLK] getNet]
+        continue
+      }
+      set inputs [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+      if {[llength $inputs] != 1} { return none }
+      set net [[lindex $inputs 0] getNet]
+    }
+    return none
+  }
+
+  # next chain members on a net: SI pins, latch D pins and scan_out ports, also behind repair buffers
+  proc scan_sinks {net} {
+    set sinks {}
+    set nets [list $net]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { lappend sinks [list port $bterm] }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI" || ($pin eq "D" && [string match {D[HL]L*} $master])} {
+          lappend sinks [list cell $inst]
+        } elseif {[string match BUF* $master] || [string match HB* $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+          }
+        }
+      }
+    }
+    return $sinks
+  }
+
+  # each chain as its scan_in port, where it ends and its members in shift order with their clock
+  set clock_of_net {}
+  set chains {}
+  set inputs {}
+  foreach bterm [$block getBTerms] {
+    if {[string match scan_in* [$bterm getName]]} { dict set inputs [clean [$bterm getName]] $bterm }
+  }
+  foreach start [lsort -dictionary [dict keys $inputs]] {
+    set members {}
+    set visited {}
+    set where "the port"
+    set net [[dict get $inputs $start] getNet]
+    set end "is open after $where"
+    while {$net ne "NULL"} {
+      set sinks [scan_sinks $net]
+      if {[llength $sinks] > 1} { set end "forks after $where"; break }
+      if {![llength $sinks]} { set end "is open after $where"; break }
+      lassign [lindex $sinks 0] kind sink
+      if {$kind eq "port"} { set end [clean [$sink getName]]; break }
+      set where [clean [$sink getName]]
+      if {[dict exists $visited $where]} { set end "loops at $where"; break }
+      dict set visited $where 1
+      set clock_net [[$sink findITerm CLK] getNet]
+      set key [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]
+      if {![dict exists $clock_of_net $key]} { dict set clock_of_net $key [clock_port $clock_net] }
+      lappend members [list $where [[$sink getMaster] getName] [dict get $clock_of_net $key]]
+      set net NULL
+      set end "is open after $where"
+      foreach iterm [$sink getITerms] {
+        if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+      }
+    }
+    lappend chains [list $start $end $members]
+  }
+  dict set found chains $chains
   return $found
 }
 
@@ -173,9 +274,10 @@ set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set settings_ok [expr {$utilization == [dict get $targets utilization] && $aspect == [dict get $targets aspect]
   && $keepout_size == [dict get $targets keepout_size] && $keepout_center eq [dict get $targets keepout_center]
   && $keepout_layers eq [dict get $targets keepout_layers] && $macro_clearance >= [dict get $targets clearance]
-  && $signal_layers eq [dict get $targets signal_layers] && abs($clock_pin_fraction - [dict get $targets clock_x]) < 0.01}]
-item $settings_ok "flow settings" [format "utilization %.2f, aspect %.2f, keep-out %.1f um at %s on %s, clearance %.1f um, signals %s, clk at %.3f W" \
-  $utilization $aspect $keepout_size $keepout_center $keepout_layers $macro_clearance [join $signal_layers -] $clock_pin_fraction]
+  && $signal_layers eq [dict get $targets signal_layers] && abs($clock_pin_fraction - [dict get $targets clock_x]) < 0.01
+  && $scan_cell eq [dict get $targets scan_cell]}]
+item $settings_ok "flow settings" [format "utilization %.2f, aspect %.2f, keep-out %.1f um at %s on %s, clearance %.1f um, signals %s, clk at %.3f W, scan cell %s" \
+  $utilization $aspect $keepout_size $keepout_center $keepout_layers $macro_clearance [join $signal_layers -] $clock_pin_fraction $scan_cell]
 
 # utilization
 set macro_area 0.0
@@ -382,6 +484,140 @@ dict for {layer shape} $supply {
 if {[dict get $description supply_pins] ne [lindex [dict get $targets supply_layers] end]} { lappend wrong "supply pins on [dict get $description supply_pins]" }
 item [expr {![llength $wrong]}] "supply layers" [expr {[llength $wrong] ? [join $wrong {; }] : \
   "rails on M1 and M2, mesh on [join [dict get $targets supply_layers] { and }], landings on [join [lmap layer [dict keys $supply] { expr {$layer in {M1 M2 M8 M9} ? [continue] : $layer} }] {, }], pins on [dict get $description supply_pins]"}]
+
+# scan chains
+proc is_latch {master} { string match {D[HL]L*} $master }
+set chains [dict get $description chains]
+set chain_count [dict get $targets scan_chains]
+set scan_master [dict get $targets scan_cell]
+set lockup_master [dict get $targets lockup_cell]
+
+set wrong {}
+if {[llength $chains] != $chain_count} { lappend wrong "[llength $chains] scan_in ports" }
+set index 0
+set flops 0
+foreach chain $chains {
+  lassign $chain start end members
+  if {$start ne "scan_in\[$index\]"} { lappend wrong "chain $index starts at $start" }
+  if {$end ne "scan_out\[$index\]"} { lappend wrong [expr {[string match scan_out* $end] ? "$start ends at $end" : "$start $end"}] }
+  set unknown {}
+  foreach member $members {
+    lassign $member name master clock
+    if {![is_latch $master]} { incr flops }
+    if {$clock ni {clk clk_reg}} { lappend unknown $name }
+  }
+  if {[llength $unknown]} { lappend wrong "$start has [llength $unknown] members on neither clk nor clk_reg, first [lindex $unknown 0]" }
+  incr index
+}
+item [expr {![llength $wrong]}] "scan chains" [expr {[llength $wrong] ? [join [lrange $wrong 0 9] {; }] : \
+  "$chain_count chains from scan_in\[i\] to scan_out\[i\], $flops flops, every member on clk or clk_reg"}]
+
+set on_chains {}
+set wrong {}
+foreach chain $chains {
+  foreach member [lindex $chain 2] {
+    lassign $member name master
+    if {[is_latch $master]} continue
+    dict lappend on_chains $name [lindex $chain 0]
+    if {$master ne $scan_master} { lappend wrong "$name on [lindex $chain 0] is a $master" }
+  }
+}
+set unchained {}
+set scan_flops 0
+foreach cell [dict get $description sequential] {
+  lassign $cell name master
+  if {$master ne $scan_master} continue
+  incr scan_flops
+  if {![dict exists $on_chains $name]} { lappend unchained $name }
+}
+if {[llength $unchained]} { lappend wrong "[llength $unchained] on no chain, first [lindex $unchained 0]" }
+dict for {name starts} $on_chains {
+  if {[llength $starts] > 1} { lappend wrong "$name on [join $starts { and }]" }
+}
+item [expr {![llength $wrong]}] "scan flops" [expr {[llength $wrong] ? [join [lrange $wrong 0 9] {; }] : \
+  "$scan_flops $scan_master, each on exactly one chain"}]
+
+set chained_latches {}
+foreach chain $chains {
+  foreach member [lindex $chain 2] {
+    if {[is_latch [lindex $member 1]]} { dict set chained_latches [lindex $member 0] 1 }
+  }
+}
+set others {}
+set lockups 0
+foreach cell [dict get $description sequential] {
+  lassign $cell name master
+  if {$master eq $scan_master} continue
+  if {$master eq $lockup_master && [dict exists $chained_latches $name]} { incr lockups; continue }
+  dict lappend others $master $name
+}
+set wrong [lmap {master names} $others { format "%d %s left, first %s" [llength $names] $master [lindex $names 0] }]
+item [expr {![llength $wrong]}] "flop masters" [expr {[llength $wrong] ? [join $wrong {; }] : \
+  "only $scan_master flops and $lockups $lockup_master on the chains"}]
+
+set lengths [lmap chain $chains { llength [lmap member [lindex $chain 2] { expr {[is_latch [lindex $member 1]] ? [continue] : 1} }] }]
+set limit [dict get $targets chain_balance]
+if {![llength $lengths] || [tcl::mathfunc::min {*}$lengths] == 0} {
+  item 0 "chain balance" "a chain holds no flop"
+} else {
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  item [expr {$longest <= (1 + $limit) * $shortest}] "chain balance" [format "%d to %d flops, the longest %.1f%% over the shortest (target %.0f%%)" \
+    $shortest $longest [expr {100.0 * ($longest - $shortest) / $shortest}] [expr {100 * $limit}]]
+}
+
+# a passage between the clocks holds exactly one lockup latch, clocked by the clock it leaves
+set wrong {}
+set passages {}
+foreach chain $chains {
+  lassign $chain start end members
+  set previous {}
+  set between {}
+  foreach member $members {
+    lassign $member name master clock
+    if {[is_latch $master]} { lappend between $member; continue }
+    set previous_clock [lindex $previous 2]
+    if {[llength $previous] && $previous_clock ne $clock} {
+      dict incr passages "$previous_clock to $clock"
+      if {[llength $between] != 1} {
+        lappend wrong "$start passes from $previous_clock to $clock at $name with [llength $between] latches"
+      } else {
+        lassign [lindex $between 0] latch latch_master latch_clock
+        if {$latch_master ne $lockup_master || $latch_clock ne $previous_clock} { lappend wrong "$latch on $start is a $latch_master on $latch_clock" }
+      }
+    } else {
+      foreach latch $between { lappend wrong "[lindex $latch 0] on $start is at no passage" }
+    }
+    set previous $member
+    set between {}
+  }
+  foreach latch $between { lappend wrong "[lindex $latch 0] on $start is at no passage" }
+}
+set figure [join [lmap {passage count} $passages { format "%d from %s" $count $passage }] {, }]
+item [expr {![llength $wrong]}] "lockup latches" [expr {[llength $wrong] ? [join [lrange $wrong 0 9] {; }] : \
+  [expr {[dict size $passages] ? "one $lockup_master at each passage ($figure)" : "no passage between clk and clk_reg"}]}]
+
+set wrong {}
+foreach chain $chains {
+  set chain_flops [lmap member [lindex $chain 2] { expr {[is_latch [lindex $member 1]] ? [continue] : [lindex $member 0]} }]
+  if {[string match *sync_meta* [lindex $chain_flops end]]} { lappend wrong "[lindex $chain 0] ends on [lindex $chain_flops end]" }
+}
+item [expr {![llength $wrong]}] "chain ends" [expr {[llength $wrong] ? [join $wrong {; }] : \
+  "no chain ends on the first stage of a synchronizer (*sync_meta*)"}]
+
+set wrong {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  foreach port [list "scan_in\[$index\]" "scan_out\[$index\]"] {
+    set shapes [lsearch -all -inline -exact -index 0 [dict get $description pins] $port]
+    if {![llength $shapes]} { lappend wrong "$port has no pin" }
+    foreach shape $shapes {
+      set where [side {*}[lrange $shape 2 5]]
+      if {$where ne "north"} { lappend wrong "$port $where" }
+    }
+  }
+}
+item [expr {![llength $wrong]}] "scan ports" [expr {[llength $wrong] ? [join $wrong {; }] : \
+  "scan_in and scan_out 0 to [expr {$chain_count - 1}] on the north edge"}]
 
 puts [expr {$failures ? "FLOORPLAN CHECK FAIL ($failures items)" : "FLOORPLAN CHECK PASS"}]
 exit [expr {$failures ? 1 : 0}]

@@ -3,24 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  echo "=== $name"
-  local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name: pass ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "=== $name: FAIL ($((SECONDS - start)) s)"
-  fi
-}
+source scripts/steps.sh
 
 # a signoff run passes here only with an exit code of 0 and no FAIL or ERROR verdict
 signoff_step() {
@@ -40,10 +23,9 @@ step latency make latency
 step four-state make fourstate
 step flow-to-placement make flow-ci
 step floorplan-check make floorplan-check
+step bad-inputs make -f flow/Makefile floorplan-check-bad floorplan-check-bad-chains
+step own-checks-bad make own-checks-bad
+step ir-sources make ir-sources-check
 step early-signoff signoff_step build/ci/early.log make early
 
-if [ "$failed" -ne 0 ]; then
-  echo "failed steps: ${failures[*]}"
-fi
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish

@@ -1,10 +1,11 @@
-include = "signoff/dsd_slice.limits.toml"
+include = ["signoff/dsd_slice.limits.toml", "signoff/dsd_slice.sources.toml"]
 design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/10_final.odb"
+def = "build/flow/10_final.def"
+gds = "build/flow/views/dsd_slice.gds"
 
 [[mode]]
 name = "func"
@@ -82,8 +83,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
 
+# the idle and half-load power runs pick their workload with -D workload=NAME
+[vars]
+workload = "sustained"
+
 [power]
-workload = "test=sustained"
+workload = "test=$workload"
 
 [[fault]]
 patch = "tests/faults/slow_sequencer.patch"

@@ -1,0 +1,140 @@
+# sourced by global_place.tcl once the cells have positions
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set scan_chains 8
+set lockup_cell DLLx1_ASAP7_75t_R
+
+# flops by clock domain
+# the clk_reg tree is not built yet, so its flops hang directly on the port's net
+set register_flops {}
+foreach iterm [[[$block findBTerm clk_reg] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq $scan_cell} { lappend register_flops $inst }
+}
+set core_flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $scan_cell && $inst ni $register_flops} { lappend core_flops $inst }
+}
+puts "scan: [llength $core_flops] clk flops, [llength $register_flops] clk_reg flops"
+
+# serpentine order over horizontal bands, so that neighbours in a chain are neighbours on the die
+set die [$block getDieArea]
+set band_height [dbu 10.0]
+set ordered {}
+foreach inst $core_flops {
+  lassign [$inst getLocation] x y
+  set band [expr {($y - [$die yMin]) / $band_height}]
+  set key [expr {$band % 2 ? -$x : $x}]
+  lappend ordered [list $band $key $inst]
+}
+set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] { lindex $entry 2 }]
+
+# register flops lead the last chain, which starts near their port
+set register_ordered [lmap entry [lsort -integer -index 0 [lmap inst $register_flops {
+  list [lindex [$inst getLocation] 0] $inst }]] { lindex $entry 1 }]
+
+# equal lengths, the clk_reg flops counted in the last chain
+set total [expr {[llength $core_flops] + [llength $register_flops]}]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set length [expr {($total * ($chain + 1)) / $scan_chains - ($total * $chain) / $scan_chains}]
+  if {$chain == $scan_chains - 1} {
+    set members [concat $register_ordered [lrange $ordered $start end]]
+  } else {
+    set members [lrange $ordered $start [expr {$start + $length - 1}]]
+    incr start $length
+  }
+  lappend chains $members
+}
+
+# no chain may end on the first stage of a synchronizer, whose output may be metastable
+proc first_stage {inst} { string match *sync_meta* [$inst getName] }
+set fixed {}
+foreach members $chains {
+  set index [expr {[llength $members] - 1}]
+  while {$index > 0 && [first_stage [lindex $members $index]]} { incr index -1 }
+  set last [lindex $members end]
+  set members [lreplace $members end end [lindex $members $index]]
+  lappend fixed [lreplace $members $index $index $last]
+}
+set chains $fixed
+
+# the lockup latch holds the last clk_reg flop's data through the high phase of clk_reg
+set latch_master [$db findMaster $lockup_cell]
+set register_clock [[$block findBTerm clk_reg] getNet]
+set tie_nets {}
+set report [open $reports/scan_chains.txt w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set members [lindex $chains $chain]
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block scan_in_$chain]
+    [$block findBTerm "scan_in\[$chain\]"] connect $previous
+  }
+  set previous_clock ""
+  set latches 0
+  foreach inst $members {
+    set clock [expr {$inst in $register_flops ? "clk_reg" : "clk"}]
+    if {$previous_clock eq "clk_reg" && $clock eq "clk"} {
+      set latch [odb::dbInst_create $block $latch_master scan_lockup_$chain]
+      lassign [$inst getLocation] x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect $register_clock
+      set previous [odb::dbNet_create $block scan_lockup_q_$chain]
+      [$latch findITerm Q] connect $previous
+      incr latches
+    }
+    set si [$inst findITerm SI]
+    set tie [$si getNet]
+    if {$tie ne "NULL" && $tie ni $tie_nets} { lappend tie_nets $tie }
+    $si disconnect
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block scan_q_[$inst getId]]
+      [$inst findITerm QN] connect $previous
+    }
+    set previous_clock $clock
+  }
+
+  # the rtl ties scan_out low, so each port leaves the tie net for a buffer on the chain's end.
+  # The tie net may carry a port's name, which would give that port a second driver in the netlist.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tie [$port getNet]
+  $port disconnect
+  if {[string match scan_out* [$tie getName]]} { $tie rename scan_out_tie }
+  set out_net [odb::dbNet_create $block scan_out_$chain]
+  $port connect $out_net
+  set buffer [odb::dbInst_create $block [$db findMaster [lindex $port_buffer 0]] scan_out_buffer_$chain]
+  lassign [[lindex $members end] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm [lindex $port_buffer 1]] connect $previous
+  [$buffer findITerm [lindex $port_buffer 2]] connect $out_net
+  puts $report [format "chain %d: %d flops, %d lockup latch, first %s, last %s" $chain [llength $members] $latches \
+    [[lindex $members 0] getName] [[lindex $members end] getName]]
+}
+close $report
+
+# ties and their nets that no pin uses any more
+set removed 0
+foreach net $tie_nets {
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
+  }
+  if {$loads} continue
+  foreach inst $drivers {
+    if {![string match TIE* [[$inst getMaster] getName]]} { error "[$net getName] lost its loads but is driven by [$inst getName]" }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  odb::dbNet_destroy $net
+}
+puts "scan: [llength $chains] chains stitched, $removed ties removed"
+puts [exec cat $reports/scan_chains.txt]

@@ -1,0 +1,92 @@
+# hand-off views of the routed block, from $(BUILD)/10_final.odb and its DEF into $(BUILD)/views
+# Included from flow/Makefile, whose stamp and run macros these rules use.
+
+VIEWS = $(BUILD)/views
+KLAYOUT ?= klayout -b
+CORNERS = SS TT FF
+MODES = func shift
+ALLOW_UNROUTED ?= 0
+
+settings = $(shell echo 'source flow/settings.tcl; puts $(1)' | FLOW_HOME=$(FLOW_HOME) tclsh)
+KIT = $(FLOW_HOME)/platforms/asap7
+
+.PHONY: gds lef liberty netlist spef sdc-views views gds-check-bad
+gds: $(VIEWS)/dsd_slice.gds
+lef: $(VIEWS)/dsd_slice.lef
+liberty: $(foreach corner,$(CORNERS),$(VIEWS)/dsd_slice_$(corner).lib)
+netlist: $(VIEWS)/dsd_slice.v
+spef: $(VIEWS)/dsd_slice.spef
+sdc-views: $(foreach mode,$(MODES),$(VIEWS)/dsd_slice_$(mode).sdc)
+views: gds lef liberty netlist spef sdc-views
+
+$(VIEWS):
+	@mkdir -p $@
+
+# GDS
+# The kit's LEFs are given by full path: the technology file names its LEF relative to the DEF's folder,
+# and a DEF read without it loses its vias with only a warning. ALLOW_UNROUTED=1 streams a placement.
+KIT_LEFS = $(call settings,[join [kit_lefs $$vt_flavors]])
+CELL_GDS = $(foreach flavor,$(call settings,$$vt_flavors),$(KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+STREAM = $(KLAYOUT) -r flow/stream_gds.py -rd lyt=$(KIT)/KLayout/asap7.lyt -rd empty_cells='$(call settings,$$macro_masters)'
+
+$(VIEWS)/gds.inputs: $(BUILD)/10_final.def flow/stream_gds.py flow/settings.tcl FORCE | $(VIEWS)
+	$(call stamp,$(VIEWS)/dsd_slice.gds)
+$(VIEWS)/dsd_slice.gds: $(VIEWS)/gds.inputs
+	$(call run,$(STREAM) -rd lefs='$(KIT_LEFS)' -rd cell_gds='$(CELL_GDS)' \
+	  -rd def_file=$(BUILD)/10_final.def -rd gds_file=$@.tmp -rd unrouted=$(ALLOW_UNROUTED),view_gds)
+
+# the stream must pass a routed pair of cells, and reject it without the technology LEF, which defines
+# the vias, and without the LVT library's GDS
+PAIR = -rd def_file=tests/cases/gds/routed_pair.def -rd gds_file=$(LOGS)/routed_pair.gds -rd unrouted=0
+gds-check-bad:
+	@mkdir -p $(LOGS)
+	@$(STREAM) -rd lefs='$(KIT_LEFS)' -rd cell_gds='$(CELL_GDS)' $(PAIR) > $(LOGS)/gds_check_pair.log 2>&1 \
+	  || { cat $(LOGS)/gds_check_pair.log; echo "the routed pair failed"; exit 1; }
+	@if $(STREAM) -rd lefs='$(filter-out %/asap7_tech_1x_201209.lef,$(KIT_LEFS))' -rd cell_gds='$(CELL_GDS)' $(PAIR) \
+	  > $(LOGS)/gds_check_vias.log 2>&1; then echo "the pair without vias passed"; exit 1; fi
+	@grep "^ERROR" $(LOGS)/gds_check_vias.log
+	@grep -q "^ERROR no signal via on V1" $(LOGS)/gds_check_vias.log
+	@if $(STREAM) -rd lefs='$(KIT_LEFS)' -rd cell_gds='$(filter-out %_L_220121a.gds,$(CELL_GDS))' $(PAIR) \
+	  > $(LOGS)/gds_check_cells.log 2>&1; then echo "the pair without the LVT cells passed"; exit 1; fi
+	@grep "^ERROR" $(LOGS)/gds_check_cells.log
+	@grep -q "^ERROR no GDS for INVx1_ASAP7_75t_L" $(LOGS)/gds_check_cells.log
+
+# LEF
+$(VIEWS)/lef.inputs: $(BUILD)/10_final.odb flow/view_lef.tcl flow/views.tcl $(COMMON) FORCE | $(VIEWS)
+	$(call stamp,$(VIEWS)/dsd_slice.lef)
+$(VIEWS)/dsd_slice.lef: $(VIEWS)/lef.inputs
+	$(call run,$(OPENROAD) flow/view_lef.tcl,view_lef)
+
+# Liberty
+# Each corner is a session of its own. The final stage's SPEF is read where it exists.
+LIBERTY_INPUTS = $(foreach corner,$(CORNERS),$(VIEWS)/liberty_$(corner).inputs)
+$(LIBERTY_INPUTS): $(VIEWS)/liberty_%.inputs: $(BUILD)/10_final.odb $(wildcard $(BUILD)/10_final*.spef) \
+  flow/view_liberty.tcl flow/views.tcl constraints/func.sdc $(COMMON) FORCE | $(VIEWS)
+	$(call stamp,$(VIEWS)/dsd_slice_$*.lib)
+$(VIEWS)/dsd_slice_%.lib: $(VIEWS)/liberty_%.inputs
+	$(call run,CORNER=$* $(OPENROAD) flow/view_liberty.tcl,view_liberty_$*)
+
+# netlist
+$(VIEWS)/netlist.inputs: $(BUILD)/10_final.odb flow/view_netlist.tcl flow/views.tcl $(COMMON) FORCE | $(VIEWS)
+	$(call stamp,$(VIEWS)/dsd_slice.v)
+$(VIEWS)/dsd_slice.v: $(VIEWS)/netlist.inputs
+	$(call run,$(OPENROAD) flow/view_netlist.tcl,view_netlist)
+
+# SPEF
+# The rule follows the database and the DEF, because extraction drops the router's patches from the
+# session that runs it.
+$(VIEWS)/spef.inputs: $(BUILD)/10_final.odb $(BUILD)/10_final.def flow/view_spef.tcl flow/views.tcl $(COMMON) FORCE | $(VIEWS)
+	$(call stamp,$(VIEWS)/dsd_slice.spef)
+$(VIEWS)/dsd_slice.spef: $(VIEWS)/spef.inputs
+	$(call run,$(OPENROAD) flow/view_spef.tcl,view_spef)
+
+# SDC
+# Integration gets the SDC that write_sdc gives on the final database, one file a mode, rather than a copy
+# of constraints/. Those files source the sign-off tool's Tcl and pick their reference registers on the
+# routed tree at run time, while the written SDC names the registers and reads in any SDC tool.
+SDC_INPUTS = $(foreach mode,$(MODES),$(VIEWS)/sdc_$(mode).inputs)
+$(SDC_INPUTS): $(VIEWS)/sdc_%.inputs: $(BUILD)/10_final.odb $(wildcard $(BUILD)/10_final*.spef) \
+  flow/view_sdc.tcl flow/views.tcl constraints/%.sdc $(COMMON) FORCE | $(VIEWS)
+	$(call stamp,$(VIEWS)/dsd_slice_$*.sdc)
+$(VIEWS)/dsd_slice_%.sdc: $(VIEWS)/sdc_%.inputs
+	$(call run,MODE=$* $(OPENROAD) flow/view_sdc.tcl,view_sdc_$*)

@@ -1,0 +1,30 @@
+#!/usr/bin/env bash
+# builds the block to GDS and its views, then runs the sign-off command and the project's own checks;
+# every step runs even after a failure, and the count comes last
+set -u
+cd "$(dirname "$0")/.."
+
+source scripts/steps.sh
+
+# a whole run passes only with SIGNOFF PASS; OPEN means that every miss is on the pending list
+signoff_run() {
+  local log=build/signoff/run.log
+  mkdir -p build/signoff
+  signoff run signoff/dsd_slice.toml --out build/signoff/dsd_slice "$@" 2>&1 | tee "$log"
+  grep -q '^SIGNOFF PASS' "$log"
+}
+
+step flow make -f flow/Makefile final views
+step signoff signoff_run
+step scan make scan
+step latency make latency
+step four-state make fourstate
+step floorplan make floorplan-check PLACED=build/flow/10_final.odb
+step clock-tree make clock-tree
+step port-skew make port-skew
+step gated-share make gated-share
+step slvt-share make slvt-share
+step power-ratios make power-ratios
+step ir-sources make ir-sources-check
+
+finish

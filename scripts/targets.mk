@@ -1,0 +1,72 @@
+# own checks of the targets that signoff does not measure
+OPENROAD ?= openroad -no_init -exit
+FINAL_DB ?= build/flow/10_final.odb
+FINAL_SPEF ?= $(wildcard $(basename $(FINAL_DB)).spef)
+GRID_DB ?= build/flow/3_pdn.odb
+CHECK_LOGS := build/checks
+POWER_RUNS := build/power
+CASES := tests/cases
+
+.PHONY: own-checks clock-tree port-skew gated-share slvt-share power-runs power-ratios ir-sources ir-sources-check
+.PHONY: own-checks-bad clock-tree-bad port-skew-bad gated-share-bad slvt-share-bad power-ratios-bad ir-sources-bad
+
+own-checks: clock-tree port-skew gated-share slvt-share power-ratios ir-sources-check
+
+clock-tree:
+	DESIGN=$(FINAL_DB) SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/clock_tree.tcl
+
+port-skew:
+	DESIGN=$(FINAL_DB) SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/port_skew.tcl
+
+gated-share:
+	DESIGN=$(FINAL_DB) $(OPENROAD) scripts/gated_share.tcl
+
+slvt-share:
+	DESIGN=$(FINAL_DB) $(OPENROAD) scripts/slvt_share.tcl
+
+# signoff's power check once per workload; it reports an open item, and no figures, until the final database exists
+power-runs:
+	for workload in sustained idle halfload; do \
+	  $(SIGNOFF) run $(CONFIG) --only power -D workload=$$workload --out $(POWER_RUNS)/$$workload || exit 1; \
+	done
+
+power-ratios: power-runs
+	$(PYTHON) scripts/power_ratios.py $(POWER_RUNS)
+
+ir-sources:
+	DESIGN=$(GRID_DB) $(OPENROAD) scripts/ir_sources.tcl
+
+ir-sources-check:
+	@mkdir -p $(CHECK_LOGS)
+	DESIGN=$(GRID_DB) SOURCES=$(CHECK_LOGS)/dsd_slice.sources.toml $(OPENROAD) scripts/ir_sources.tcl
+	@cmp -s $(CHECK_LOGS)/dsd_slice.sources.toml signoff/dsd_slice.sources.toml || \
+	  { echo "signoff/dsd_slice.sources.toml differs from the grid of $(GRID_DB): run make ir-sources"; exit 1; }
+
+# each check must reject its bad input with its own FAIL line
+define rejects
+@mkdir -p $(CHECK_LOGS)
+@if $(2) > $(CHECK_LOGS)/$(1).log 2>&1; then cat $(CHECK_LOGS)/$(1).log; echo "$(1): the bad input passed"; exit 1; fi
+@grep "$(3)" $(CHECK_LOGS)/$(1).log || { tail -20 $(CHECK_LOGS)/$(1).log; echo "$(1): no line '$(3)'"; exit 1; }
+endef
+
+UNBALANCED := DESIGN=$(CASES)/clocking/unbalanced.v SDC=$(CASES)/clocking/unbalanced.sdc
+
+own-checks-bad: clock-tree-bad port-skew-bad gated-share-bad slvt-share-bad power-ratios-bad ir-sources-bad
+
+clock-tree-bad:
+	$(call rejects,clock_tree_bad,$(UNBALANCED) $(OPENROAD) scripts/clock_tree.tcl,^clock tree FAIL)
+
+port-skew-bad:
+	$(call rejects,port_skew_bad,$(UNBALANCED) $(OPENROAD) scripts/port_skew.tcl,^port register skew FAIL)
+
+gated-share-bad:
+	$(call rejects,gated_share_bad,$(UNBALANCED) $(OPENROAD) scripts/gated_share.tcl,^gated flop share FAIL)
+
+slvt-share-bad:
+	$(call rejects,slvt_share_bad,$(UNBALANCED) $(OPENROAD) scripts/slvt_share.tcl,^slvt share FAIL)
+
+power-ratios-bad:
+	$(call rejects,power_ratios_bad,$(PYTHON) scripts/power_ratios.py $(CASES)/power_ratios,^power ratios FAIL)
+
+ir-sources-bad:
+	$(call rejects,ir_sources_bad,DESIGN=$(CASES)/ir_sources/sparse_vss.def SOURCES=$(CHECK_LOGS)/sparse_vss.toml $(OPENROAD) scripts/ir_sources.tcl,^ir sources FAIL)
