@@ -78,7 +78,7 @@ $(BUILD)/6_dpl.inputs: $(BUILD)/5_gpl.odb flow/detail_place.tcl flow/layout_imag
 $(BUILD)/6_dpl.odb: $(BUILD)/6_dpl.inputs
 	$(call run,$(OPENROAD) flow/detail_place.tcl,6_dpl)
 
-$(BUILD)/7_cts.inputs: $(BUILD)/6_dpl.odb flow/clock_tree.tcl constraints/func.sdc $(BACKEND) FORCE
+$(BUILD)/7_cts.inputs: $(BUILD)/6_dpl.odb flow/clock_tree.tcl flow/clock_balance.tcl constraints/func.sdc $(BACKEND) FORCE
 	$(call stamp,$(BUILD)/7_cts.odb)
 $(BUILD)/7_cts.odb: $(BUILD)/7_cts.inputs
 	$(call run,$(OPENROAD) flow/clock_tree.tcl,7_cts)
@@ -103,6 +103,7 @@ $(BUILD)/10_final.inputs: $(BUILD)/10_route.odb flow/final.tcl flow/layout_image
 	$(call stamp,$(BUILD)/10_final.odb)
 $(BUILD)/10_final.odb: $(BUILD)/10_final.inputs
 	$(call run,$(OPENROAD) flow/final.tcl,10_final)
+$(BUILD)/10_final.def: $(BUILD)/10_final.odb ;
 
 # both modes, read strictly on the scan netlist
 $(BUILD)/sdc.inputs: $(BUILD)/4_scan.odb flow/check_sdc.tcl constraints/func.sdc constraints/shift.sdc $(COMMON) FORCE

@@ -73,6 +73,8 @@ foreach entry $sram_clocks {
   puts [format "%s clk from the input of %s, %.1f um away" [odb_name [$pin getInst]] [odb_name $best] [um $best_distance]]
 }
 
+source flow/clock_balance.tcl
+
 detailed_placement
 check_placement -verbose
 check_supplies

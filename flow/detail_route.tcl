@@ -4,7 +4,6 @@ read_libraries
 read_db $build/9_grt.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-detailed_route -output_drc $reports/10_route_drc.rpt -droute_end_iter $route_end_iteration \
-  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] -verbose 1
+detailed_route -output_drc $reports/10_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
 save_stage 10_route

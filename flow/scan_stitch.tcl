@@ -18,17 +18,41 @@ foreach inst [$block getInsts] {
 }
 puts "scan: [llength $core_flops] clk flops, [llength $register_flops] clk_reg flops"
 
-# serpentine order over horizontal bands, so that neighbours in a chain are neighbours on the die
+# serpentine order over horizontal bands, so that neighbours in a chain are neighbours on the die.
+# Flops behind one clock gate stay together, because each step between two gates' branches carries
+# their skew into a shift path and costs hold buffers.
 set die [$block getDieArea]
-set band_height [dbu 10.0]
-set ordered {}
-foreach inst $core_flops {
-  lassign [$inst getLocation] x y
-  set band [expr {($y - [$die yMin]) / $band_height}]
-  set key [expr {$band % 2 ? -$x : $x}]
-  lappend ordered [list $band $key $inst]
+proc serpentine {entries band_height} {
+  global die
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry x y item
+    set band [expr {int(($y - [$die yMin]) / $band_height)}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $item]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }
 }
-set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] { lindex $entry 2 }]
+set groups {}
+foreach inst $core_flops {
+  dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+}
+set centres {}
+dict for {net members} $groups {
+  set x 0.0
+  set y 0.0
+  foreach inst $members {
+    lassign [$inst getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x}]
+    set y [expr {$y + $inst_y}]
+  }
+  lappend centres [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}] $net]
+}
+set ordered {}
+foreach net [serpentine $centres [dbu 20.0]] {
+  lappend ordered {*}[serpentine [lmap inst [dict get $groups $net] {
+    concat [$inst getLocation] [list $inst] }] [dbu 10.0]]
+}
+puts "scan: [dict size $groups] clock branches"
 
 # register flops lead the last chain, which starts near their port
 set register_ordered [lmap entry [lsort -integer -index 0 [lmap inst $register_flops {

@@ -52,7 +52,7 @@ gds-check-bad:
 	@grep -q "^ERROR no GDS for INVx1_ASAP7_75t_L" $(LOGS)/gds_check_cells.log
 
 # LEF
-$(VIEWS)/lef.inputs: $(BUILD)/10_final.odb flow/view_lef.tcl flow/views.tcl $(COMMON) FORCE | $(VIEWS)
+$(VIEWS)/lef.inputs: $(BUILD)/10_final.odb flow/view_lef.tcl flow/views.tcl $(BACKEND) FORCE | $(VIEWS)
 	$(call stamp,$(VIEWS)/dsd_slice.lef)
 $(VIEWS)/dsd_slice.lef: $(VIEWS)/lef.inputs
 	$(call run,$(OPENROAD) flow/view_lef.tcl,view_lef)
@@ -61,13 +61,13 @@ $(VIEWS)/dsd_slice.lef: $(VIEWS)/lef.inputs
 # Each corner is a session of its own. The final stage's SPEF is read where it exists.
 LIBERTY_INPUTS = $(foreach corner,$(CORNERS),$(VIEWS)/liberty_$(corner).inputs)
 $(LIBERTY_INPUTS): $(VIEWS)/liberty_%.inputs: $(BUILD)/10_final.odb $(wildcard $(BUILD)/10_final*.spef) \
-  flow/view_liberty.tcl flow/views.tcl constraints/func.sdc $(COMMON) FORCE | $(VIEWS)
+  flow/view_liberty.tcl flow/views.tcl constraints/func.sdc $(BACKEND) FORCE | $(VIEWS)
 	$(call stamp,$(VIEWS)/dsd_slice_$*.lib)
 $(VIEWS)/dsd_slice_%.lib: $(VIEWS)/liberty_%.inputs
 	$(call run,CORNER=$* $(OPENROAD) flow/view_liberty.tcl,view_liberty_$*)
 
 # netlist
-$(VIEWS)/netlist.inputs: $(BUILD)/10_final.odb flow/view_netlist.tcl flow/views.tcl $(COMMON) FORCE | $(VIEWS)
+$(VIEWS)/netlist.inputs: $(BUILD)/10_final.odb flow/view_netlist.tcl flow/views.tcl $(BACKEND) FORCE | $(VIEWS)
 	$(call stamp,$(VIEWS)/dsd_slice.v)
 $(VIEWS)/dsd_slice.v: $(VIEWS)/netlist.inputs
 	$(call run,$(OPENROAD) flow/view_netlist.tcl,view_netlist)
@@ -75,7 +75,7 @@ $(VIEWS)/dsd_slice.v: $(VIEWS)/netlist.inputs
 # SPEF
 # The rule follows the database and the DEF, because extraction drops the router's patches from the
 # session that runs it.
-$(VIEWS)/spef.inputs: $(BUILD)/10_final.odb $(BUILD)/10_final.def flow/view_spef.tcl flow/views.tcl $(COMMON) FORCE | $(VIEWS)
+$(VIEWS)/spef.inputs: $(BUILD)/10_final.odb $(BUILD)/10_final.def flow/view_spef.tcl flow/views.tcl $(BACKEND) FORCE | $(VIEWS)
 	$(call stamp,$(VIEWS)/dsd_slice.spef)
 $(VIEWS)/dsd_slice.spef: $(VIEWS)/spef.inputs
 	$(call run,$(OPENROAD) flow/view_spef.tcl,view_spef)
@@ -86,7 +86,7 @@ $(VIEWS)/dsd_slice.spef: $(VIEWS)/spef.inputs
 # routed tree at run time, while the written SDC names the registers and reads in any SDC tool.
 SDC_INPUTS = $(foreach mode,$(MODES),$(VIEWS)/sdc_$(mode).inputs)
 $(SDC_INPUTS): $(VIEWS)/sdc_%.inputs: $(BUILD)/10_final.odb $(wildcard $(BUILD)/10_final*.spef) \
-  flow/view_sdc.tcl flow/views.tcl constraints/%.sdc $(COMMON) FORCE | $(VIEWS)
+  flow/view_sdc.tcl flow/views.tcl constraints/%.sdc $(BACKEND) FORCE | $(VIEWS)
 	$(call stamp,$(VIEWS)/dsd_slice_$*.sdc)
 $(VIEWS)/dsd_slice_%.sdc: $(VIEWS)/sdc_%.inputs
 	$(call run,MODE=$* $(OPENROAD) flow/view_sdc.tcl,view_sdc_$*)

@@ -1,4 +1,4 @@
-source flow/common.tcl
+source flow/backend.tcl
 
 # views are written side by side under make -j, so each session takes fewer threads
 set_thread_count 4
@@ -7,8 +7,8 @@ file mkdir $views
 
 # one corner a session, because with several corners loaded a timing model takes the slow clock-to-output
 proc read_corner {corner} {
-  global vt_flavors macro_masters lib_dir
-  foreach lib [kit_libs $corner $vt_flavors] { read_liberty $lib }
+  global macro_masters lib_dir
+  foreach lib [corner_libs $corner] { read_liberty $lib }
   # the srams have a typical view only, which stands in at every corner
   foreach master $macro_masters { read_liberty $lib_dir/$master.lib }
 }
