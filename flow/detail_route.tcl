@@ -1,5 +1,8 @@
 source flow/backend.tcl
 
+# the router runs alone, so it takes all but one of the machine's cores
+set_thread_count 14
+
 read_libraries
 read_db $build/9_grt.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

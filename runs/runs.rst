@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Slack is at SS with ideal clocks until the clock tree exists. Area is the standard-cell area without the 9,129 um2 of SRAM.
+One row per run that decided something. Slack is at SS with ideal clocks until the clock tree exists, and with estimated parasitics until a routed layout is extracted. Hold is at FF. Area is the standard-cell area without the 9,129 um2 of SRAM.
 
 .. list-table::
    :header-rows: 1
@@ -33,6 +33,33 @@ One row per run that decided something. Slack is at SS with ideal clocks until t
      - 0
      - not run
      - 12,550
+   * - r06 scan chains and first clock tree
+     - 7d990a8
+     - repair after the clock tree
+     - +13.5
+     - 0.0
+     - +20.0 (7,567 endpoints repaired)
+     - 
+     - not run
+     - 13,854
+   * - r07 first route
+     - c4c6563
+     - global route; detailed route stopped in its second iteration
+     - -3.8
+     - -16.4
+     - +7.4
+     - 0
+     - 21,323 router violations after the first iteration
+     - 13,230
+   * - r08 port-register balance, trial
+     - c4c6563 with a trial balance script
+     - global route
+     - -4.0
+     - -17.7
+     - +14.6
+     - 0
+     - not run
+     - 13,243
 
 Records of the runs that changed the design:
 
@@ -41,3 +68,6 @@ Records of the runs that changed the design:
 - r03: four-state run and the power-up reset order
 - r04: extrinsic write buffer removed
 - r05: trial placement at 800 MHz
+- r06: scan chains and the first clock tree
+- r07: first pass to global route, and detailed routing cut short
+- r08: port registers pulled to the mean arrival (trial)

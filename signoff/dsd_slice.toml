@@ -3,8 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/10_final.odb"
-def = "build/flow/10_final.def"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/views/dsd_slice.gds"
 
 [[mode]]
@@ -83,9 +82,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
 
-# the idle and half-load power runs pick their workload with -D workload=NAME
+# the idle and half-load power runs pick their workload with -D workload=NAME, and an
+# earlier stage of the flow can be judged with -D stage=9_grt
 [vars]
 workload = "sustained"
+stage = "10_final"
 
 [power]
 workload = "test=$workload"
@@ -103,3 +104,32 @@ says = "latency: FAIL"
 patch = "tests/faults/reset_gate_missing.patch"
 command = "sh tests/fourstate/run.sh"
 says = "FOURSTATE FAIL"
+
+# clock-domain crossings of the functional mode; in shift both clocks come from one tester source
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each reset enters a two-flop synchronizer of its own domain and acts synchronously after it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_reg_port.complete"]
+modes = ["func"]
+reason = "the register handshake: the clk_reg request into u_request_sync and the clk completion into u_complete_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.access_write", "u_reg_port.access_address", "u_reg_port.access_data", "u_regs.read_data"]
+modes = ["func"]
+reason = "request fields held on the clk_reg side while the request is up, and the read data held on the clk side from the access until the next one; each is taken only after the synchronized request or completion"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch where scan chain 7 passes from the clk_reg flops to the clk flops; it holds the shifted bit through the high phase of clk_reg"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]"]
+reason = "control.run is the only writable bit of the register map, so writes ignore bits 15 to 1"

@@ -2,9 +2,9 @@
 
 `dsd_slice` is the iterative differential soft decoder slice of a 200G coherent DSP. It treats the differential quadrant encoding of DP-16QAM symbols as an inner rate-one code, decodes it with windowed max-log forward and backward recursions in four lockstep engines, and trades 6-bit soft bits with the LDPC decoder beside it over three passes per frame. The block is a flat ASAP7 hard macro clocked at 800 MHz with seven single-port SRAMs, built from SystemVerilog by the project's own Yosys and OpenROAD scripts.
 
-![placed layout](runs/images/placed.png)
+![global route](runs/images/global_route.png)
 
-The picture is the global placement of the CI run at commit bcb54ff: the metric SRAMs of engines 0 and 1 and extrinsic bank 0 hang from the north edge, the others stand on the south edge, and the hatched square is the keep-out of the thermal and process monitor. The RTL is not frozen and the block is not signed off. Clock tree, routing, GDS and the whole sign-off run are the next steps.
+The picture is the global-routed database of run r07 at commit c4c6563: the metric SRAMs of engines 0 and 1 and extrinsic bank 0 hang from the north edge, the others stand on the south edge, and the hatched square is the keep-out of the thermal and process monitor. The block is not signed off. The flow now runs from synthesis through scan stitching, clock tree, repair, global and detailed routing to the final database and the hand-off views, but the first detailed routing (run r07) had not finished when these figures were taken, so there is no GDS, no extracted timing and no whole sign-off run yet. The RTL is not frozen: the freeze waits for the first routed and extracted sign-off run, which may still call for RTL changes.
 
 ## Targets and results
 
@@ -12,35 +12,50 @@ Figures come from the runs named in the last column, on the commit given there.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput | at least 1,040 M symbols/s | 1,066.7 M symbols/s | `test=sustained`, commit 909f643 |
+| sustained throughput | at least 1,040 M symbols/s | 1,066.7 M symbols/s | `make verify`, commit c4c6563 |
 | extrinsic latency | at most 42 cycles (41 planned) | 41 cycles, worst of 24,576 symbols | `make latency`, commit 909f643 |
-| bench, coverage, mutants, faults | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 9 of 9 runs, coverage passed, mutants passed with 3 survivors, 3 of 3 faults caught | `make verify`, commit 909f643 |
-| standard cells | about 52,000 | 87,783 after synthesis | r01 |
-| setup slack at SS after placement, ideal clocks | within 5% of 1.25 ns (at least -62 ps) | -19.8 ps after detailed placement, recursion loop +34.8 ps (r05); -33.0 ps after global placement in CI (commit bcb54ff) | r05 |
-| outline | width 1.3 x height, 54% starting utilization | 232.774 x 179.040 um, 54.3% planned, 52.1% placed | r05 |
-| keep-out, pins, macros, layers | as the plan | all items pass | `make floorplan-check`, r05 |
-| global-route overflow after placement | none | 0 | r05 |
-| clock tree, routing, DRC, LVS, IR drop, power ratios, scan chains | see the specification | not run yet | |
+| bench, coverage, mutants, faults | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs, 100% of lines (464) and branches (161), 29 of 30 and 19 of 20 mutants, 3 of 3 faults caught | `make verify`, commit c4c6563 |
+| standard cells | about 52,000 | 87,783 after synthesis (r01), 98,636 after global route (r07) | r01, r07 |
+| setup slack at SS | not negative after extraction | -3.8 ps at global route with estimated parasitics (TNS -16.4 ps); not extracted yet | r07 |
+| hold slack at FF | not negative after extraction | +7.4 ps at global route with estimated parasitics | r07 |
+| outline | width 1.3 x height, 54% starting utilization | 232.774 x 179.040 um, 54.3% planned, 53.8% at global route | r07 |
+| global-route overflow | none | 0 | r07 |
+| detailed routing | no violation | not finished: 21,323 router violations after the first of its iterations | r07 |
+| scan chains | eight, lengths within 10%, lockup latch at the clock change, no chain ending on a synchronizer | 8 chains of 1,515 and 1,516 flops, one lockup latch; the shift simulation passes on the global-routed netlist | `make floorplan-check`, `make scan`, r07 |
+| gated flops | at least 90% | 97.0% | `make gated-share`, r07 |
+| SLVT cells | at most 32% | 0.5% | `make slvt-share`, r07 |
+| port registers | within 30 ps of the mean clock arrival | 79.5 ps | `make port-skew`, r07 |
+| keep-out, pins, macros, layers | as the plan | all items pass | `make floorplan-check`, r07 |
+| idle and half-load power | at most 15% and 58% of full load | not run: needs the routed layout | |
+| IR drop | at most 3% | not run: needs the routed layout | |
+| DRC, LVS | clean | not run: no GDS yet | |
 
 ## Open items
 
-- The synthesized netlist has 87,783 cells against the 52,000 of the statement of work (r01). The specification's limits give 104,000 cells as the planned size, which the size check uses. Both figures are listed in signoff/pending.
-- No routed layout exists, so every layout, deck, timing and power check of the sign-off tool is still open.
-- The worst placed paths are the reversal buffer's read address in each engine and `met_valid` to `met_ready`; placed slack moved between -20 and -56 ps with the flow's scan enable constraint, and the scan enable net needs a buffer tree (r05).
-- Three mutants survive the draw; they change nothing that a test at the ports can see (r04).
+Every miss stands in `signoff/pending` with its figure, the project's own checks under keys without a colon.
+
+- Detailed routing of the first pass did not finish in its session (r07), so every check that needs the final database, the GDS or extracted parasitics is open. The router now runs on 14 threads.
+- Port registers: the tree builder's delay chains leave the free register tree about 80 ps after the mean clock arrival (r07). A trial that moves late branches up the tree brought them within 28 ps after the tree but read 45 ps early after repair and global route (r08), so it is not in the flow.
+- The synthesized netlist has 87,783 cells against the 52,000 of the statement of work (r01). The specification's limits give 104,000 cells as the planned size, which the size check uses.
+- Two mutants survive the draw, the pass term of the boundary store's read request and a write enable of extrinsic bank 1 held at 1. Each changes only SRAM accesses whose data no output uses, so no test at the ports can catch them (r04).
+- The sign-off findings on the global-routed database (the lockup latch, the unread write-data bits and the names of the register crossings) are answered in the configuration and are not yet rerun (r07).
 
 ## Use
 
-The project needs the EDA tools of this machine (Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus, KLayout), Python 3 with NumPy, and the sign-off tool `signoff`, which is the project's sign-off and judges every check it names. `$FLOW_HOME` must point at the OpenROAD flow scripts' `flow` folder, whose ASAP7 platform views are used where they lie.
+The project needs the EDA tools of this machine (Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus, KLayout, `tclsh`), Python 3 with NumPy, and the sign-off tool `signoff`, which is the project's sign-off and judges every check it names. `$FLOW_HOME` must point at the OpenROAD flow scripts' `flow` folder, whose ASAP7 platform views are used where they lie.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: model tests, vector check, sign-off verification, latency and four-state checks, the flow through global placement, the floorplan check and the early sign-off run |
+| `make ci` | the test command of CI: model tests, vector check, sign-off verification (bench, coverage, mutants, faults), latency and four-state checks, the flow through global placement, the floorplan and chain check, the bad inputs of the project's own checks, and the early sign-off run |
+| `make signoff` | hours: the flow to GDS and the hand-off views, `signoff run` on both modes at every corner, the scan shift simulation, the latency, four-state and floorplan checks and the project's checks of the targets that `signoff` does not measure |
 | `make verify` | `signoff run` on lock, design, bench, coverage, mutants and faults |
 | `make model-test`, `make vectors` | the reference model's unit tests, and the bench vectors from the model |
-| `make latency`, `make fourstate` | the project's latency check and four-state reset check |
-| `make -f flow/Makefile dpl` | synthesis to detailed placement in `build/flow` |
+| `make latency`, `make fourstate`, `make scan` | the latency check, the four-state reset check and the scan shift simulation of the final netlist |
+| `make clock-tree`, `port-skew`, `gated-share`, `slvt-share`, `power-ratios`, `ir-sources-check` | the project's own checks on the final database; `make own-checks-bad` shows each failing on its bad input |
+| `make -f flow/Makefile final views` | synthesis to the routed database, then GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/flow/views` |
 | `make early` | `signoff run --early` on the global placement |
+
+`build/` is a link to a folder under `/var/cache` on the development machine; a clean checkout builds into a plain folder. Every flow stage keeps the hashes of its inputs and is redone only when their content changes.
 
 ## Layout of the repository
 
@@ -49,11 +64,11 @@ The project needs the EDA tools of this machine (Yosys with `read_slang`, OpenRO
 | `rtl/` | the slice, one module per file |
 | `tb/` | the self-checking bench |
 | `model/` | the bit-exact reference model, its tests and the vector generator |
-| `tests/` | vectors (`cases/`), the latency and four-state checks, and the deliberate faults |
+| `tests/` | vectors and bad inputs (`cases/`), the latency, four-state and scan checks, and the deliberate faults |
 | `sim/` | behavioural models of the kit's clock gate and SRAMs for the project's own simulations |
 | `constraints/` | SDC for the functional and shift modes |
-| `flow/` | synthesis, floorplan, power grid, scan, placement |
-| `scripts/` | CI driver and the floorplan check |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree, repair, routing, final database and views |
+| `scripts/` | CI and sign-off drivers, the floorplan and chain check, and the checks of targets that `signoff` does not measure |
+| `signoff/` | sign-off configuration, the specification's limits, the IR source points and the pending list |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table and run records |
