@@ -41,7 +41,7 @@ Sign-off on the global-routed database
 - structure: the lockup latch of chain 7, and 15 unread inputs, ``reg_wdata[15:1]``, since ``run`` is the only writable bit. Both are now listed under ``[[allow]]`` with their reasons.
 - crossings: 70 crossings from the register port's request fields, which the netlist names by their output nets ``u_reg_port.access_*``, so the qualified entry named nothing. The entry now names those nets.
 
-The RTL comparison was still running when the session landed.
+With those entries, ``--only structure,crossings`` on the same database passed both checks (commit 7905545). The comparison with the RTL passed as well, with 51 of 38,116 compare points resting on 20,000 random cycles instead of a proof.
 
 Detailed routing
 ----------------

@@ -38,7 +38,7 @@ Every miss stands in `signoff/pending` with its figure, the project's own checks
 - Port registers: the tree builder's delay chains leave the free register tree about 80 ps after the mean clock arrival (r07). A trial that moves late branches up the tree brought them within 28 ps after the tree but read 45 ps early after repair and global route (r08), so it is not in the flow.
 - The synthesized netlist has 87,783 cells against the 52,000 of the statement of work (r01). The specification's limits give 104,000 cells as the planned size, which the size check uses.
 - Two mutants survive the draw, the pass term of the boundary store's read request and a write enable of extrinsic bank 1 held at 1. Each changes only SRAM accesses whose data no output uses, so no test at the ports can catch them (r04).
-- The sign-off findings on the global-routed database (the lockup latch, the unread write-data bits and the names of the register crossings) are answered in the configuration and are not yet rerun (r07).
+- Sign-off on the global-routed database passed placement, macros, grid, size, equivalence, the RTL comparison and the gate-level bench, and, once the lockup latch, the unread write-data bits and the register crossings were listed in the configuration, structure and crossings (r07). Timing, power and drop need the extracted routed layout.
 
 ## Use
 
