@@ -56,10 +56,10 @@ set_output_delay {*}$register -max 4000 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # scan ports
-# the chains are idle in functional mode, so the scan ports get the whole core cycle
-set_input_delay {*}$core -max 0 [get_ports {scan_in[*]}]
+# the chains are idle in functional mode, so the scan ports take the budget of the LDPC links
+set_input_delay {*}$core -max 450 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 450 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # resets

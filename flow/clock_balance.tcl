@@ -1,6 +1,8 @@
 # sourced by clock_tree.tcl once the tree stands and the srams hang on it.
 # Each sram's clock buffer is moved to the net above it whose arrival brings the sram nearest to the mean
-# arrival of the clk registers, or gets delay cells in front of it when it is early.
+# arrival of the clk registers, or gets delay cells in front of it when it is early. Port registers that
+# come late move with their whole branch, which takes its clock from a net higher in the tree. A branch
+# whose parent branch moves in the same round waits for the next, because the parent's move shifts it too.
 set balance_window 15.0
 set balance_rounds 4
 set delay_cell HB1xp67_ASAP7_75t_L
@@ -8,7 +10,8 @@ set delay_cell HB1xp67_ASAP7_75t_L
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc arrival {pin} { get_property $pin arrival_max_rise }
+# halfway between the early and the late arrival, as the port budgets' mean takes it
+proc arrival {pin} { expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2} }
 
 proc pin_arrival {iterm} { arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
 
@@ -17,6 +20,42 @@ proc driver_of {net} {
     if {[$iterm isOutputSignal]} { return $iterm }
   }
   return ""
+}
+
+# the pin that sets a register's arrival: the input of the highest tree buffer above it that the tree
+# builder's delay buffers, a clock gate or the port drive
+proc tap_of {clock_pin} {
+  set tap $clock_pin
+  while {1} {
+    set driver [driver_of [$tap getNet]]
+    if {$driver eq ""} { return $tap }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} { return [$inst findITerm CLK] }
+    if {![string match clkbuf* [$inst getName]]} { return $tap }
+    set tap [$inst findITerm A]
+  }
+}
+
+# every buffer input and clock gate pin on the way from a tap to the clock port
+proc pins_above {tap} {
+  set found {}
+  set pin $tap
+  while {1} {
+    set driver [driver_of [$pin getNet]]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set pin [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set pin [$inst findITerm A]
+    } else {
+      break
+    }
+    lappend found $pin
+  }
+  return $found
 }
 
 # nets above a tap, nearest first, each with the arrival at its driver's input
@@ -36,20 +75,60 @@ proc nets_above {tap} {
 }
 
 set block [ord::get_db_block]
+
+# port registers of the clk domain, the ends of the scan chains too.
+# A search frees the path ends of the one before, so each is read at once.
+set inputs [get_ports {met_valid met_data* post_valid post_llr* ext_ready scan_in*}]
+set outputs [get_ports {met_ready post_ready ext_valid ext_llr* ext_slot* ext_pos* ext_pass* scan_out*}]
+set registers {}
+foreach {option ports} [list -from $inputs -to $outputs] {
+  foreach path [find_timing_paths $option $ports -group_path_count 100000 -endpoint_path_count 1] {
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+      if {[get_property $pin is_port]} continue
+      set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]]
+      set master [$inst getMaster]
+      if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+      set clock_pin [$inst findITerm CLK]
+      set root [lindex [concat [list $clock_pin] [pins_above $clock_pin]] end]
+      set clock_ports [[$root getNet] getBTerms]
+      if {[llength $clock_ports] && [[lindex $clock_ports 0] getName] ne "clk"} continue
+      lappend registers $inst
+    }
+  }
+}
+set registers [lsort -unique $registers]
+puts "balance: [llength $registers] port registers"
+
 set inserted 0
 for {set round 0} {$round < $balance_rounds} {incr round} {
   set mean [mean_clock_arrival clk]
   set taps {}
+  foreach inst $registers {
+    set pin [$inst findITerm CLK]
+    dict lappend taps [tap_of $pin] [pin_arrival $pin]
+  }
+  set sram_taps {}
   foreach inst [macros] {
     set pin [$inst findITerm clk]
     set buffer [[driver_of [$pin getNet]] getInst]
     dict set taps [$buffer findITerm A] [list [pin_arrival $pin]]
+    lappend sram_taps [$buffer findITerm A]
+  }
+
+  # late branches; one below another late branch waits for the next round
+  set late {}
+  dict for {tap times} $taps {
+    if {[tcl::mathop::+ {*}$times] / [llength $times] - $mean > $balance_window} { lappend late $tap }
   }
 
   set moved 0
   dict for {tap times} $taps {
     set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
     if {abs($offset) <= $balance_window} continue
+    if {$offset < 0 && $tap ni $sram_taps} continue
+    set parent_moves 0
+    foreach above [pins_above $tap] { if {$above in $late} { set parent_moves 1 } }
+    if {$parent_moves} continue
     set tap_name [odb_name [$tap getInst]]/[[$tap getMTerm] getName]
     set tap_arrival [pin_arrival $tap]
     if {$offset > 0} {
@@ -89,4 +168,7 @@ foreach inst [macros] {
   puts [format "balance: %s clock %+.1f ps from the mean of %.1f ps" [odb_name $inst] \
     [expr {[pin_arrival [$inst findITerm clk]] - $mean}] $mean]
 }
+set offsets [lmap inst $registers { expr {[pin_arrival [$inst findITerm CLK]] - $mean} }]
+puts [format "balance: %d port registers from %+.1f to %+.1f ps of the mean" [llength $registers] \
+  [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 puts "balance: $inserted delay cells"

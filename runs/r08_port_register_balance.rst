@@ -25,4 +25,12 @@ hold at global route          +7.4 ps      +14.6 ps
 port-register skew (own)      79.5 ps      44.6 ps
 ============================  ===========  ==========
 
-After repair and global routing the project's own check read the free registers 42 to 45 ps early instead, so the move of the free register tree overshot by about 60 ps once the repaired design was timed. The cause was not found in this run, and the trial is not in the committed flow; the port-register skew stays an open item.
+After repair and global routing the project's own check read the free registers 42 to 45 ps early instead, and it read the same on the trial's clock-tree database, so the overshoot came from the balance itself. The script compared each register's late arrival (with the 5% late derate) against a mean that the SDC's procedure takes halfway between early and late arrival, which made every register look about 25 ps later than it was.
+
+The balance now measures each arrival halfway between early and late, and also takes the registers at the ends of the scan chains, which the port check counts, while registers of the ``clk_reg`` domain are left out. Its second trial ran only to the clock tree::
+
+   balance: 767 port registers from -25.1 to +20.7 ps of the mean
+   make port-skew FINAL_DB=.../7_cts.odb
+   port register skew PASS: worst 25.4 ps at g_engine[0].u_engine.entry[934]$_DFF_P_/CLK (limit 30 ps)
+
+This version is in the committed flow. Repair, routing and extraction still have to show that the port registers stay within 30 ps.

@@ -33,8 +33,8 @@ load_ff = 4.0
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
