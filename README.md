@@ -36,6 +36,7 @@ Every miss stands in `signoff/pending` with its figure, the project's own checks
 
 - Detailed routing of the first pass did not finish in its session (r07), so every check that needs the final database, the GDS or extracted parasitics is open. The router now runs on 14 threads.
 - Port registers: the tree builder's delay chains left the free register tree about 80 ps after the mean clock arrival (r07). The clock-tree stage now moves late port-register branches up the tree; on a trial clock tree the worst port register came within 25.4 ps (r08), not yet confirmed after repair and routing.
+- The M8 rail over the top row reaches y = 179.11 um and the M9 straps 179.05 um, past the die's top edge at 179.04 um, so the grid script must clip them before the GDS and the abstract are judged.
 - The synthesized netlist has 87,783 cells against the 52,000 of the statement of work (r01). The specification's limits give 104,000 cells as the planned size, which the size check uses.
 - Two mutants survive the draw, the pass term of the boundary store's read request and a write enable of extrinsic bank 1 held at 1. Each changes only SRAM accesses whose data no output uses, so no test at the ports can catch them (r04).
 - Sign-off on the global-routed database passed placement, macros, grid, size, equivalence, the RTL comparison and the gate-level bench, and, once the lockup latch, the unread write-data bits and the register crossings were listed in the configuration, structure and crossings (r07). Timing, power and drop need the extracted routed layout.
