@@ -33,4 +33,19 @@ The balance now measures each arrival halfway between early and late, and also t
    make port-skew FINAL_DB=.../7_cts.odb
    port register skew PASS: worst 25.4 ps at g_engine[0].u_engine.entry[934]$_DFF_P_/CLK (limit 30 ps)
 
-This version is in the committed flow. Repair, routing and extraction still have to show that the port registers stay within 30 ps.
+This version is in the committed flow (commit 5eb76be). The trial went on through repair and global route::
+
+   make port-skew FINAL_DB=.../9_grt.odb
+   port register skew PASS: worst 25.4 ps at g_engine[0].u_engine.entry[934]$_DFF_P_/CLK (limit 30 ps)
+
+===================================  ===========  ============
+figure                               run r07      second trial
+===================================  ===========  ============
+worst hold before repair             -128.2 ps    -106.4 ps
+setup at global route                -3.8 ps      -10.6 ps
+TNS at global route                  -16.4 ps     -45.5 ps
+hold at global route                 +7.4 ps      +5.9 ps
+port-register skew (own, SS)         79.5 ps      25.4 ps
+===================================  ===========  ============
+
+The branches that moved up the tree now launch earlier than the rest, which cost 7 ps of setup at global route. These figures use estimated parasitics; extraction of the routed layout still has to confirm the 30 ps.

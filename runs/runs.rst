@@ -60,6 +60,15 @@ One row per run that decided something. Slack is at SS with ideal clocks until t
      - 0
      - not run
      - 13,243
+   * - r08 port-register balance, second trial
+     - 5eb76be
+     - global route
+     - -10.6
+     - -45.5
+     - +5.9
+     - 0
+     - not run
+     - 13,253
 
 Records of the runs that changed the design:
 

@@ -24,7 +24,7 @@ Figures come from the runs named in the last column, on the commit given there.
 | scan chains | eight, lengths within 10%, lockup latch at the clock change, no chain ending on a synchronizer | 8 chains of 1,515 and 1,516 flops, one lockup latch; the shift simulation passes on the global-routed netlist | `make floorplan-check`, `make scan`, r07 |
 | gated flops | at least 90% | 97.0% | `make gated-share`, r07 |
 | SLVT cells | at most 32% | 0.5% | `make slvt-share`, r07 |
-| port registers | within 30 ps of the mean clock arrival | 79.5 ps at global route (r07); 25.4 ps after the clock tree with the current balance (r08) | `make port-skew`, r07, r08 |
+| port registers | within 30 ps of the mean clock arrival | 79.5 ps at global route (r07); 25.4 ps at global route with the balance of commit 5eb76be (r08) | `make port-skew`, r07, r08 |
 | keep-out, pins, macros, layers | as the plan | all items pass | `make floorplan-check`, r07 |
 | idle and half-load power | at most 15% and 58% of full load | not run: needs the routed layout | |
 | IR drop | at most 3% | not run: needs the routed layout | |
@@ -35,7 +35,7 @@ Figures come from the runs named in the last column, on the commit given there.
 Every miss stands in `signoff/pending` with its figure, the project's own checks under keys without a colon.
 
 - Detailed routing of the first pass did not finish in its session (r07), so every check that needs the final database, the GDS or extracted parasitics is open. The router now runs on 14 threads.
-- Port registers: the tree builder's delay chains left the free register tree about 80 ps after the mean clock arrival (r07). The clock-tree stage now moves late port-register branches up the tree; on a trial clock tree the worst port register came within 25.4 ps (r08), not yet confirmed after repair and routing.
+- Port registers: the tree builder's delay chains left the free register tree about 80 ps after the mean clock arrival (r07). The clock-tree stage now moves late port-register branches up the tree; in a trial run of that stage through global route the worst port register was 25.4 ps from the mean, for 7 ps less setup slack (r08). Extraction of the routed layout has yet to confirm it.
 - The M8 rail over the top row reaches y = 179.11 um and the M9 straps 179.05 um, past the die's top edge at 179.04 um, so the grid script must clip them before the GDS and the abstract are judged.
 - The synthesized netlist has 87,783 cells against the 52,000 of the statement of work (r01). The specification's limits give 104,000 cells as the planned size, which the size check uses.
 - Two mutants survive the draw, the pass term of the boundary store's read request and a write enable of extrinsic bank 1 held at 1. Each changes only SRAM accesses whose data no output uses, so no test at the ports can catch them (r04).
