@@ -65,10 +65,10 @@ set derivation [join [list \
   [format "die %.3f x %.3f um (aspect %.3f, height on a %.2f um step)" $width $height [expr {$width / $height}] $step] \
   ] "\n"]
 puts $derivation
-# the core stays a row clear of the south edge and a site clear of the sides,
-# so that no rail or rail via lies on the die edge and the only supply pins are on M9
+# the core stays a row clear of the north and south edges and a site clear of the sides, so that no
+# rail, M8 rail or rail via reaches the die edge and the only supply pins are on M9
 initialize_floorplan -die_area [list 0 0 $width $height] \
-  -core_area [list $site_width $row_height [expr {$width - $site_width}] $height] -site $site
+  -core_area [list $site_width $row_height [expr {$width - $site_width}] [expr {$height - $row_height}]] -site $site
 source $kit_dir/openRoad/make_tracks.tcl
 foreach {name value} [list cell_area $scan_area allowance $growth_allowance macro_area $macro_area utilization $utilization] {
   odb::dbDoubleProperty_create $block floorplan_$name $value

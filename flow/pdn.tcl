@@ -41,6 +41,18 @@ foreach net {VDD VSS} {
   }
 }
 
+# no supply shape may reach past the die, where it would meet the neighbour's
+set die [$block getDieArea]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        error "supply shape of $net at ([$box xMin] [$box yMin] [$box xMax] [$box yMax]) lies outside the die"
+      }
+    }
+  }
+}
+
 # the platform leaves M8 and M9 without resistance
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
