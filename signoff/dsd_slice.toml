@@ -82,6 +82,30 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
 
+# the same runs with probes bound into the SRAM macro models, which check the access schedule.
+# The design's bench must not reach inside the design, so the probes stand in a bench of their
+# own, which gatesim does not run and a release does not count
+[[extra_bench]]
+top = "dsd_slice_tb"
+files = ["tb/dsd_sram_probe.sv", "tb/dsd_slice_tb.sv"]
+inc = ["tests/cases"]
+defines = ["SRAM_MONITOR"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=sustained",
+  "+test=idle",
+  "+test=halfload",
+  "+test=latency",
+  "+test=stalls +seed=1",
+  "+test=stalls +seed=2",
+  "+test=reset_core",
+  "+test=reset_reg",
+  "+test=registers",
+  "+test=pass_gaps",
+  "+test=ldpc_hold",
+  "+test=reset_crossing"
+]
+
 # the idle and half-load power runs pick their workload with -D workload=NAME, and an
 # earlier stage of the flow can be judged with -D stage=9_grt
 [vars]

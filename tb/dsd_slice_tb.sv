@@ -195,6 +195,153 @@ module dsd_slice_tb;
     return (beat / 16) * 16 + 15 - (beat % 16);
   endfunction
 
+`ifdef SRAM_MONITOR
+  // sram access schedule, from probes bound into the macro models
+  localparam int MEMORIES = dsd_sram_probe_pkg::MEMORIES;
+  localparam int EXTRINSIC = dsd_sram_probe_pkg::EXTRINSIC;
+  localparam int BOUNDARY = dsd_sram_probe_pkg::BOUNDARY;
+  localparam longint LONG_AGO = -1000;
+
+  int unsigned memory_samples_seen [MEMORIES] = '{default: 0};
+  int memory_owner [MEMORIES][256];
+  int memory_accesses [MEMORIES][256];
+  longint memory_last_read [MEMORIES][NUM_PAIRS];
+  longint memory_last_write [MEMORIES][NUM_PAIRS];
+  longint memory_reads [MEMORIES];
+  longint memory_writes [MEMORIES];
+
+  function automatic string memory_name(int memory);
+    if (memory < EXTRINSIC)
+      return $sformatf("metric SRAM %0d", memory);
+    if (memory < BOUNDARY)
+      return $sformatf("extrinsic bank %0d", memory - EXTRINSIC);
+    return "boundary SRAM";
+  endfunction
+
+  // what one group does to one word: the loader writes a metric word and the three passes read
+  // it, while an extrinsic or boundary word is written by pass 0, read and rewritten by pass 1
+  // and read by pass 2
+  function automatic string memory_life(int memory);
+    return (memory < EXTRINSIC) ? "WRRR" : "WRWR";
+  endfunction
+
+  // fewest cycles between two reads, or two writes, of one memory and engine pair
+  function automatic int memory_spacing(int memory, bit write);
+    if (memory < EXTRINSIC)
+      return write ? 1 : 4;
+    return (memory < BOUNDARY) ? 4 : 16;
+  endfunction
+
+  function automatic void clear_memories();
+    for (int m = 0; m < MEMORIES; m++) begin
+      memory_reads[m] = 0;
+      memory_writes[m] = 0;
+      for (int a = 0; a < 256; a++) begin
+        memory_owner[m][a] = -1;
+        memory_accesses[m][a] = 0;
+      end
+      for (int p = 0; p < NUM_PAIRS; p++) begin
+        memory_last_read[m][p] = LONG_AGO;
+        memory_last_write[m][p] = LONG_AGO;
+      end
+    end
+  endfunction
+
+  function automatic void check_probes();
+    for (int m = 0; m < MEMORIES; m++)
+      if (dsd_sram_probe_pkg::found[m] != 1)
+        fail($sformatf("%0d probes found for the %s", dsd_sram_probe_pkg::found[m], memory_name(m)));
+  endfunction
+
+  function automatic void check_memory(int memory, dsd_sram_probe_pkg::pins_t pins);
+    int slot;
+    int pair;
+    int step;
+    int word;
+    string life;
+    string what;
+    longint last;
+    if (!pins.enable)
+      return;
+    what = $sformatf("%s read of address %h", memory_name(memory), pins.address);
+    if (pins.write)
+      what = $sformatf("%s write of address %h", memory_name(memory), pins.address);
+    slot = pins.address[7:6];
+    pair = 0;
+    if (memory == BOUNDARY) begin
+      pair = pins.address[7:6];
+      slot = pins.address[5:4];
+      if (pair >= NUM_PAIRS || pins.address[3:0] == 4'd15)
+        fail($sformatf("%s, a word that no engine pair and window uses", what));
+    end
+    if (!slot_busy[slot])
+      fail($sformatf("%s while slot %0d holds no group", what, slot));
+
+    last = pins.write ? memory_last_write[memory][pair] : memory_last_read[memory][pair];
+    if (cycle - last < memory_spacing(memory, pins.write))
+      fail($sformatf("%s with a gap of %0d from the previous one, at least %0d cycles expected", what, cycle - last,
+                     memory_spacing(memory, pins.write)));
+    if (pins.write) begin
+      memory_last_write[memory][pair] = cycle;
+      memory_writes[memory]++;
+    end else begin
+      memory_last_read[memory][pair] = cycle;
+      memory_reads[memory]++;
+    end
+
+    // every access of a word must be the next one in its group's life
+    if (memory_owner[memory][pins.address] != slot_index[slot]) begin
+      memory_owner[memory][pins.address] = slot_index[slot];
+      memory_accesses[memory][pins.address] = 0;
+    end
+    life = memory_life(memory);
+    step = memory_accesses[memory][pins.address];
+    if (step >= life.len() || life[step] != (pins.write ? "W" : "R"))
+      fail($sformatf("%s: access %0d of the word by the group in slot %0d, where the order is %s", what, step + 1, slot, life));
+    memory_accesses[memory][pins.address]++;
+
+    // an engine reads only a fully loaded group
+    if (memory < EXTRINSIC && !pins.write && step == 1)
+      for (word = 0; word < 64; word++)
+        if (memory_owner[memory][slot * 64 + word] != slot_index[slot])
+          fail($sformatf("%s before word %0d of the group in slot %0d was written", what, word, slot));
+  endfunction
+
+  function automatic void check_memories();
+    for (int m = 0; m < MEMORIES; m++) begin
+      if (dsd_sram_probe_pkg::samples[m] != memory_samples_seen[m]) begin
+        memory_samples_seen[m] = dsd_sram_probe_pkg::samples[m];
+        if (checks_on)
+          check_memory(m, dsd_sram_probe_pkg::pins[m]);
+      end
+    end
+  endfunction
+
+  // a group that leaves its slot has made every access of its life
+  function automatic void check_group_memories(int slot);
+    int address;
+    int made;
+    for (int m = 0; m < MEMORIES; m++) begin
+      for (int word = 0; word < 64; word++) begin
+        address = slot * 64 + word;
+        if (m == BOUNDARY)
+          address = ((word / 16) << 6) | (slot << 4) | (word % 16);
+        if (m == BOUNDARY && (word / 16 >= NUM_PAIRS || word % 16 == 15))
+          continue;
+        made = (memory_owner[m][address] == slot_index[slot]) ? memory_accesses[m][address] : 0;
+        if (made != memory_life(m).len())
+          fail($sformatf("%s address %h: the group in slot %0d leaves after %0d of its %0d accesses",
+                         memory_name(m), 8'(address), slot, made, memory_life(m).len()));
+      end
+    end
+  endfunction
+
+  function automatic void report_memories();
+    for (int m = 0; m < MEMORIES; m++)
+      $display("%s: %0d reads and %0d writes since the last core reset, all in schedule", memory_name(m), memory_reads[m], memory_writes[m]);
+  endfunction
+`endif
+
   // clocks
   initial begin
     real half;
@@ -250,6 +397,9 @@ module dsd_slice_tb;
     ldpc_held = 0;
     last_start = NEVER;
     clear_first_group_events();
+`ifdef SRAM_MONITOR
+    clear_memories();
+`endif
   endfunction
 
   function automatic void reset_models();
@@ -423,6 +573,9 @@ module dsd_slice_tb;
         if (!models_in_reset)
           queue_frame(slot, pass);
       end else begin
+`ifdef SRAM_MONITOR
+        check_group_memories(slot);
+`endif
         slot_busy[slot] = 1'b0;
         slot_loaded[slot] = 1'b0;
         if (slot_index[slot] < MAX_GROUPS)
@@ -531,6 +684,9 @@ module dsd_slice_tb;
     if (reset_edges >= 4)
       checks_on = 1'b1;
 
+`ifdef SRAM_MONITOR
+    check_memories();
+`endif
     if (checks_on)
       check_links();
     if (watch_met_ready && met_ready)
@@ -776,6 +932,9 @@ module dsd_slice_tb;
     for (int s = 0; s < SLOTS; s++)
       if (slot_busy[s])
         fail($sformatf("group %0d in slot %0d never completed", slot_group[s], s));
+`ifdef SRAM_MONITOR
+    report_memories();
+`endif
     $display("FIGURE cycles %0d", cycle);
     if (!failed)
       $display("BENCH PASS");
@@ -1327,6 +1486,9 @@ module dsd_slice_tb;
     void'($urandom(seed));
     load_vectors();
     power_up();
+`ifdef SRAM_MONITOR
+    check_probes();
+`endif
     case (test_name)
       "sustained": test_sustained();
       "idle": test_idle();

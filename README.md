@@ -14,7 +14,7 @@ Figures come from the runs named in the last column, on the commit given there.
 |---|---|---|---|
 | sustained throughput | at least 1,040 M symbols/s | 1,066.7 M symbols/s | `make verify`, commit c4c6563 |
 | extrinsic latency | at most 42 cycles (41 planned) | 41 cycles, worst of 24,576 symbols | `make latency`, commit 909f643 |
-| bench, coverage, mutants, faults | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs, 100% of lines (464) and branches (161), 29 of 30 and 19 of 20 mutants, 3 of 3 faults caught | `make verify`, commit c4c6563 |
+| bench, coverage, mutants, faults | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs, 100% of lines (464) and branches (161), 30 of 30 and 20 of 20 mutants with the SRAM access monitor (28 of 30 and 19 of 20 by the design's bench alone), 3 of 3 faults caught | `make verify`, r04 |
 | standard cells | about 52,000 | 87,783 after synthesis (r01), 98,636 after global route (r07) | r01, r07 |
 | setup slack at SS | not negative after extraction | -3.8 ps at global route with estimated parasitics (TNS -16.4 ps); not extracted yet | r07 |
 | hold slack at FF | not negative after extraction | +7.4 ps at global route with estimated parasitics | r07 |
@@ -38,7 +38,7 @@ Every miss stands in `signoff/pending` with its figure, the project's own checks
 - Port registers: the tree builder's delay chains left the free register tree about 80 ps after the mean clock arrival (r07). The clock-tree stage now moves late port-register branches up the tree; in a trial run of that stage through global route the worst port register was 25.4 ps from the mean, for 7 ps less setup slack (r08). Extraction of the routed layout has yet to confirm it.
 - The M8 rail over the top row reaches y = 179.11 um and the M9 straps 179.05 um, past the die's top edge at 179.04 um, so the grid script must clip them before the GDS and the abstract are judged.
 - The synthesized netlist has 87,783 cells against the 52,000 of the statement of work (r01). The specification's limits give 104,000 cells as the planned size, which the size check uses.
-- Two mutants survive the draw, the pass term of the boundary store's read request and a write enable of extrinsic bank 1 held at 1. Each changes only SRAM accesses whose data no output uses, so no test at the ports can catch them (r04).
+- The SRAM access schedule is checked by a second bench of the same top, with probes bound into the SRAM macro models. It catches the two mutants that the design's bench cannot see at the ports (the pass term of the boundary store's read request stuck at 1, and the output unit's write request stuck at 1), so the draw gives 30 of 30 and 20 of 20. A release counts only the design's bench, which catches 28 of 30 and 19 of 20 (r04).
 - Sign-off on the global-routed database passed placement, macros, grid, size, equivalence, the RTL comparison and the gate-level bench, and, once the lockup latch, the unread write-data bits and the register crossings were listed in the configuration, structure and crossings (r07). Timing, power and drop need the extracted routed layout.
 
 ## Use
