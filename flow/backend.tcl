@@ -51,5 +51,4 @@ proc backend_parasitics {} {
 
 # routing
 set clock_layers {M4 M7}
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 set route_end_iteration 64

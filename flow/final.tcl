@@ -5,6 +5,9 @@ read_db $build/10_route.odb
 read_tree_constraints
 
 # fill after routing, where the fillers carry only their rails
+# the filler must match the implant of its neighbours, so every threshold voltage has its own
+set fill_cells {}
+foreach flavor $repair_flavors { lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor }
 filler_placement $fill_cells
 check_placement -verbose
 check_supplies
