@@ -64,3 +64,17 @@ set_input_delay {*}$register 0 [get_ports rst_reg_n]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}]
 # no hold relation exists at the synchronizer's first stage
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
+
+# functional crossings
+# with scan_en high every scan flop takes SI, so the D pin behind a crossing between clk and clk_reg
+# captures nothing in shift. Its hold is left out and setup keeps the bound. The chains' own crossing
+# through the lockup latch ends on SI and stays timed in full.
+proc data_pins {clock} {
+  set found {}
+  foreach pin [all_registers -clock $clock -edge_triggered -data_pins] {
+    if {[get_property $pin lib_pin_name] eq "D"} { lappend found $pin }
+  }
+  return $found
+}
+set_false_path -hold -from [get_clocks clk_reg] -to [data_pins clk]
+set_false_path -hold -from [get_clocks clk] -to [data_pins clk_reg]

@@ -16,7 +16,7 @@ COMMON = flow/settings.tcl flow/common.tcl
 BACKEND = $(COMMON) flow/backend.tcl
 LOGS = $(BUILD)/logs
 
-.PHONY: synth floorplan pdn scan gpl dpl cts repair grt route final sdc floorplan-check floorplan-check-bad floorplan-check-bad-chains ci clean FORCE
+.PHONY: synth floorplan pdn scan gpl dpl cts repair grt route eco final sdc floorplan-check floorplan-check-bad floorplan-check-bad-chains ci clean FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
@@ -27,6 +27,7 @@ cts: $(BUILD)/7_cts.odb
 repair: $(BUILD)/8_repair.odb
 grt: $(BUILD)/9_grt.odb
 route: $(BUILD)/10_route.odb
+eco: $(BUILD)/10_eco.odb
 final: $(BUILD)/10_final.odb
 
 ci: gpl sdc floorplan-check
@@ -98,8 +99,19 @@ $(BUILD)/10_route.inputs: $(BUILD)/9_grt.odb flow/detail_route.tcl $(BACKEND) FO
 $(BUILD)/10_route.odb: $(BUILD)/10_route.inputs
 	$(call run,$(OPENROAD) flow/detail_route.tcl,10_route)
 
+# the last repairs as an ECO on the routed database, against its extracted wires
+$(BUILD)/10_route_spef.inputs: $(BUILD)/10_route.odb flow/eco_extract.tcl $(BACKEND) FORCE
+	$(call stamp,$(BUILD)/10_route.spef)
+$(BUILD)/10_route.spef: $(BUILD)/10_route_spef.inputs
+	$(call run,$(OPENROAD) flow/eco_extract.tcl,10_route_spef)
+
+$(BUILD)/10_eco.inputs: $(BUILD)/10_route.odb $(BUILD)/10_route.spef flow/eco.tcl constraints/func.sdc $(BACKEND) FORCE
+	$(call stamp,$(BUILD)/10_eco.odb)
+$(BUILD)/10_eco.odb: $(BUILD)/10_eco.inputs
+	$(call run,$(OPENROAD) flow/eco.tcl,10_eco)
+
 # the database, DEF, netlist and SPEF of the routed block
-$(BUILD)/10_final.inputs: $(BUILD)/10_route.odb flow/final.tcl flow/layout_image.py constraints/func.sdc $(BACKEND) FORCE
+$(BUILD)/10_final.inputs: $(BUILD)/10_eco.odb flow/final.tcl flow/layout_image.py constraints/func.sdc $(BACKEND) FORCE
 	$(call stamp,$(BUILD)/10_final.odb)
 $(BUILD)/10_final.odb: $(BUILD)/10_final.inputs
 	$(call run,$(OPENROAD) flow/final.tcl,10_final)

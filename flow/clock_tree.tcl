@@ -17,8 +17,10 @@ foreach inst [macros] {
   $pin disconnect
 }
 
+# without obstruction awareness leaf buffers landed on the srams and were legalized beside them, up to
+# 53 um from their registers (90 ps of clock slew at TT)
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -obstruction_aware
 
 # each sram gets a buffer of its own at its clock pin, driven from the net that feeds the nearest leaf
 # buffer of the register tree, so that it sees about the arrival of the registers. A leaf net itself

@@ -13,6 +13,11 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 estimate_parasitics -placement
 repair_design
 
+# synthesis gives every constant one tie cell, whose net then crossed the die to 132 pins (2 ns of slew)
+foreach tie [list $tie_low $tie_high] {
+  repair_tie_fanout -separation 0.5 [lindex $tie 0]/[lindex $tie 1]
+}
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,7 +1,7 @@
 source flow/backend.tcl
 
 read_corner_libraries
-read_db $build/10_route.odb
+read_db $build/10_eco.odb
 read_tree_constraints
 
 # fill after routing, where the fillers carry only their rails

@@ -7,11 +7,49 @@ link_design $design
 read_constraints constraints/func.sdc
 check_constraints
 
+set db [ord::get_db]
+set block [ord::get_db_block]
+
 # the synthesis buffers are removed, and the timing-driven placer buffers from the placement
 remove_buffers
 
-set db [ord::get_db]
-set block [ord::get_db_block]
+# port buffers
+# every data port gets a buffer of its own that no repair may remove, as timing repair did on eight ports.
+# The scan ports are left out, because the chains are stitched to them later.
+proc port_buffers {ports} {
+  global block port_buffer
+  set found {}
+  foreach name $ports {
+    set pins [[[$block findBTerm $name] getNet] getITerms]
+    set inst [[lindex $pins 0] getInst]
+    if {[llength $pins] != 1 || [[$inst getMaster] getName] ne [lindex $port_buffer 0]} {
+      error "port $name has no buffer of its own"
+    }
+    lappend found $inst
+  }
+  return $found
+}
+buffer_ports -inputs -outputs -buffer_cell [lindex $port_buffer 0]
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+set scan_ports {}
+set data_ports {}
+set unread {}
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {![llength [[$port getNet] getITerms]]} {
+    lappend unread $name
+  } elseif {[string match scan_* $name]} {
+    set pins [[$port getNet] getITerms]
+    if {[llength $pins] == 1 && [[[[lindex $pins 0] getInst] getMaster] getName] eq [lindex $port_buffer 0]} {
+      lappend scan_ports $name
+    }
+  } elseif {$name ni $clock_ports} {
+    lappend data_ports $name
+  }
+}
+if {[llength $scan_ports]} { remove_buffers [port_buffers $scan_ports] }
+foreach inst [port_buffers $data_ports] { $inst setDoNotTouch 1 }
+puts "port buffers: [llength $data_ports] kept, [llength $scan_ports] taken off scan ports, [llength $unread] unread ports"
 proc master_area {name} {
   set master [[ord::get_db] findMaster $name]
   expr {[um [$master getWidth]] * [um [$master getHeight]]}

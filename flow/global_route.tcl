@@ -16,7 +16,8 @@ report_worst_slack -min
 
 # repair against the routed estimate, rerouting only what moved
 global_route -start_incremental
-repair_design
+# extraction of run r09 read up to 8% more slew than this estimate on a dozen long nets
+repair_design -slew_margin 15
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
 detailed_placement

@@ -8,7 +8,11 @@ read_constraints constraints/func.sdc
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+# global_connect passes over dont_touch cells, which the port buffers are
+set kept [lmap inst [$block getInsts] { if {[$inst isDoNotTouch]} { set inst } else continue }]
+foreach inst $kept { $inst setDoNotTouch 0 }
 global_connect
+foreach inst $kept { $inst setDoNotTouch 1 }
 set_voltage_domain -name Core -power VDD -ground VSS
 
 # rails and M9 straps
@@ -17,12 +21,14 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
-# two cuts a stack keep M3 to M7 open around the strap, and the cut pitch keeps V6 apart as the deck wants
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.078 0.078}
+# two cuts a stack keep M3 to M7 open around the strap, and the cut pitch keeps V6 and V8 apart as the deck wants
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
 
 # sram supply pins on M4
+# the stacks stand in the same two columns of each strap as those of the rails, because the drop analysis
+# joined a strap's columns only at its ends, which left the srams 24% down (run r09)
 define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains Core -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M4 M9} -max_columns 2 -cut_pitch {0.114 0.114}
 pdngen -failed_via_report $reports/3_pdn_vias.txt
 
 # M8 rails over the M2 rails

@@ -70,7 +70,8 @@ set scan_tie_fanout 8
 set rail_width 0.018
 set m8_rail_width 0.2
 set strap_width 1.6
-set strap_pitch 10.8
+# an sram's current runs along the M9 straps over it to the rows, so they stand twice as dense as the bumps need
+set strap_pitch 5.4
 set strap_offset 2.7
 
 # placement

@@ -2,9 +2,9 @@ include = ["signoff/dsd_slice.limits.toml", "signoff/dsd_slice.sources.toml"]
 design = "design.json"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/$stage.odb"
-gds = "build/flow/views/dsd_slice.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/$stage.odb"
+gds = "$flow/views/dsd_slice.gds"
 
 [[mode]]
 name = "func"
@@ -107,10 +107,12 @@ plusargs = [
 ]
 
 # the idle and half-load power runs pick their workload with -D workload=NAME, and an
-# earlier stage of the flow can be judged with -D stage=9_grt
+# earlier stage of the flow can be judged with -D stage=9_grt, and a copy of the flow's results
+# with -D flow=FOLDER
 [vars]
 workload = "sustained"
 stage = "10_final"
+flow = "build/flow"
 
 [power]
 workload = "test=$workload"
