@@ -24,7 +24,7 @@ The slice architecture was reviewed against the statement of work before any des
      - serious
      - The start value is a fifth input of the final one-hot selection of the maximum, with a registered select, and the trial synthesis of ``dsd_acs`` includes it.
      - placed timing of the ``dsd_acs`` paths at SS in the trial run, and ``test=sustained``
-     - run: recursion group +34.8 ps at SS after detailed placement (run r05), and +5.9 ps at global route with the clock tree built and estimated parasitics (run r07); not yet extracted
+     - run: recursion group +34.8 ps at SS after detailed placement (run r05), and +29.3 ps at SS on the extracted routed layout of run r09, where the whole block met setup by +18.1 ps in signoff's timing
    * - DR3
      - An engine reads word 17 in cycle t and ``ext_ready`` falls. The gated word register does not capture, the loader writes the same SRAM at t + 1, and the word register later takes the loader's data.
      - serious
@@ -54,7 +54,7 @@ The slice architecture was reviewed against the statement of work before any des
      - serious
      - Every clock-gate enable includes its domain's synchronized reset, and each reset is held at least 8 cycles.
      - four-state Icarus run with no control output X after reset, and gate-level runs from random initial states
-     - partly run: the four-state run passes and fails on its fault (commit 909f643); gate-level runs from random starts pass on the synthesized netlist and on the netlist of the global-routed database (run r07), not yet on a final netlist
+     - run: the four-state run passes and fails on its fault (commit 909f643); gate-level runs from three random starts and from all ones pass on the synthesized netlist and on the final netlist of run r09 (signoff's gatesim)
    * - DR8
      - At 54% utilization the die is about 197 x 152 um, so extrinsic bank 0 at x 183 to 200 and the north row at y 71 to 155 lay outside it, while 200 x 155 um gives only 52%.
      - serious
@@ -66,7 +66,7 @@ The slice architecture was reviewed against the statement of work before any des
      - serious
      - Boundary SRAM in MY, abutting metric SRAM 2 back to back, with its pins facing east toward engines 1 and 3.
      - global-route overflow report of the trial placement
-     - run: no overflow in the global-route estimate after placement (run r05) nor in global routing after the clock tree and repair (run r07); detailed routing did not finish in run r07
+     - run: no overflow in the global-route estimate after placement (run r05) nor in global routing after the clock tree and repair (run r07), and detailed routing of run r09 ended with no violation, which signoff's routing check confirms
    * - DR10
      - In a second pass ``post_valid`` drops for one cycle, the posterior queue empties, the prior unit's gate closes, and the queue can no longer take the next beat, so the slice deadlocks. The output queue locks the same way with ``ext_ready`` low.
      - serious

@@ -355,9 +355,9 @@ Floorplan and clocking
 
 The die is a rectangle of width W = 1.3 H, sized for 54% utilization of cells and macros. The SRAMs are 16.72 x 84 um (256x128) and 16.72 x 42 um (256x64), so six large and one small take 6 x 1,404.5 + 702.2 = 9,129 um2. With about 7,000 um2 of cells after scan and clock tree the core needs 16,130 / 0.54 = 29,870 um2, which gives H = 151.6 um and W = 197.1 um, about 197 x 152 um in the plan. The outline is fixed from the measured cell area at RTL freeze, and every position below is derived from the die edges so that it moves with the outline.
 
-Every SRAM has its pins on one long side on M4 and stays unrotated (R0 or MY), so the pins are reached in the preferred direction. Two 84 um SRAMs cannot share a column in a die of 152 to 179 um. The six large ones therefore alternate between a north row touching the north edge (y from H - 84 to H) and a south row touching the south edge (y from 0 to 84), each in its own x range. Macros either abut back to back or leave at least 10 um to each other, to the keep-out and to the die edge, so that no strip of rows is left that the placer cannot reach. The keep-out for the thermal and process monitor is 14 x 14 um centered at X_k = 0.4 W and 0.6 H, which is x 86.1 to 100.1 and y 100.4 to 114.4 um on the trial die. The macros next to it are placed from X_k, and the rest from them or from the east edge.
+Every SRAM has its pins on one long side on M4 and stays unrotated (R0 or MY), so the pins are reached in the preferred direction. Two 84 um SRAMs cannot share a column in a die of 152 to 179 um. The six large ones therefore alternate between a north row touching the north edge (y from H - 84 to H) and a south row touching the south edge (y from 0 to 84), each in its own x range. Macros either abut back to back or leave at least 10 um to each other, to the keep-out and to the die edge, so that no strip of rows is left that the placer cannot reach. The keep-out for the thermal and process monitor is 14 x 14 um centered at X_k = 0.4 W and 0.6 H, which is x 86.1 to 100.1 and y 100.4 to 114.4 um on this die. The macros next to it are placed from X_k, and the rest from them or from the east edge.
 
-The trial netlist has 12,000 um2 of cells after scan (run r05 of runs/), so with the 12% allowance for the tree and repair the core is 41,790 um2 and the die 232.774 x 179.040 um, rounded to whole rows. Each macro's west edge is derived from the keep-out center X_k = 0.4 W and from the die edges, then snapped to the placement grid. The x positions below are those of that die.
+The RTL is frozen at commit 909f643, the last change to the RTL. Its synthesized netlist has 11,066.8 um2 of cells (12,124 flops), and the scan flops and ties bring it to 12,017.0 um2. With the 12% allowance for the tree and repair and the 9,129.1 um2 of the SRAMs, the core at 54% utilization is 41,830 um2, which at the 1.3 aspect gives the die of 232.774 x 179.040 um, with the height rounded to a common multiple of the row height and the M4 pitch (2.16 um). The core keeps one row clear of the north and south edges and one site clear of the sides. The routed layout of run r09 has 13,170 um2 of cells, and signoff reads 54.1% utilization on it. Each macro's west edge is derived from the keep-out center X_k = 0.4 W and from the die edges, then snapped to the placement grid. The x positions below are those of this die.
 
 .. list-table::
    :header-rows: 1
@@ -415,8 +415,8 @@ Metric SRAM 2 and the boundary SRAM abut back to back, as do metric SRAM 3 and e
 
 The engines sit beside their SRAMs around the keep-out, the loader is at the west edge, and the output and prior units are between the two extrinsic banks at the east.
 
-The keep-out has a hard placement blockage, no rows, and routing blockages on M1 to M4, so the followpin rails stop at its edges. The metric pins sit in the middle of the west edge. The LDPC pins are on the east edge below extrinsic bank 0 (y below H - 84). The register, scan, clock and reset pins are on the north edge in the gap between metric SRAM 1 and extrinsic bank 0 (x from 126.9 to 216.1 um on the trial die), with ``clk`` at x = 137.1 um, the plan's 116 um of 197 scaled to the die.
+The keep-out has a hard placement blockage, no rows, and routing blockages on M1 to M4, so the followpin rails stop at its edges. The metric pins sit in the middle of the west edge. The LDPC pins are on the east edge below extrinsic bank 0 (y below H - 84). The register, scan, clock and reset pins are on the north edge in the gap between metric SRAM 1 and extrinsic bank 0 (x from 126.9 to 216.1 um on this die), with ``clk`` at x = 137.1 um, the plan's 116 um of 197 scaled to the die.
 
-Signals are routed on M2 to M7. The power grid is followpin rails on M1 and M2 and a mesh of M8 horizontal and M9 vertical straps, with via stacks down to the rails and, over each SRAM, down to its M4 supply pins. The IR analysis feeds each rail at the chip's bumps, modelled as source points on the M9 straps under each bump of a 50 um grid per rail, with the VDD and VSS grids offset by half a pitch. The SRAMs are counted at 1.6 mW (256x128) and 0.9 mW (256x64). Static drop must stay within 3% on each rail.
+Signals are routed on M2 to M7. The power grid is followpin rails on M1 and M2, M8 rails over the M2 rails, and vertical M9 straps 1.6 um wide, one of each net every 5.4 um, with two-column via stacks down to the rails and, over each SRAM, down to its M4 supply pins in the same columns. An SRAM's current runs along the straps that cross it to the nearest rows, which is why the straps are twice as dense as the bumps need. The IR analysis feeds each rail at the chip's bumps, modelled as source points on the M9 straps under each bump of a 50 um grid per rail, with the VDD and VSS grids offset by half a pitch. The SRAMs are counted at 1.6 mW (256x128) and 0.9 mW (256x64). Static drop must stay within 3% on each rail.
 
-The clock enters at the north edge at 0.59 W (x = 137.1 um on the trial die, 116 um of the plan's 197), just east of metric SRAM 1 and near the center of the register mass. The tree is built with M5 wire parasitics, and the SRAM clock pins hang on the register tree rather than on a separate macro tree. The registers at the ports must receive the clock within 30 ps of their mean arrival. Cells are RVT first, with LVT and SLVT only where timing needs them, and SLVT at most 32% of cells.
+The clock enters at the north edge at 0.59 W (x = 137.1 um on this die, 116 um of the plan's 197), just east of metric SRAM 1 and near the center of the register mass. The tree is built with M5 wire parasitics, and the SRAM clock pins hang on the register tree rather than on a separate macro tree. The registers at the ports must receive the clock within 30 ps of their mean arrival. Cells are RVT first, with LVT and SLVT only where timing needs them, and SLVT at most 32% of cells.

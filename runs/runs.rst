@@ -69,6 +69,15 @@ One row per run that decided something. Slack is at SS with ideal clocks until t
      - 0
      - not run
      - 13,253
+   * - r09 first routed layout and sign-off run
+     - 1846927, fill of d4abab9
+     - GDS and views; whole sign-off run
+     - +18.1 (signoff, extracted)
+     - 0.0
+     - +6.2 (functional); -314 in shift
+     - 0
+     - 0 router violations; 3,365 deck markers
+     - 13,170
 
 Records of the runs that changed the design:
 
@@ -80,3 +89,4 @@ Records of the runs that changed the design:
 - r06: scan chains and the first clock tree
 - r07: first pass to global route, and detailed routing cut short
 - r08: port registers pulled to the mean arrival (trial)
+- r09: first routed layout and first whole sign-off run
