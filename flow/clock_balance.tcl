@@ -1,10 +1,11 @@
 # sourced by clock_tree.tcl once the tree stands and the srams hang on it.
 # Each sram's clock buffer is moved to the net above it whose arrival brings the sram nearest to the mean
 # arrival of the clk registers, or gets delay cells in front of it when it is early. Port registers that
-# come late move with their whole branch, which takes its clock from a net higher in the tree. A branch
-# whose parent branch moves in the same round waits for the next, because the parent's move shifts it too.
+# come late move with their whole branch, which takes its clock from a net higher in the tree, and early
+# ones get delay cells in front of their branch as the srams do. A branch whose parent branch moves in the
+# same round waits for the next, because the parent's move shifts it too.
 set balance_window 15.0
-set balance_rounds 4
+set balance_rounds 6
 set delay_cell HB1xp67_ASAP7_75t_L
 
 set_propagated_clock [all_clocks]
@@ -125,7 +126,6 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   dict for {tap times} $taps {
     set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
     if {abs($offset) <= $balance_window} continue
-    if {$offset < 0 && $tap ni $sram_taps} continue
     set parent_moves 0
     foreach above [pins_above $tap] { if {$above in $late} { set parent_moves 1 } }
     if {$parent_moves} continue

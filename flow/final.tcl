@@ -4,6 +4,9 @@ read_corner_libraries
 read_db $build/10_eco.odb
 read_tree_constraints
 
+# the picture shows the cells before the fillers hide the rows
+layout_image 10_final
+
 # fill after routing, where the fillers carry only their rails
 # the filler must match the implant of its neighbours, so every threshold voltage has its own
 set fill_cells {}
@@ -25,4 +28,3 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 stage_report 10_final
-layout_image 10_final
