@@ -32,7 +32,11 @@ def standard_cell_power(folder, workload):
     if f"on the run test={workload}," not in total:
         cannot_run(f"{path} is not the run test={workload}: {total}")
 
-    figures = check["figures"]
+    # each figure of the report is a table whose value is the number
+    try:
+        figures = {name: entry["value"] for name, entry in check["figures"].items()}
+    except (TypeError, KeyError):
+        cannot_run(f"{path} holds figures without a value")
     cells = figures["power_mw"] - figures.get("macro_power_mw", 0.0) - figures.get("pad_power_mw", 0.0)
     setting = re.search(r"mode (\S+), corner (\S+)", total)
     if not setting:

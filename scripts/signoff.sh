@@ -24,7 +24,7 @@ step clock-tree make clock-tree
 step port-skew make port-skew
 step gated-share make gated-share
 step slvt-share make slvt-share
-step power-ratios make power-ratios
+step power-ratios make -j 3 power-ratios
 step ir-sources make ir-sources-check
 
 finish

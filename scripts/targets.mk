@@ -5,9 +5,10 @@ FINAL_SPEF ?= $(wildcard $(basename $(FINAL_DB)).spef)
 GRID_DB ?= build/flow/3_pdn.odb
 CHECK_LOGS := build/checks
 POWER_RUNS := build/power
+WORKLOADS := sustained idle halfload
 CASES := tests/cases
 
-.PHONY: own-checks clock-tree port-skew gated-share slvt-share power-runs power-ratios ir-sources ir-sources-check
+.PHONY: own-checks clock-tree port-skew gated-share slvt-share power-runs power-ratios ir-sources ir-sources-check $(addprefix power-run-,$(WORKLOADS))
 .PHONY: own-checks-bad clock-tree-bad port-skew-bad gated-share-bad slvt-share-bad power-ratios-bad ir-sources-bad
 
 own-checks: clock-tree port-skew gated-share slvt-share power-ratios ir-sources-check
@@ -24,11 +25,12 @@ gated-share:
 slvt-share:
 	DESIGN=$(FINAL_DB) $(OPENROAD) scripts/slvt_share.tcl
 
-# signoff's power check once per workload; it reports an open item, and no figures, until the final database exists
-power-runs:
-	for workload in sustained idle halfload; do \
-	  $(SIGNOFF) run $(CONFIG) --only power -D workload=$$workload --out $(POWER_RUNS)/$$workload || exit 1; \
-	done
+# signoff's power check once per workload, each its own run, so that make -j runs them side by side;
+# it reports an open item, and no figures, until the final database exists
+power-runs: $(addprefix power-run-,$(WORKLOADS))
+
+$(addprefix power-run-,$(WORKLOADS)): power-run-%:
+	$(SIGNOFF) run $(CONFIG) --only power -D workload=$* --out $(POWER_RUNS)/$*
 
 power-ratios: power-runs
 	$(PYTHON) scripts/power_ratios.py $(POWER_RUNS)
