@@ -68,4 +68,26 @@ if {$rerouted} {
   detailed_route -output_drc $reports/10_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 }
 
+# a driver whose net still misses the slew limit takes the next lower Vt of its cell, twice at most.
+# Footprint and pins are the same, so no wire changes. In run r10 a BUFx10 with 95 loads stayed 3.4 ps
+# over, which repair_design, judging by estimated wires, did not see, and the LVT cell left 0.05 ps.
+set swapped 0
+foreach step {{_R$ _L} {_L$ _SL}} {
+  tee -variable slews -quiet {report_check_types -max_slew -violators}
+  set drivers {}
+  foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $slews] {
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst ni $drivers} { lappend drivers $inst }
+  }
+  foreach inst $drivers {
+    set faster [[ord::get_db] findMaster [regsub [lindex $step 0] [[$inst getMaster] getName] [lindex $step 1]]]
+    if {$faster eq "NULL" || $faster eq [$inst getMaster]} continue
+    $inst swapMaster $faster
+    incr swapped
+  }
+}
+puts "eco: $swapped swaps to a lower Vt"
+report_check_types -max_slew -violators
+
 save_stage 10_eco

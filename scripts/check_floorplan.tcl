@@ -66,6 +66,8 @@ proc describe_database {file} {
       lappend macros [list [clean [$inst getName]] [$master getName] [$inst getOrient] {*}[box [$inst getBBox]]]
     } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} || [$master getName] eq $tap_cell} {
       set taps [expr {$taps + $area}]
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+      continue
     } else {
       set cells [expr {$cells + $area}]
     }
@@ -486,7 +488,12 @@ item [expr {![llength $wrong]}] "supply layers" [expr {[llength $wrong] ? [join 
   "rails on M1 and M2, mesh on [join [dict get $targets supply_layers] { and }], landings on [join [lmap layer [dict keys $supply] { expr {$layer in {M1 M2 M8 M9} ? [continue] : $layer} }] {, }], pins on [dict get $description supply_pins]"}]
 
 # scan chains
+# timing repair may give a scan flop another threshold voltage, which leaves it the same flop
 proc is_latch {master} { string match {D[HL]L*} $master }
+proc is_scan_flop {master} {
+  global scan_master
+  expr {[regsub {_(R|L|SL)$} $master {}] eq [regsub {_(R|L|SL)$} $scan_master {}]}
+}
 set chains [dict get $description chains]
 set chain_count [dict get $targets scan_chains]
 set scan_master [dict get $targets scan_cell]
@@ -519,14 +526,14 @@ foreach chain $chains {
     lassign $member name master
     if {[is_latch $master]} continue
     dict lappend on_chains $name [lindex $chain 0]
-    if {$master ne $scan_master} { lappend wrong "$name on [lindex $chain 0] is a $master" }
+    if {![is_scan_flop $master]} { lappend wrong "$name on [lindex $chain 0] is a $master" }
   }
 }
 set unchained {}
 set scan_flops 0
 foreach cell [dict get $description sequential] {
   lassign $cell name master
-  if {$master ne $scan_master} continue
+  if {![is_scan_flop $master]} continue
   incr scan_flops
   if {![dict exists $on_chains $name]} { lappend unchained $name }
 }
@@ -535,7 +542,7 @@ dict for {name starts} $on_chains {
   if {[llength $starts] > 1} { lappend wrong "$name on [join $starts { and }]" }
 }
 item [expr {![llength $wrong]}] "scan flops" [expr {[llength $wrong] ? [join [lrange $wrong 0 9] {; }] : \
-  "$scan_flops $scan_master, each on exactly one chain"}]
+  "$scan_flops [regsub {_(R|L|SL)$} $scan_master {}] of any threshold voltage, each on exactly one chain"}]
 
 set chained_latches {}
 foreach chain $chains {
@@ -547,13 +554,13 @@ set others {}
 set lockups 0
 foreach cell [dict get $description sequential] {
   lassign $cell name master
-  if {$master eq $scan_master} continue
+  if {[is_scan_flop $master]} continue
   if {$master eq $lockup_master && [dict exists $chained_latches $name]} { incr lockups; continue }
   dict lappend others $master $name
 }
 set wrong [lmap {master names} $others { format "%d %s left, first %s" [llength $names] $master [lindex $names 0] }]
 item [expr {![llength $wrong]}] "flop masters" [expr {[llength $wrong] ? [join $wrong {; }] : \
-  "only $scan_master flops and $lockups $lockup_master on the chains"}]
+  "only [regsub {_(R|L|SL)$} $scan_master {}] flops and $lockups $lockup_master on the chains"}]
 
 set lengths [lmap chain $chains { llength [lmap member [lindex $chain 2] { expr {[is_latch [lindex $member 1]] ? [continue] : 1} }] }]
 set limit [dict get $targets chain_balance]
