@@ -78,6 +78,15 @@ One row per run that decided something. Slack is at SS with ideal clocks until t
      - 0
      - 0 router violations; 3,365 deck markers
      - 13,170
+   * - r10 sign-off fixes
+     - 4f88ee9
+     - GDS and views; whole sign-off run
+     - +24.2 (signoff, extracted)
+     - 0.0
+     - +10.0
+     - 0
+     - 0 router violations; no judged deck marker
+     - 13,114
 
 Records of the runs that changed the design:
 
@@ -90,3 +99,4 @@ Records of the runs that changed the design:
 - r07: first pass to global route, and detailed routing cut short
 - r08: port registers pulled to the mean arrival (trial)
 - r09: first routed layout and first whole sign-off run
+- r10: the fixes of r09 rebuilt from synthesis, and the sign-off run that is recorded

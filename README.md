@@ -4,42 +4,43 @@
 
 ![global route](runs/images/global_route.png)
 
-The picture is the global-routed database of run r07 at commit c4c6563: the metric SRAMs of engines 0 and 1 and extrinsic bank 0 hang from the north edge, the others stand on the south edge, and the hatched square is the keep-out of the thermal and process monitor. The block is not signed off. The flow now runs from synthesis through scan stitching, clock tree, repair, global and detailed routing to the final database and the hand-off views, but the first detailed routing (run r07) had not finished when these figures were taken, so there is no GDS, no extracted timing and no whole sign-off run yet. The RTL is not frozen: the freeze waits for the first routed and extracted sign-off run, which may still call for RTL changes.
+The picture is the global-routed database of run r10 (commit 4f88ee9), and `runs/images/routed_layout.png` shows its routed database before fill with the wires. The metric SRAMs of engines 0 and 1 and extrinsic bank 0 hang from the north edge, the others stand on the south edge, and the hatched square is the keep-out of the thermal and process monitor. The flow runs from a clean checkout through synthesis, scan stitching, clock tree, repair, global and detailed routing, an ECO stage, fill and extraction to the GDS and the hand-off views. The RTL is frozen at commit 909f643 with the outline of the specification's section Floorplan and clocking. **The block is not signed off:** the whole sign-off run of run r10 left the misses listed below.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on the commit given there.
+Figures come from the runs named in the last column. Run r10 is the flow of commit 4f88ee9 from synthesis, and its whole sign-off run (`signoff run signoff/dsd_slice.toml -j 8 --record`) ended SIGNOFF OPEN with 27 checks passed and clocks and electrical open.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput | at least 1,040 M symbols/s | 1,066.7 M symbols/s | `make verify`, commit c4c6563 |
-| extrinsic latency | at most 42 cycles (41 planned) | 41 cycles, worst of 24,576 symbols | `make latency`, commit 909f643 |
-| bench, coverage, mutants, faults | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs, 100% of lines (464) and branches (161), 30 of 30 and 20 of 20 mutants with the SRAM access monitor (28 of 30 and 19 of 20 by the design's bench alone), 3 of 3 faults caught | `make verify`, r04 |
-| standard cells | about 52,000 | 87,783 after synthesis (r01), 98,636 after global route (r07) | r01, r07 |
-| setup slack at SS | not negative after extraction | -3.8 ps at global route with estimated parasitics (TNS -16.4 ps); not extracted yet | r07 |
-| hold slack at FF | not negative after extraction | +7.4 ps at global route with estimated parasitics | r07 |
-| outline | width 1.3 x height, 54% starting utilization | 232.774 x 179.040 um, 54.3% planned, 53.8% at global route | r07 |
-| global-route overflow | none | 0 | r07 |
-| detailed routing | no violation | not finished: 21,323 router violations after the first of its iterations | r07 |
-| scan chains | eight, lengths within 10%, lockup latch at the clock change, no chain ending on a synchronizer | 8 chains of 1,515 and 1,516 flops, one lockup latch; the shift simulation passes on the global-routed netlist | `make floorplan-check`, `make scan`, r07 |
-| gated flops | at least 90% | 97.0% | `make gated-share`, r07 |
-| SLVT cells | at most 32% | 0.5% | `make slvt-share`, r07 |
-| port registers | within 30 ps of the mean clock arrival | 79.5 ps at global route (r07); 25.4 ps at global route with the balance of commit 5eb76be (r08) | `make port-skew`, r07, r08 |
-| keep-out, pins, macros, layers | as the plan | all items pass | `make floorplan-check`, r07 |
-| idle and half-load power | at most 15% and 58% of full load | not run: needs the routed layout | |
-| IR drop | at most 3% | not run: needs the routed layout | |
-| DRC, LVS | clean | not run: no GDS yet | |
+| sustained throughput | at least 1,040 M symbols/s | 1,066.7 M symbols/s | r10 sign-off run (bench) |
+| extrinsic latency | at most 42 cycles (41 planned) | 41 cycles, worst of 24,576 symbols | `make latency`, commit 4f88ee9 |
+| bench, coverage, mutants, faults | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs, 100% of lines (464) and branches (161), 30 of 30 and 20 of 20 mutants with the SRAM access monitor (28 of 30 and 19 of 20 by the design's bench alone), 3 of 3 faults caught | r10 sign-off run |
+| standard cells | about 52,000 | 87,783 after synthesis (r01), 83,971 logic cells and 93,458 placed cells on the routed layout | r01, r10 |
+| setup and hold | met in both modes at every corner, extracted, 5% OCV | setup +24.2 ps at SS (TT +190.1, FF +280.2), hold +10.0 ps at FF (SS +42.6, TT +27.6) in the functional mode; shift met with more | r10 sign-off run |
+| outline | width 1.3 x height, 54% starting utilization | 232.774 x 179.040 um, 54.4% planned, 54.0% routed (13,114 um2 of cells) | r10 |
+| detailed routing | no violation | 0 router violations, none in signoff's routing check | r10 |
+| DRC, LVS | no class of error beyond a stock block's; LVS clean | no judged deck marker on the 87 windows drawn; LVS (metal and vias traced to the cells' pins, no device extraction in the kit) clean | r10 sign-off run |
+| IR drop | at most 3% | 1.98% (VDD), 1.84% (VSS) at the sustained workload's 64.1 mW | r10 sign-off run |
+| electrical | Liberty's slew, capacitance and fanout; a buffer at each port | slew, capacitance and fanout met; `scan_in[7]` has no buffer (open) | r10 sign-off run |
+| clock-pin slew | at most 60 ps at TT | 67.4 ps on 14 registers (open) | r10 sign-off run |
+| scan chains | eight, lengths within 10%, lockup latch at the clock change, no chain ending on a synchronizer | 8 chains of 1,515 and 1,516 flops, one lockup latch; the shift simulation passes on the final netlist | `make floorplan-check`, `make scan`, r10 |
+| gated flops | at least 90% | 97.0% | `make gated-share`, r10 |
+| SLVT cells | at most 32% | 0.3% of cells | `make slvt-share`, r10 |
+| port registers | within 30 ps of the mean clock arrival | 20.2 ps (own check at SS); 21.8 ps in signoff's clocks check | `make port-skew`, r10 |
+| keep-out, pins, macros, layers | as the plan | all items pass | `make floorplan-check`, r10 |
+| idle and half-load power | at most 15% and 58% of full load | idle 8.6%, half load 58.2% of 37.5 mW of standard cells at TT | `make power-ratios`, r10 |
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure, the project's own checks under keys without a colon.
 
-- Detailed routing of the first pass did not finish in its session (r07), so every check that needs the final database, the GDS or extracted parasitics is open. The router now runs on 14 threads.
-- Port registers: the tree builder's delay chains left the free register tree about 80 ps after the mean clock arrival (r07). The clock-tree stage now moves late port-register branches up the tree; in a trial run of that stage through global route the worst port register was 25.4 ps from the mean, for 7 ps less setup slack (r08). Extraction of the routed layout has yet to confirm it.
-- The M8 rail over the top row reaches y = 179.11 um and the M9 straps 179.05 um, past the die's top edge at 179.04 um, so the grid script must clip them before the GDS and the abstract are judged.
-- The synthesized netlist has 87,783 cells against the 52,000 of the statement of work (r01). The specification's limits give 104,000 cells as the planned size, which the size check uses.
-- The SRAM access schedule is checked by a second bench of the same top, with probes bound into the SRAM macro models. It catches the two mutants that the design's bench cannot see at the ports (the pass term of the boundary store's read request stuck at 1, and the output unit's write request stuck at 1), so the draw gives 30 of 30 and 20 of 20. A release counts only the design's bench, which catches 28 of 30 and 19 of 20 (r04).
-- Sign-off on the global-routed database passed placement, macros, grid, size, equivalence, the RTL comparison and the gate-level bench, and, once the lockup latch, the unread write-data bits and the register crossings were listed in the configuration, structure and crossings (r07). Timing, power and drop need the extracted routed layout.
+- `scan_in[7]` meets the SI pin of the `clk_reg` domain's reset synchronizer with no buffer between, which signoff's electrical check fails. The scan stage buffers each `scan_out` port but no `scan_in` port, and the other seven `scan_in` ports have a repair buffer by chance. A buffer on each `scan_in` port in the scan stage needs a run from placement.
+- Clock-pin slew at TT is 67.4 ps on 14 registers of the posterior queue (limit 60 ps), whose leaf buffers stand far from them (r10). The obstruction-aware tree took it from 89.5 ps on 21 registers (r09).
+- Half-load power is 58.2% of the standard-cell power at full load, 0.2 points over the 58% target; idle is 8.6% (limit 15%). Both exclude the SRAMs' 26.5 mW (r10).
+- The routed layout has about 84,000 logic cells against the 52,000 of the statement of work (the synthesized netlist 87,783, r01). The specification's limits give 104,000 cells as the planned size, which the size check uses.
+- The deck judged 87 of the die's 432 windows, as signoff draws them; markers of the 17 rules that stock blocks also break are not judged.
+- A release counts only the design's bench for mutants, which catches 28 of 30 and 19 of 20; the SRAM access monitor that catches the other two stands in a second bench (r04).
+- SRAM timing and power rest on the kit's typical-only fakeram views, so the figures that involve the SRAMs are estimates.
 
 ## Use
 
