@@ -3,7 +3,6 @@ module dsd_engine (
   input  logic                 rst,
   input  logic                 test_enable,
   input  logic                 advance,
-  input  logic                 busy,
 
   input  logic                 metric_read,
   input  logic [127:0]         metric_rdata,
@@ -17,6 +16,8 @@ module dsd_engine (
   input  logic                 step_valid,
   input  logic [3:0]           step_phase,
   input  logic                 backward_valid,
+  input  logic                 beta_valid,
+  input  logic [3:0]           buffer_phase,
 
   input  logic                 start_zero,
   input  logic [23:0]          start_boundary,
@@ -31,18 +32,28 @@ module dsd_engine (
 );
 
   // clock gates
-  logic engine_clk;
+  logic forward_clk;
+  logic backward_clk;
   logic word_clk;
   logic hold_clk;
   logic boundary_clk;
   logic [15:0] entry_clk;
   logic read_done;
 
-  dsd_clock_gate u_engine_gate (
+  // each half runs only while its own stages hold a symbol. The backward half also takes the
+  // last step edge of each window, which loads the restart of the first window of a pass
+  dsd_clock_gate u_forward_gate (
     .clk        (clk),
-    .enable     ((advance & busy) | rst),
+    .enable     ((advance & (gamma_valid | step_valid)) | rst),
     .test_enable(test_enable),
-    .gated_clk  (engine_clk)
+    .gated_clk  (forward_clk)
+  );
+
+  dsd_clock_gate u_backward_gate (
+    .clk        (clk),
+    .enable     ((advance & ((step_valid & (step_phase == 4'd15)) | backward_valid | beta_valid)) | rst),
+    .test_enable(test_enable),
+    .gated_clk  (backward_clk)
   );
 
   dsd_clock_gate u_word_gate (
@@ -53,7 +64,7 @@ module dsd_engine (
   );
 
   dsd_clock_gate u_hold_gate (
-    .clk        (engine_clk),
+    .clk        (forward_clk),
     .enable     ((gamma_valid & (gamma_symbol == 2'd2)) | rst),
     .test_enable(test_enable),
     .gated_clk  (hold_clk)
@@ -122,7 +133,7 @@ module dsd_engine (
     end
   end
 
-  always_ff @(posedge engine_clk) begin
+  always_ff @(posedge forward_clk) begin
     forward_branch <= forward_branch_next;
     forward_metrics <= symbol;
     forward_prior0 <= gamma_valid ? prior0 : 7'd0;
@@ -134,7 +145,7 @@ module dsd_engine (
   logic [3:0][9:0] alpha;
 
   dsd_acs u_forward (
-    .clk         (engine_clk),
+    .clk         (forward_clk),
     .start_select(forward_start),
     .start_value ('0),
     .branch      (forward_branch),
@@ -149,10 +160,10 @@ module dsd_engine (
   logic [85:0] entry_write;
   logic [85:0] entry_read;
 
-  assign entry_index = direction ? (4'd15 - step_phase) : step_phase;
+  assign entry_index = direction ? (4'd15 - buffer_phase) : buffer_phase;
   assign entry_write = {alpha, forward_metrics, forward_prior0, forward_prior1};
 
-  always_ff @(posedge engine_clk) begin
+  always_ff @(posedge forward_clk) begin
     if (step_phase == 4'd15) begin
       direction <= ~direction;
     end
@@ -160,7 +171,7 @@ module dsd_engine (
 
   for (genvar index = 0; index < 16; index++) begin : g_entry
     dsd_clock_gate u_entry_gate (
-      .clk        (engine_clk),
+      .clk        (forward_clk),
       .enable     ((step_valid & (entry_index == index)) | rst),
       .test_enable(test_enable),
       .gated_clk  (entry_clk[index])
@@ -216,7 +227,7 @@ module dsd_engine (
     end
   end
 
-  always_ff @(posedge engine_clk) begin
+  always_ff @(posedge backward_clk) begin
     backward_branch <= backward_branch_next;
     lane_alpha <= read_alpha;
     lane_prior0 <= read_prior0;
@@ -241,7 +252,7 @@ module dsd_engine (
   end
 
   dsd_acs u_backward (
-    .clk         (engine_clk),
+    .clk         (backward_clk),
     .start_select(backward_start),
     .start_value (start_value),
     .branch      (backward_branch),
@@ -254,7 +265,7 @@ module dsd_engine (
   logic [3:1][9:0] boundary_diff;
 
   dsd_clock_gate u_boundary_gate (
-    .clk        (engine_clk),
+    .clk        (backward_clk),
     .enable     ((backward_start & boundary_capture) | rst),
     .test_enable(test_enable),
     .gated_clk  (boundary_clk)

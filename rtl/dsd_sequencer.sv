@@ -28,6 +28,7 @@ module dsd_sequencer
   output tag_t        window_tag,
   output tag_t        backward_tag,
   output tag_t [5:1]  lane_tag,
+  output logic [3:0]  buffer_phase,
 
   output logic [3:0][3:0] group_state,
   output logic [15:0] groups_loaded,
@@ -161,6 +162,20 @@ module dsd_sequencer
       for (int stage = 2; stage <= 5; stage++) begin
         lane_tag[stage] <= lane_tag[stage - 1];
       end
+    end
+  end
+
+  // reversal-buffer phase, parked at 0 while no window is written or read, so that the engines'
+  // read multiplexers stand still between passes
+  logic window_valid_next;
+
+  assign window_valid_next = (step_tag.pos[3:0] == 4'd15) ? step_tag.valid : window_tag.valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_phase <= '0;
+    end else if (advance) begin
+      buffer_phase <= (gamma_tag.valid | window_valid_next) ? gamma_tag.pos[3:0] : 4'd0;
     end
   end
 

@@ -122,6 +122,7 @@ module dsd_slice
   tag_t window_tag;
   tag_t backward_tag;
   tag_t [5:1] lane_tag;
+  logic [3:0] buffer_phase;
 
   dsd_sequencer u_sequencer (
     .clk           (clk),
@@ -147,6 +148,7 @@ module dsd_slice
     .window_tag    (window_tag),
     .backward_tag  (backward_tag),
     .lane_tag      (lane_tag),
+    .buffer_phase  (buffer_phase),
     .group_state   (group_state),
     .groups_loaded (groups_loaded),
     .groups_done   (groups_done)
@@ -279,7 +281,6 @@ module dsd_slice
       .rst             (rst),
       .test_enable     (scan_en),
       .advance         (advance),
-      .busy            (busy),
       .metric_read     (engine_read),
       .metric_rdata    (metric_rdata),
       .prior0          (prior0[e]),
@@ -291,6 +292,8 @@ module dsd_slice
       .step_valid      (step_tag.valid),
       .step_phase      (step_tag.pos[3:0]),
       .backward_valid  (window_tag.valid),
+      .beta_valid      (backward_tag.valid),
+      .buffer_phase    (buffer_phase),
       .start_zero      (start_zero),
       .start_boundary  (start_boundary[e]),
       .boundary_capture(boundary_capture),
