@@ -1,7 +1,7 @@
 Specification
 =============
 
-The slice ``dsd_slice`` is the iterative differential soft decoder of a 200G coherent DSP. It is built as one flat ASAP7 hard macro clocked at 800 MHz, with about 52,000 standard cells and seven single-port SRAMs. What is seen at its ports and registers is specified in Interface. This document specifies what lies behind them and how the macro is built.
+The slice ``dsd_slice`` is the iterative differential soft decoder of a 200G coherent DSP. It is built as one flat ASAP7 hard macro clocked at 800 MHz, with about 88,000 standard cells after synthesis and seven single-port SRAMs. What is seen at its ports and registers is specified in Interface. This document specifies what lies behind them and how the macro is built.
 
 Function
 --------
@@ -12,7 +12,53 @@ At the rate given in Interface, section Throughput and latency, 60 slices decode
 
 The decoding follows the max-log BCJR detector of *Implementation requirements for Gbit/s optical receivers with Turbo detection and LDPC decoding*, section Receiver Structure and System Model, subsection BCJR equalizer and its implementation. That section also gives the reason for splitting a frame into windows that start from approximate boundary metrics. The trellis over quarter-phase steps is of the kind described in *Sphere Constrained Block DFE with Per-Survivor Intra-Block Processing for CCK Transmission Over ISI Channels*, section Sphere Constrained Block DFE with Per-Survivor Intra-Block Processing, subsection Optimum Decoding of CCK Codewords using a Trellis.
 
-The engine count ``NUM_ENGINES`` (N below) sets both the throughput and the area. It may be 3, 4 or 5, and it is chosen at the first synthesis as the count whose cell count comes nearest to 52,000. The delivered count is 4, pending that synthesis. Note that three engines give 0.80 G symbols/s, which is below the specification's limit of 1,040 M symbols/s for the sustained run, so only 4 or 5 can meet it.
+The engine count ``NUM_ENGINES`` (N below) sets both the throughput and the area, and it is 4. Every frame takes three passes through one engine at one symbol per cycle, so N engines decode N x 800 / 3 M symbols/s. Four engines give 1,067 M symbols/s, which meets the specification's limit of 1,040 M symbols/s for the sustained run, and each needs its own metric SRAM, which with the two extrinsic banks and the boundary store makes the seven SRAMs. Three engines would give 800 M symbols/s, and five would need an eighth SRAM.
+
+The planned size is the measured one at four engines. The first synthesis (run r01) gave the cells below, about 1.7 times the 52,000 standard cells of the statement of work, which assumed about 7,000 um2 of cells. The reversal buffers and the two recursions of each engine hold two thirds of the flops, and each engine's 16-entry buffer read multiplexer and its two four-state recursions make up most of its logic. Run r10 placed and routed about 84,000 logic cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - area (um2)
+   * - engine (each of 4)
+     - 14,206
+     - 2,024
+     - 1,874
+   * - LLR lane (each of 4)
+     - 5,881
+     - 534
+     - 702
+   * - prior unit
+     - 2,658
+     - 539
+     - 361
+   * - extrinsic store (with 2 SRAMs)
+     - 584
+     - 258
+     - 2,846
+   * - boundary store (with its SRAM)
+     - 345
+     - 106
+     - 740
+   * - output unit
+     - 1,242
+     - 468
+     - 199
+   * - metric loader
+     - 730
+     - 282
+     - 126
+   * - sequencer, registers, register port, synchronizers
+     - 1,720
+     - 322
+     - 216
+   * - whole slice
+     - 87,783
+     - 12,124
+     - 20,310 (11,181 of standard cells)
 
 Frames, slots and passes
 ------------------------
@@ -293,9 +339,9 @@ In the ``shift`` mode the tester drives both clock ports from one 100 MHz source
 Power intent
 ------------
 
-Clock gates sit at three levels. Each engine has its own gate, enabled while the pipeline holds work and ``advance`` is high. The prior unit, the output unit and the boundary store each have a unit gate, enabled while the pipeline holds work or their link transfers a beat. Below these, each reversal-buffer entry, each queue entry and each pipeline register bank has its own gate, so only one buffer entry is clocked per cycle. The loader has only its queue-entry gates, which open on the metric handshake. The sequencer, the synchronizers, the link valid flags and the register port stay on the free clock. At least 90% of the flops must be behind a gate, and 95% is planned.
+Clock gates sit at three levels. Each engine has two, one for its forward half and one for its backward half, and each is enabled only while ``advance`` is high and its own stages hold a symbol. The forward gate opens while the branch-metric or forward step stage holds one. The backward gate opens while the window or backward stage holds one, and also for the last step of every window, which loads the restart of the backward recursion. The prior unit, the output unit and the boundary store each have a unit gate, enabled while the pipeline holds work or their link transfers a beat. Below these, each reversal-buffer entry, each queue entry and each pipeline register bank has its own gate, so only one buffer entry is clocked per cycle. The loader has only its queue-entry gates, which open on the metric handshake. The sequencer, the synchronizers, the link valid flags and the register port stay on the free clock. At least 90% of the flops must be behind a gate, and 95% is planned.
 
-Operand isolation is applied at the registers that feed the recursion and LLR adders. They are gated with their datapath, and the metric and prior inputs of the branch-metric registers are forced to zero while the engine is idle. The isolation sits one stage before the loop, so the loop itself carries no isolation gate.
+Operand isolation is applied at the registers that feed the recursion and LLR adders. They are gated with their datapath, and the metric and prior inputs of the branch-metric registers are forced to zero while the engine is idle. The isolation sits one stage before the loop, so the loop itself carries no isolation gate. The reversal buffer takes its phase from a sequencer register that is parked at 0 while no window is being written or read, so the read multiplexer does not cycle through stale entries between passes.
 
 At idle, with the clock running and no frames, only the ungated flops, the clock tree above the gates and leakage draw power. Standard-cell power at idle must be at most 15% of full load, and at half load at most 58%. Half load is about half of full load plus half of idle, so 58% allows an idle share of 16% at most. The design aims at an idle share below about 10%, which keeps three points of margin on the half-load target for the activity that the linear estimate misses, such as pass starts and queue traffic. Power is analysed at the typical corner from the activity of the bench runs. The full-load figure comes from ``test=sustained``, and the idle and half-load figures from ``test=idle`` and ``test=halfload``.
 
@@ -328,14 +374,14 @@ The testbench is written from this specification and Interface, and checks every
      - random valid and ready on every link, loading that overlaps output stalls
      - all beats match and no deadlock
    * - ``test=reset_core``
-     - ``rst_n`` pulsed in mid-traffic and inside register accesses at each handshake phase, with the link models reset by it
-     - Interface, section Core reset, holds, and traffic and a transfer in the first cycle after reset match
+     - ``rst_n`` pulsed in mid-traffic and inside register accesses at each handshake phase, with the link models reset by it. Posterior frames are offered from the start of their pass. One pulse falls while an extrinsic beat waits with ``ext_ready`` low, which stays low after it, and carrier recovery and the LDPC model offer beats through that reset. Accesses are raised while ``rst_n`` is low
+     - Interface, section Core reset, holds, no posterior beat is taken before its pass has finished, and traffic and a transfer in the first cycle after reset match
    * - ``test=reset_reg``
-     - ``rst_reg_n`` pulsed inside accesses and in mid-traffic
-     - Interface, section Register port reset, holds and the core traffic matches
+     - ``rst_reg_n`` pulsed inside accesses and in mid-traffic, and a request raised at each ``clk_reg`` edge of a 10-cycle reset and in the two cycles after it
+     - Interface, section Register port reset, holds for every edge and the core traffic matches
    * - ``test=registers``
-     - every register and address, accesses that meet loader and sequencer events
-     - values as in Interface, section Registers
+     - every register and address, accesses that meet loader and sequencer events, and ``run`` cleared at 30 points of loading and passes and set again while passes run
+     - values as in Interface, section Registers, and the groups started before each clear, and no others, are loaded and match
    * - ``test=pass_gaps``
      - 96 groups, two loaded at a time, no stalls. The first posterior beat of each pass comes 8 cycles early to 39 cycles late in steps of one cycle, for each change from pass 0 to 1, 1 to 1, 1 to 2 and 2 to 2
      - all beats match, and every pass starts after the idle windows given in Interface, section Throughput and latency
