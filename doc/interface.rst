@@ -157,14 +157,14 @@ A metric word holds four consecutive symbols of one frame. Bits [32j+8q+7:32j+8q
 Link transfers
 --------------
 
-A beat is transferred on a rising edge of ``clk`` at which valid and ready are both high. The sender must hold valid and the data stable until the beat is transferred. The slice never withdraws ``ext_valid`` or changes the extrinsic beat before it is taken, and it may raise or drop ``met_ready`` and ``post_ready`` in any cycle.
+A beat is transferred on a rising edge of ``clk`` at which valid and ready are both high. The sender must hold valid and the data stable until the beat is transferred. The slice never withdraws ``ext_valid`` or changes the extrinsic beat before it is taken, and it may raise or drop ``met_ready`` and ``post_ready`` in any cycle. A core reset is the only exception to both rules (section Core reset).
 
 Metric link
 ~~~~~~~~~~~
 
 Carrier recovery delivers whole groups. A group is ``N`` frames of 64 words, in engine order, and the words of a frame arrive in symbol order, so word i of frame e carries symbols 4i to 4i + 3 of engine e. The slice stores each group in a slot. The first group after reset goes to slot 0, and each later group to the next slot in the order 0, 1, 2, 3, 0. The slice waits for that slot to become free and never skips to another one, so the slot of a group is its load count after reset modulo 4.
 
-A new group is started only while the ``run`` bit is 1. The bit is sampled once per group, before the first word of the group is accepted. A group that has been started is always loaded to its end, whatever ``run`` does.
+Once the words of the previous group are stored, the slice starts the next group in the first ``clk`` cycle in which ``run`` is 1 and the group's slot is free, and raises ``met_ready`` in the next cycle. A ``met_ready`` that is high before the first word of a group has been accepted therefore shows that the group has started. A started group is loaded to its end and gets its three passes, whatever ``run`` does later. Passes never depend on ``run``.
 
 Extrinsic link
 ~~~~~~~~~~~~~~
@@ -180,7 +180,7 @@ Posterior link
 
 After pass 0 and pass 1 of a group, the LDPC decoder returns a posterior frame for that group: 256 beats in ascending position order, each carrying the posterior LLRs of all engines for that position. Posterior frames must be returned in the order in which the slice sent the corresponding passes. The beats carry no slot or pass field, so the order is the only framing.
 
-The slice accepts no beat of a posterior frame before the last extrinsic beat of the group's previous pass has been transferred. ``post_ready`` is low while no pass is awaiting posteriors.
+The slice accepts no beat of a posterior frame before the last extrinsic beat of the group's previous pass has been transferred. ``post_ready`` is low while no pass is awaiting posteriors. The decoder may offer a frame earlier, for example while that pass still runs. The beat then waits with ``post_valid`` high and is taken as the first beat of the frame once the pass has finished. This also holds right after the last beat of the frame before it.
 
 The LDPC decoder must never make ``ext_ready`` depend on ``post_ready`` or on the slice accepting posterior beats. It may lower ``ext_ready`` for its own work, but it must take every extrinsic beat of every pass while its posterior beats wait. Every slot can hold a group that waits for its posterior frame, and the group whose frame is being returned sends its next pass while the slice is still taking that frame. The decoder therefore needs room for 4 x 256 beats of first- and second-pass extrinsics, where a beat holds its place from its transfer until the posterior beat of the same group and position has been accepted. A decoder that frees a frame only when its last posterior beat has been accepted needs room for five frames.
 
@@ -254,9 +254,29 @@ The state of a slot is a 4-bit code. Bits [1:0] give the phase: 0 free, 1 loadin
 Concurrent events
 ~~~~~~~~~~~~~~~~~
 
-A read returns the value of the register in the ``clk`` cycle in which the slice performs the access. A counter that increments in that same cycle is read with its value before the increment, and a slot that changes state in that cycle is read with its old state.
+A read returns the value of the register in the ``clk`` cycle in which the slice performs the access. That cycle lies between the rise of ``reg_req`` and the rise of ``reg_ack``, and the order of the access and a core event within that span is free. The table gives the outcome where both fall on one resource.
 
-A write to ``run`` takes effect for the next group boundary of the loader. If the write and the loader's sampling of ``run`` fall in the same ``clk`` cycle, the loader uses the old value.
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - meets
+     - outcome
+   * - read of a counter or of ``group_state``
+     - an increment or a change of slot state in the same ``clk`` cycle
+     - the value before the change
+   * - write of ``run``
+     - the loader's start of a group in the same ``clk`` cycle
+     - the loader uses the old value of ``run``
+   * - write of ``run`` = 0
+     - a group that is loading, or that has started and has no word accepted yet
+     - the group is loaded to its end and decoded. No later group starts until ``run`` is written to 1, so ``met_ready`` rises at no further group boundary.
+   * - write of ``run`` = 1
+     - passes running, the next slot busy
+     - the loader starts the next group when its slot becomes free. The passes are not affected.
+   * - write of ``run``
+     - a running pass
+     - no effect on any pass
 
 Contended resources
 -------------------
@@ -295,20 +315,34 @@ Core reset
 
 ``rst_n`` is the reset of the DSP's core clock domain and also resets carrier recovery and the LDPC decoder. While it is low:
 
-- ``met_ready``, ``post_ready`` and ``ext_valid`` fall within three rising edges of ``clk`` after ``rst_n`` falls and stay low until the reset has ended. Beats transferred in those edges are dropped, together with every group, posterior and extrinsic in flight.
+- ``met_ready``, ``post_ready`` and ``ext_valid`` fall within three rising edges of ``clk`` after ``rst_n`` falls and stay low until the reset has ended, whatever ``met_valid``, ``post_valid`` and ``ext_ready`` do. Beats transferred in those edges are dropped, together with every group, posterior and extrinsic in flight. An extrinsic beat that waits with ``ext_ready`` low is withdrawn without a transfer.
 - the registers return to their reset values, so ``run`` is 0, every slot is free and the counters are 0.
 - no register access is performed. An access that the core had not performed when the reset acted is performed once after the reset, on the reset values, and acknowledged then. An access that the core had performed before the reset acted is acknowledged exactly once and is never performed again. Its ``reg_ack`` rises within three rising edges of ``clk_reg`` after ``rst_n`` falls if its completion was already crossing to ``clk_reg``, and otherwise after the reset. The reset clears what such an access wrote, so a write of ``run`` performed before the reset leaves ``run`` at 0, and a read returns the value from before the reset.
 
 An access whose ``reg_req`` rises after ``rst_n`` falls, or less than 4 ns before, is always performed after the reset, because ``reg_req`` is captured at an edge of ``clk_reg`` and then crosses to ``clk``. For a request that reaches the core near the edge at which the reset acts, the synchronizers decide which of the two cases applies, and only the outcome (the acknowledge once, and the value of ``run`` or the read data) shows it.
 
-After the reset, every link restarts empty: the metric link at a group boundary with slot 0 next, and the posterior link with no frame expected. The first transfer that the slice can accept after the reset is a register access, in the first ``clk_reg`` cycle. ``met_ready`` rises only after ``run`` has been written to 1, and ``post_ready`` only after a pass 0 has been sent.
+After the reset, every link restarts empty: the metric link at a group boundary with slot 0 next, and the posterior link with no frame expected. The first transfer that the slice can accept after the reset is a register access, in the first ``clk_reg`` cycle. ``met_ready`` rises only after ``run`` has been written to 1, and ``post_ready`` only after a pass 0 has been sent. ``ext_ready`` may stay low across the reset, and the first beat offered after it is position 15 of pass 0 of slot 0.
+
+A beat that a link partner offers from the fourth rising edge of ``clk`` after ``rst_n`` falls until the reset has ended is not taken, and the partner need not hold it after the reset. Carrier recovery may keep offering the first word of a group through the reset, and the slice takes it as word 0 of the group in slot 0 once ``run`` has been written to 1. The LDPC decoder must not offer a beat from before the reset after it, because the slice would take that beat as the first posterior beat of its first pass 0.
 
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
 
 ``rst_reg_n`` resets only the ``clk_reg`` side of the register port. ``reg_ack`` is low from the third edge of ``clk_reg`` after ``rst_reg_n`` falls until an access completes after the reset. The core keeps its registers and its traffic, and the links are not affected.
 
-An access that was in progress when ``rst_reg_n`` fell is performed at most once, and its acknowledge is lost. After the reset, the port ignores ``reg_req`` until it has seen it low, and a request that was low at any edge of ``clk_reg`` while the reset was applied counts as seen low. A request that rises in the first ``clk_reg`` cycle after ``rst_reg_n`` rises is therefore performed once and acknowledged, while one held high through the whole reset is ignored until it has fallen.
+The port samples ``reg_req`` at every rising edge of ``clk_reg``. After the reset it ignores a request until it has sampled it low at the second edge after ``rst_reg_n`` falls or at a later edge. Edge 1 is the first rising edge of ``clk_reg`` after ``rst_reg_n`` falls, and the reset acts at edge 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``reg_req``
+     - outcome
+   * - high at edge 2 and at every later edge of the reset, including a request in progress when ``rst_reg_n`` fell
+     - performed at most once. ``reg_ack`` is low from edge 3 and does not rise for this request, which is ignored after the reset until it has fallen.
+   * - low at edge 2 or at a later edge, then raised during the reset
+     - performed once after the reset and acknowledged
+   * - raised in the first ``clk_reg`` cycle after ``rst_reg_n`` rises, or later
+     - performed once and acknowledged
 
 Clocks and modes
 ----------------

@@ -116,9 +116,29 @@ flow = "build/flow"
 
 [power]
 workload = "test=$workload"
+# each workload prints its steady-state window, so that the start-up and the drain of the run
+# do not dilute the figures that the ratios compare
+from_ns = "window_from_ns"
+to_ns = "window_to_ns"
 
 [[fault]]
 patch = "tests/faults/slow_sequencer.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/loader_drops_group.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reg_port_forgets_request.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/posterior_open_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/extrinsic_beat_survives_reset.patch"
 fails = "bench"
 
 [[fault]]

@@ -18,6 +18,8 @@ module dsd_slice_tb;
   localparam int GAP_FIRST = -8;
   localparam int GAP_COUNT = 48;
   localparam int GAP_KINDS = 9;
+  localparam int RUN_STEPS = 30;
+  localparam int RUN_STEP_CYCLES = 53;
   localparam logic [15:0] CONFIG_VALUE = 16'((SLOTS << 4) | N);
 
   logic clk = 1'b0;
@@ -91,6 +93,8 @@ module dsd_slice_tb;
   bit carrier_active = 1'b0;
   int carrier_budget = 0;
   int carrier_interval = 0;
+  int carrier_gap = 0;
+  longint carrier_group_end = 0;
   int carrier_valid_percent = 100;
   int carrier_in_flight = SLOTS;
   longint carrier_next_start = 0;
@@ -102,6 +106,9 @@ module dsd_slice_tb;
   int ldpc_room_frames = SLOTS;
   bit ldpc_hold = 1'b0;
   bit gap_sweep = 1'b0;
+  bit early_posteriors = 1'b0;
+  bit ready_low = 1'b0;
+  bit offer_in_reset = 1'b0;
 
   // core clock domain state
   longint cycle = 0;
@@ -125,6 +132,7 @@ module dsd_slice_tb;
   int ldpc_held = 0;
   int hold_batch = 0;
   int hold_rounds = 0;
+  bit posterior_stale = 1'b0;
 
   // posterior frames delayed by the gap sweep
   bit frame_timed [QUEUE_DEPTH];
@@ -158,6 +166,10 @@ module dsd_slice_tb;
   bit run_request_pending = 1'b0;
   bit watch_met_ready = 1'b0;
   bit met_ready_seen = 1'b0;
+  int groups_started = 0;
+  int early_offers = 0;
+  int refused_in_reset = 0;
+  bit waiting_at_reset = 1'b0;
   real done_time [MAX_GROUPS];
 
   // life of the first group after reset
@@ -384,6 +396,7 @@ module dsd_slice_tb;
       slot_beats[s] = 0;
     end
     load_count = 0;
+    groups_started = 0;
     loaded_count = 0;
     done_count = 0;
     frames_owed = 0;
@@ -548,6 +561,8 @@ module dsd_slice_tb;
       ldpc_held++;
     if (beat == 0) begin
       note_pass_start(pass);
+      if (early_posteriors && pass < 2 && !models_in_reset)
+        queue_frame(slot, pass);
       if (pass > 0) begin
         if (order_count == 0 || order_slot[order_head] != slot)
           fail($sformatf("pass %0d of group %0d started out of the posterior frame order", pass, group));
@@ -570,7 +585,7 @@ module dsd_slice_tb;
         frames_owed++;
         order_slot[(order_head + order_count) % QUEUE_DEPTH] = slot;
         order_count++;
-        if (!models_in_reset)
+        if (!models_in_reset && !early_posteriors)
           queue_frame(slot, pass);
       end else begin
 `ifdef SRAM_MONITOR
@@ -608,6 +623,7 @@ module dsd_slice_tb;
     end
     carrier_word++;
     if (carrier_word == GROUP_WORDS) begin
+      carrier_group_end = cycle;
       slot = (load_count - 1) % SLOTS;
       slot_loaded[slot] = 1'b1;
       if (slot_index[slot] == 0)
@@ -623,6 +639,7 @@ module dsd_slice_tb;
     if (met_valid && !met_ready)
       return;
     offer = carrier_active && (carrier_word != 0 || (carrier_groups < carrier_budget && cycle >= carrier_next_start
+                                                     && cycle >= carrier_group_end + carrier_gap
                                                      && busy_slots() < carrier_in_flight));
     offer = offer && ($urandom % 100 < carrier_valid_percent);
     met_valid <= offer;
@@ -635,6 +652,8 @@ module dsd_slice_tb;
     post_grace = 1'b0;
     if (!(post_valid && post_ready))
       return;
+    if (frames_owed == 0)
+      fail($sformatf("posterior beat %0d accepted while no finished pass awaits its frame", post_beat));
     if (post_beat == 0 && frame_index[frame_head] == 0)
       frame_first_cycle[frame_pass[frame_head]] = cycle;
     post_beat++;
@@ -652,8 +671,9 @@ module dsd_slice_tb;
 
   function automatic void posterior_drive();
     bit offer;
-    if (post_valid && !post_ready)
+    if (post_valid && !post_ready && !posterior_stale)
       return;
+    posterior_stale = 1'b0;
     offer = frame_count > 0 && cycle >= frame_time[frame_head] && ($urandom % 100 < post_valid_percent);
     offer = offer && (!ldpc_hold || hold_batch > 0);
     post_valid <= offer;
@@ -664,7 +684,9 @@ module dsd_slice_tb;
   function automatic void ready_drive();
     if (long_stalls && ext_stall_left == 0 && carrier_word != 0 && $urandom % 1000 < 3)
       ext_stall_left = 100 + int'($urandom % 500);
-    if (ext_stall_left > 0) begin
+    if (ready_low) begin
+      ext_ready <= 1'b0;
+    end else if (ext_stall_left > 0) begin
       ext_stall_left--;
       ext_ready <= 1'b0;
     end else begin
@@ -691,6 +713,16 @@ module dsd_slice_tb;
       check_links();
     if (watch_met_ready && met_ready)
       met_ready_seen = 1'b1;
+
+    // met_ready at a group boundary shows that the loader has started the next group
+    if (checks_on && reset_edges == 0 && met_ready && carrier_word == 0)
+      groups_started = load_count + 1;
+    if (checks_on && reset_edges == 0 && post_valid && !post_ready && frames_owed == 0)
+      early_offers++;
+    if (reset_edges == 1)
+      waiting_at_reset = ext_valid && !ext_ready;
+    if (reset_edges >= 4 && (met_valid || post_valid))
+      refused_in_reset++;
     if (checks_on && reset_edges <= 3 && ext_valid && ext_ready)
       check_beat();
     if (!models_in_reset) begin
@@ -723,7 +755,19 @@ module dsd_slice_tb;
     if (models_in_reset) begin
       met_valid <= 1'b0;
       post_valid <= 1'b0;
-      ext_ready <= 1'b1;
+      ext_ready <= !ready_low;
+
+      // carrier recovery offers the first word of its next group through the reset and holds it
+      // after, while the decoder offers a beat that it withdraws when the reset ends
+      if (offer_in_reset) begin
+        if (carrier_active && carrier_groups < carrier_budget) begin
+          met_valid <= 1'b1;
+          met_data <= metric_words[(carrier_vector % VEC_GROUPS) * GROUP_WORDS];
+        end
+        post_valid <= 1'b1;
+        post_llr <= {N{12'($urandom)}};
+        posterior_stale = 1'b1;
+      end
     end else begin
       carrier_drive();
       posterior_drive();
@@ -761,9 +805,11 @@ module dsd_slice_tb;
       end
       if (!reg_ack && ack_prev && req_prev && reg_reset_prev == 0)
         fail("reg_ack fell while reg_req was high");
-      if (reg_reset_edges >= 3 && reg_req)
-        req_held_through_reset = 1'b1;
-      if (!reg_req && reg_reset_edges == 0)
+      // the port ignores a request that is high at the second edge of rst_reg_n until it falls.
+      // The flag is set one edge late, so that an acknowledge that rose at that edge still counts
+      if (reg_reset_edges == 3)
+        req_held_through_reset = req_prev && reg_req;
+      else if (!reg_req)
         req_held_through_reset = 1'b0;
     end
 
@@ -1047,11 +1093,12 @@ module dsd_slice_tb;
 
   task automatic test_reset_core();
     logic [15:0] value;
-    max_cycles = 60000;
+    max_cycles = 80000;
     ldpc_latency_min = 20;
     ldpc_latency_max = 150;
     post_valid_percent = 90;
     ext_ready_percent = 90;
+    early_posteriors = 1'b1;
     reg_write(4'h0, 16'h0001);
     carrier_active = 1'b1;
     carrier_budget = 1000;
@@ -1071,6 +1118,29 @@ module dsd_slice_tb;
       fail("a group was accepted after core reset before run was written");
     reg_write(4'h0, 16'h0001);
     wait_done(3);
+
+    // a beat waits with ext_ready low when rst_n falls, and the partners offer through the reset.
+    // ext_ready stays low after it until the first beat of the next pass waits
+    wait_mid_traffic(3);
+    ready_low = 1'b1;
+    wait_cycles(8);
+    while (!ext_valid)
+      @(negedge clk);
+    wait_cycles(4);
+    offer_in_reset = 1'b1;
+    refused_in_reset = 0;
+    core_reset(8 + int'($urandom % 9));
+    offer_in_reset = 1'b0;
+    if (!waiting_at_reset)
+      fail("no extrinsic beat waited with ext_ready low when rst_n fell");
+    if (refused_in_reset == 0)
+      fail("no beat was offered while the slice was in reset");
+    reg_write(4'h0, 16'h0001);
+    while (!ext_valid)
+      @(negedge clk);
+    wait_cycles(40);
+    ready_low = 1'b0;
+    wait_done(2);
     carrier_budget = carrier_groups;
     wait_quiet();
 
@@ -1082,6 +1152,25 @@ module dsd_slice_tb;
     @(posedge clk_reg);
     reg_wait_ack_low();
     reg_check_once();
+    reg_expect(4'h0, 16'h0001);
+
+    // requests raised while rst_n is low are performed once after it, on the reset values
+    fork
+      core_reset(80);
+      begin
+        wait_cycles(30);
+        reg_read(4'h0, value);
+        if (value !== 16'h0000)
+          fail($sformatf("control read while rst_n is low returns %h", value));
+      end
+    join
+    fork
+      core_reset(80);
+      begin
+        wait_cycles(30);
+        reg_write(4'h0, 16'h0001);
+      end
+    join
     reg_expect(4'h0, 16'h0001);
 
     // reset after the access, reg_ack and reg_req still high: never performed again
@@ -1134,13 +1223,16 @@ module dsd_slice_tb;
     wait_done(3);
     reg_expect_count(4'h2);
     reg_expect_count(4'h3);
+    $display("%0d edges with a posterior beat offered for an unfinished pass", early_offers);
+    if (early_offers == 0)
+      fail("no posterior beat was offered before its pass had finished");
     finish_run();
   endtask
 
   task automatic test_reset_reg();
     logic [15:0] value;
     int loaded_before;
-    max_cycles = 40000;
+    max_cycles = 60000;
     ldpc_latency_min = 20;
     ldpc_latency_max = 200;
     ext_ready_percent = 90;
@@ -1192,6 +1284,42 @@ module dsd_slice_tb;
     reg_check_once();
     reg_expect(4'h0, 16'h0000);
     reg_write(4'h0, 16'h0001);
+
+    // request raised at each clk_reg edge of a 10-cycle reset, edge 0 being the one at which
+    // rst_reg_n falls: one sampled low at edge 2 or later is performed once after the reset,
+    // one sampled high at edge 2 and held is ignored until it falls
+    for (int raise = 0; raise <= 11; raise++) begin
+      @(posedge clk_reg);
+      rst_reg_n <= 1'b0;
+      for (int edge_index = 0; edge_index <= 11; edge_index++) begin
+        if (edge_index > 0)
+          @(posedge clk_reg);
+        if (edge_index == raise) begin
+          reg_we <= 1'b0;
+          reg_addr <= raise[0] ? 4'h4 : 4'h0;
+          reg_req <= 1'b1;
+        end
+        if (edge_index == 10)
+          rst_reg_n <= 1'b1;
+      end
+      if (raise >= 2) begin
+        reg_wait_ack(value);
+        if (value !== (raise[0] ? CONFIG_VALUE : 16'h0001))
+          fail($sformatf("read raised at edge %0d of rst_reg_n returns %h", raise, value));
+        reg_drop();
+        @(posedge clk_reg);
+        reg_wait_ack_low();
+        reg_check_once();
+      end else begin
+        repeat (30) @(posedge clk_reg);
+        if (reg_ack !== 1'b0)
+          fail($sformatf("reg_ack for a request raised at edge %0d of rst_reg_n and held", raise));
+        reg_drop();
+        repeat (10) @(posedge clk_reg);
+        if (reg_ack !== 1'b0)
+          fail($sformatf("reg_ack after a request raised at edge %0d of rst_reg_n fell", raise));
+      end
+    end
 
     wait_done(7);
     wait_quiet();
@@ -1379,8 +1507,17 @@ module dsd_slice_tb;
     bit read_done;
     longint from;
     int started;
+    int waited;
+    int cleared_in_load;
+    int cleared_at_start;
+    int cleared_between;
+    int run_in_pass;
     int ranks [16];
-    max_cycles = 40000;
+    max_cycles = 150000;
+    cleared_in_load = 0;
+    cleared_at_start = 0;
+    cleared_between = 0;
+    run_in_pass = 0;
     ranks = '{0, 1, 2, 3, -1, -1, 4, 5, -1, -1, 6, 7, -1, -1, -1, -1};
 
     // reset values
@@ -1454,18 +1591,54 @@ module dsd_slice_tb;
     reg_expect(4'h3, 16'd6);
     reg_expect(4'h4, CONFIG_VALUE);
 
-    // run 0 lets at most the group already sampled start
-    reg_write(4'h0, 16'h0000);
-    started = load_count;
-    carrier_budget = 9;
-    wait_cycles(3000);
-    if (load_count > started + 1)
-      fail($sformatf("%0d groups started after run was cleared", load_count - started));
+    // run cleared at every phase of loading and passes: the groups that the loader has started,
+    // as met_ready shows at their boundary, are loaded and decoded, and no other group starts.
+    // Every second step writes run back while passes still run.
+    carrier_budget = carrier_groups + 1000;
+    carrier_gap = 150;
+    for (int step = 0; step < RUN_STEPS; step++) begin
+      if (pass_open)
+        run_in_pass++;
+      reg_write(4'h0, 16'h0001);
+      wait_cycles(RUN_STEP_CYCLES * step);
+      reg_raise(1'b1, 4'h0, 16'h0000);
+      reg_wait_ack(value);
+      started = (groups_started > load_count) ? groups_started : load_count;
+      if (carrier_word != 0)
+        cleared_in_load++;
+      else if (started > load_count)
+        cleared_at_start++;
+      else
+        cleared_between++;
+      reg_drop();
+      @(posedge clk_reg);
+      reg_wait_ack_low();
+      reg_check_once();
+
+      waited = 0;
+      while ((step % 2 == 0) ? (done_count < started || busy_slots() > 0)
+                             : (load_count < started || carrier_word != 0 || waited < 600)) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 8000)
+          fail($sformatf("%0d groups started before run was cleared, %0d loaded and %0d done", started, loaded_count, done_count));
+      end
+      if (step % 2 == 0)
+        wait_cycles(200);
+      if (load_count != started)
+        fail($sformatf("%0d groups accepted after run was cleared, %0d had started", load_count, started));
+    end
+    $display("run cleared %0d times while a group loaded, %0d at a started group's boundary and %0d between groups, and set %0d times during a pass",
+             cleared_in_load, cleared_at_start, cleared_between, run_in_pass);
+    if (cleared_in_load == 0 || cleared_at_start == 0 || cleared_between == 0 || run_in_pass == 0)
+      fail("the writes of run missed a phase of the loader or the passes");
+
+    // a word that carrier recovery still offers is taken once run is set again
+    carrier_budget = carrier_groups + 1;
     reg_write(4'h0, 16'h0001);
-    wait_done(9);
     wait_quiet();
-    reg_expect(4'h2, 16'd9);
-    reg_expect(4'h3, 16'd9);
+    reg_expect(4'h2, 16'(loaded_count));
+    reg_expect(4'h3, 16'(done_count));
     finish_run();
   endtask
 
