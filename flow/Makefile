@@ -16,7 +16,7 @@ COMMON = flow/settings.tcl flow/common.tcl
 BACKEND = $(COMMON) flow/backend.tcl
 LOGS = $(BUILD)/logs
 
-.PHONY: synth floorplan pdn scan gpl dpl cts repair grt route eco final sdc floorplan-check floorplan-check-bad floorplan-check-bad-chains ci clean FORCE
+.PHONY: synth floorplan pdn scan gpl dpl cts repair grt route eco final sdc floorplan-check floorplan-check-bad floorplan-check-bad-chains floorplan-check-bad-outline ci clean FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
@@ -150,6 +150,14 @@ floorplan-check-bad-chains:
 	@for item in "scan chains" "scan flops" "flop masters" "chain balance" "lockup latches" "chain ends" "scan ports"; do \
 	  grep -q "^FAIL $$item " $(LOGS)/floorplan_check_bad_chains.log || { echo "$$item did not fail"; exit 1; }; done
 	@test "$$(grep -c '^FAIL' $(LOGS)/floorplan_check_bad_chains.log)" -eq 7 || { echo "an item outside the chains failed"; exit 1; }
+
+# the check must reject a die that moved away from the frozen outline
+floorplan-check-bad-outline:
+	@mkdir -p $(LOGS)
+	@if FLOORPLAN_DESCRIPTION=tests/cases/floorplan/moved_die.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(LOGS)/floorplan_check_bad_outline.log 2>&1; then cat $(LOGS)/floorplan_check_bad_outline.log; echo "the moved die passed"; exit 1; fi
+	@grep "FAIL\|FLOORPLAN CHECK" $(LOGS)/floorplan_check_bad_outline.log
+	@grep -q "^FAIL outline" $(LOGS)/floorplan_check_bad_outline.log
 
 clean:
 	rm -rf $(BUILD)

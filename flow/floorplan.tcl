@@ -55,7 +55,7 @@ proc master_area {name} {
   expr {[um [$master getWidth]] * [um [$master getHeight]]}
 }
 
-# core size from the scan netlist
+# utilization of the frozen outline
 set cell_area 0.0
 set macro_area 0.0
 set flops 0
@@ -73,16 +73,18 @@ set ties [expr {($flops + $scan_tie_fanout - 1) / $scan_tie_fanout}]
 set scan_growth [expr {$flops * ([master_area $scan_cell] - [master_area $flop_cell]) + $ties * [master_area [lindex $tie_low 0]]}]
 set scan_area [expr {$cell_area + $scan_growth}]
 set planned_area [expr {$scan_area * (1.0 + $growth_allowance)}]
-set core_area [expr {($planned_area + $macro_area) / $utilization}]
-set height [expr {sqrt($core_area / $aspect)}]
 
-# north-row srams must start on a row and on an M4 track, and extrinsic bank 0 on a site
 foreach lib [$db getLibs] {
   set found [$lib findSite $site]
   if {$found ne "NULL"} { set site_object $found }
 }
 set site_width [um [$site_object getWidth]]
 set row_height [um [$site_object getHeight]]
+
+# the outline is the slice pitch of the chip and never follows the netlist. North-row srams must
+# start on a row and on an M4 track, and extrinsic bank 0 on a site, so the height is a whole
+# number of row-and-track steps above an sram and the width a whole number of sites beside one
+lassign $die_size width height
 set m4_pitch [um [[[$db getTech] findLayer M4] getPitch]]
 set common [dbu $row_height]
 set other [dbu $m4_pitch]
@@ -90,17 +92,21 @@ while {$other} { lassign [list $other [expr {$common % $other}]] common other }
 set step [expr {$row_height * $m4_pitch / [um $common]}]
 set tall [um [[$db findMaster fakeram_256x128] getHeight]]
 set sram_width [um [[$db findMaster fakeram_256x128] getWidth]]
-set height [expr {$tall + $step * round(($height - $tall) / $step)}]
-set width [expr {$sram_width + $site_width * round(($aspect * $height - $sram_width) / $site_width)}]
+foreach {name size grid offset} [list height $height $step $tall width $width $site_width $sram_width] {
+  set steps [expr {($size - $offset) / $grid}]
+  if {abs($steps - round($steps)) > 1e-6} { error "frozen die $name $size um is not $offset um plus whole steps of $grid um" }
+}
+set core_area [expr {($width - 2 * $site_width) * ($height - 2 * $row_height)}]
 
 set derivation [join [list \
+  [format "die %.3f x %.3f um, frozen, core %.1f um2" $width $height $core_area] \
   [format "standard cells after synthesis   %9.1f um2 (%d flops)" $cell_area $flops] \
   [format "scan flops and %4d ties         %9.1f um2" $ties $scan_growth] \
   [format "standard cells after scan        %9.1f um2" $scan_area] \
   [format "allowance for tree and repair    %9.1f um2 (%.0f%%)" [expr {$planned_area - $scan_area}] [expr {100 * $growth_allowance}]] \
   [format "macros                           %9.1f um2" $macro_area] \
-  [format "core at %.0f%% utilization        %9.1f um2" [expr {100 * $utilization}] $core_area] \
-  [format "die %.3f x %.3f um (aspect %.3f, height on a %.2f um step)" $width $height [expr {$width / $height}] $step] \
+  [format "utilization                      %9.1f%% after scan, %.1f%% with the allowance (planned %.0f%%)" \
+    [expr {100 * ($scan_area + $macro_area) / $core_area}] [expr {100 * ($planned_area + $macro_area) / $core_area}] [expr {100 * $utilization}]] \
   ] "\n"]
 puts $derivation
 # the core stays a row clear of the north and south edges and a site clear of the sides, so that no
@@ -108,7 +114,7 @@ puts $derivation
 initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list $site_width $row_height [expr {$width - $site_width}] [expr {$height - $row_height}]] -site $site
 source $kit_dir/openRoad/make_tracks.tcl
-foreach {name value} [list cell_area $scan_area allowance $growth_allowance macro_area $macro_area utilization $utilization] {
+foreach {name value} [list cell_area $scan_area allowance $growth_allowance macro_area $macro_area utilization [expr {($planned_area + $macro_area) / $core_area}]] {
   odb::dbDoubleProperty_create $block floorplan_$name $value
 }
 

@@ -85,6 +85,33 @@ foreach members $chains {
 }
 set chains $fixed
 
+# every scan port gets a buffer of its own at its pin, like the data ports, so that no port
+# depends on repair for one
+set core [$block getCoreArea]
+set port_buffers {}
+proc pin_buffer {name port} {
+  global block db port_buffer core port_buffers
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [dbu 1.0])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [dbu 1.0])}]
+  set buffer [odb::dbInst_create $block [$db findMaster [lindex $port_buffer 0]] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend port_buffers $buffer
+  return $buffer
+}
+
+set enable_port [$block findBTerm $scan_enable_port]
+set enable_net [$enable_port getNet]
+set enable_buffered [odb::dbNet_create $block ${scan_enable_port}_buffered]
+foreach iterm [$enable_net getITerms] {
+  $iterm disconnect
+  $iterm connect $enable_buffered
+}
+set buffer [pin_buffer ${scan_enable_port}_buffer $enable_port]
+[$buffer findITerm [lindex $port_buffer 1]] connect $enable_net
+[$buffer findITerm [lindex $port_buffer 2]] connect $enable_buffered
+
 # the lockup latch holds the last clk_reg flop's data through the high phase of clk_reg
 set latch_master [$db findMaster $lockup_cell]
 set register_clock [[$block findBTerm clk_reg] getNet]
@@ -92,11 +119,16 @@ set tie_nets {}
 set report [open $reports/scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lindex $chains $chain]
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block scan_in_$chain]
-    [$block findBTerm "scan_in\[$chain\]"] connect $previous
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set port_net [$port getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block scan_in_$chain]
+    $port connect $port_net
   }
+  set buffer [pin_buffer scan_in_buffer_$chain $port]
+  set previous [odb::dbNet_create $block scan_in_buffered_$chain]
+  [$buffer findITerm [lindex $port_buffer 1]] connect $port_net
+  [$buffer findITerm [lindex $port_buffer 2]] connect $previous
   set previous_clock ""
   set latches 0
   foreach inst $members {
@@ -133,10 +165,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {[string match scan_out* [$tie getName]]} { $tie rename scan_out_tie }
   set out_net [odb::dbNet_create $block scan_out_$chain]
   $port connect $out_net
-  set buffer [odb::dbInst_create $block [$db findMaster [lindex $port_buffer 0]] scan_out_buffer_$chain]
-  lassign [[lindex $members end] getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  set buffer [pin_buffer scan_out_buffer_$chain $port]
   [$buffer findITerm [lindex $port_buffer 1]] connect $previous
   [$buffer findITerm [lindex $port_buffer 2]] connect $out_net
   puts $report [format "chain %d: %d flops, %d lockup latch, first %s, last %s" $chain [llength $members] $latches \
@@ -160,5 +189,8 @@ foreach net $tie_nets {
   }
   odb::dbNet_destroy $net
 }
-puts "scan: [llength $chains] chains stitched, $removed ties removed"
+# global_connect passes over dont_touch cells, so the new buffers take their supplies first
+global_connect
+foreach inst $port_buffers { $inst setDoNotTouch 1 }
+puts "scan: [llength $chains] chains stitched, $removed ties removed, [llength $port_buffers] scan port buffers"
 puts [exec cat $reports/scan_chains.txt]

@@ -44,6 +44,8 @@ set tie_high {TIEHIx1_ASAP7_75t_R H}
 set port_buffer {BUFx2_ASAP7_75t_R A Y}
 
 # floorplan
+# the outline frozen with the RTL, derived in the specification from the first scan netlist at 54%
+set die_size {232.774 179.040}
 set utilization 0.54
 set aspect 1.3
 set growth_allowance 0.12

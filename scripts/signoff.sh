@@ -10,7 +10,7 @@ source scripts/steps.sh
 signoff_run() {
   local log=build/signoff/run.log
   mkdir -p build/signoff
-  signoff run signoff/dsd_slice.toml --out build/signoff/dsd_slice "$@" 2>&1 | tee "$log"
+  signoff run signoff/dsd_slice.toml --out build/signoff/dsd_slice -j 8 --record "$@" 2>&1 | tee "$log"
   grep -q '^SIGNOFF PASS' "$log"
 }
 

@@ -73,3 +73,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_msym_per_s"
 min = 1040
+
+# outline frozen with the RTL: 232.774 x 179.040 um (width 1.3 x height, 54% utilization of the frozen netlist)
+[[goal]]
+figure = "die_area_um2"
+min = 41670
+max = 41680
