@@ -35,6 +35,13 @@ $(addprefix power-run-,$(WORKLOADS)): power-run-%:
 power-ratios: power-runs
 	$(PYTHON) scripts/power_ratios.py $(POWER_RUNS)
 
+# per-unit breakdown of the three power runs, from their instance tables and the final netlist
+FINAL_NETLIST ?= build/flow/views/dsd_slice.v
+.PHONY: power-units power-units-bad
+
+power-units:
+	$(PYTHON) scripts/power_units.py $(POWER_RUNS) $(FINAL_NETLIST)
+
 ir-sources:
 	DESIGN=$(GRID_DB) $(OPENROAD) scripts/ir_sources.tcl
 
@@ -53,7 +60,7 @@ endef
 
 UNBALANCED := DESIGN=$(CASES)/clocking/unbalanced.v SDC=$(CASES)/clocking/unbalanced.sdc
 
-own-checks-bad: clock-tree-bad port-skew-bad gated-share-bad slvt-share-bad power-ratios-bad ir-sources-bad
+own-checks-bad: clock-tree-bad port-skew-bad gated-share-bad slvt-share-bad power-ratios-bad ir-sources-bad power-units-bad
 
 clock-tree-bad:
 	$(call rejects,clock_tree_bad,$(UNBALANCED) $(OPENROAD) scripts/clock_tree.tcl,^clock tree FAIL)
@@ -69,6 +76,15 @@ slvt-share-bad:
 
 power-ratios-bad:
 	$(call rejects,power_ratios_bad,$(PYTHON) scripts/power_ratios.py $(CASES)/power_ratios,^power ratios FAIL)
+
+POWER_UNITS := $(PYTHON) scripts/power_units.py
+POWER_CASES := $(CASES)/power_units
+
+power-units-bad:
+	$(call rejects,power_units_unattributed,$(POWER_UNITS) $(POWER_CASES)/unattributed $(POWER_CASES)/slice.v,^power units FAIL)
+	$(call rejects,power_units_bad_row,$(POWER_UNITS) $(POWER_CASES)/bad_row $(POWER_CASES)/slice.v,^power units FAIL)
+	$(call rejects,power_units_no_halfload,$(POWER_UNITS) $(POWER_CASES)/no_halfload $(POWER_CASES)/slice.v,^power units FAIL)
+	$(call rejects,power_units_no_netlist,$(POWER_UNITS) $(POWER_CASES)/unattributed $(POWER_CASES)/absent.v,^power units FAIL)
 
 ir-sources-bad:
 	$(call rejects,ir_sources_bad,DESIGN=$(CASES)/ir_sources/sparse_vss.def SOURCES=$(CHECK_LOGS)/sparse_vss.toml $(OPENROAD) scripts/ir_sources.tcl,^ir sources FAIL)
