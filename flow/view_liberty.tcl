@@ -5,21 +5,23 @@ read_corner $corner
 read_db $build/10_final.odb
 set parasitics [read_final_parasitics $corner]
 
-# write_timing_model adds the clock port's driving cell to every arc, so the model is made from a copy
-# of the functional constraints without set_driving_cell
+# write_timing_model adds the clock port's driving cell to every arc and the SDC's output load to every
+# load of its tables, so the model is made from a copy of the functional constraints without either.
+# The derates are left out too: the chip's timing derates the model's arcs as it does any cell's.
 set source [open constraints/func.sdc]
 set copy [open $reports/timing_model_$corner.sdc w]
-set dropped 0
+set dropped {}
 foreach line [split [read $source] "\n"] {
-  if {[string match "set_driving_cell *" $line]} {
-    incr dropped
+  set command [lindex [split $line] 0]
+  if {$command in {set_driving_cell set_load set_timing_derate}} {
+    dict incr dropped $command
     continue
   }
   puts $copy $line
 }
 close $source
 close $copy
-if {!$dropped} { error "constraints/func.sdc has no set_driving_cell line to leave out" }
+if {[dict size $dropped] != 3} { error "constraints/func.sdc lacks one of set_driving_cell, set_load and set_timing_derate" }
 
 set ::clock_tree_built 1
 read_constraints $reports/timing_model_$corner.sdc

@@ -52,7 +52,7 @@ gds-check-bad:
 	@grep -q "^ERROR no GDS for INVx1_ASAP7_75t_L" $(LOGS)/gds_check_cells.log
 
 # LEF
-$(VIEWS)/lef.inputs: $(BUILD)/10_final.odb flow/view_lef.tcl flow/views.tcl $(BACKEND) FORCE | $(VIEWS)
+$(VIEWS)/lef.inputs: $(BUILD)/10_final.odb flow/view_lef.tcl flow/view_keepout.tcl flow/views.tcl $(BACKEND) FORCE | $(VIEWS)
 	$(call stamp,$(VIEWS)/dsd_slice.lef)
 $(VIEWS)/dsd_slice.lef: $(VIEWS)/lef.inputs
 	$(call run,$(OPENROAD) flow/view_lef.tcl,view_lef)
@@ -90,3 +90,58 @@ $(SDC_INPUTS): $(VIEWS)/sdc_%.inputs: $(BUILD)/10_final.odb $(wildcard $(BUILD)/
 	$(call stamp,$(VIEWS)/dsd_slice_$*.sdc)
 $(VIEWS)/dsd_slice_%.sdc: $(VIEWS)/sdc_%.inputs
 	$(call run,MODE=$* $(OPENROAD) flow/view_sdc.tcl,view_sdc_$*)
+
+# read-back
+# Each view is read by the tool that consumes it: the LEF and the flat timing in OpenROAD, the timing
+# models and the written SDC on the netlist and SPEF in OpenSTA, the GDS in KLayout. The slow model must
+# give the flat database's slack at every port within the tolerance in scripts/views_model.tcl.
+STA ?= sta -no_init -exit
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+VIEWS_CHECK = $(BUILD)/views_check
+
+.PHONY: views-check views-check-bad
+# Every part runs, and the last line counts the failed ones. The model comparisons read the flat
+# figures of this run only, so the folder is emptied first and a failed flat session fails them too.
+VIEWS_PARTS = 8
+views-check:
+	@rm -rf $(VIEWS_CHECK) && mkdir -p $(VIEWS_CHECK) $(LOGS)
+	@failed=0; \
+	if DESIGN=$(BUILD)/10_final.odb SPEF=$(BUILD)/10_final.spef LEF=$(VIEWS)/dsd_slice.lef OUT=$(VIEWS_CHECK) \
+	  $(OPENROAD) scripts/views_check.tcl > $(LOGS)/views_check_flat.log 2>&1; then \
+	  grep "^LEF\|^flat\|^not compared" $(LOGS)/views_check_flat.log; \
+	else tail -20 $(LOGS)/views_check_flat.log; echo "views part FAIL: flat timing and LEF read-back"; failed=$$((failed + 1)); fi; \
+	if [ "$$(cat $(VIEWS_CHECK)/lef.txt 2>/dev/null)" != 0 ]; then \
+	  echo "views part FAIL: LEF"; failed=$$((failed + 1)); fi; \
+	for mode in $(MODES); do \
+	  if VIEWS=$(VIEWS) MODE=$$mode $(STA) scripts/views_sdc.tcl > $(LOGS)/views_check_sdc_$$mode.log 2>&1; then \
+	    grep "^Found\|^SDC" $(LOGS)/views_check_sdc_$$mode.log; \
+	  else grep -v "^  \|^Warning 1212" $(LOGS)/views_check_sdc_$$mode.log | tail -8; \
+	    echo "views part FAIL: SDC $$mode"; failed=$$((failed + 1)); fi; done; \
+	$(KLAYOUT_PYTHON) scripts/views_gds.py $(VIEWS)/dsd_slice.gds $(VIEWS)/dsd_slice.lef '$(call settings,$$macro_masters)' \
+	  || { echo "views part FAIL: GDS"; failed=$$((failed + 1)); }; \
+	for corner in FF TT SS; do \
+	  if OUT=$(VIEWS_CHECK) MODEL=$(VIEWS)/dsd_slice_$$corner.lib COMPARE=$$([ $$corner = SS ] && echo 1 || echo 0) \
+	    $(STA) scripts/views_model.tcl > $(LOGS)/views_check_model_$$corner.log 2>&1; then \
+	    grep "^Liberty\|^views check" $(LOGS)/views_check_model_$$corner.log; \
+	  else grep "^MISMATCH\|^Liberty\|^views check\|^Error" $(LOGS)/views_check_model_$$corner.log | head -20; \
+	    echo "views part FAIL: Liberty $$corner"; failed=$$((failed + 1)); fi; done; \
+	if [ $$failed = 0 ]; then echo "views check PASS: $(VIEWS_PARTS) of $(VIEWS_PARTS) parts"; \
+	else echo "views check FAIL: $$failed of $(VIEWS_PARTS) parts failed"; exit 1; fi
+
+# the comparison must reject the clocking case's model with the setup of d moved by 100 ps, on that
+# port alone
+views-check-bad:
+	@mkdir -p $(LOGS)/views_check_bad
+	@DESIGN=tests/cases/clocking/unbalanced.v SDC=tests/cases/clocking/unbalanced.sdc OUT=$(LOGS)/views_check_bad \
+	  $(OPENROAD) scripts/views_check.tcl > $(LOGS)/views_check_bad.log 2>&1 || { tail -20 $(LOGS)/views_check_bad.log; exit 1; }
+	@if OUT=$(LOGS)/views_check_bad MODEL=tests/cases/views/unbalanced_SS.lib COMPARE=1 $(STA) scripts/views_model.tcl \
+	  >> $(LOGS)/views_check_bad.log 2>&1; then echo "the shifted model passed"; exit 1; fi
+	@grep "^MISMATCH\|^views check" $(LOGS)/views_check_bad.log
+	@grep -q "^MISMATCH d rise setup" $(LOGS)/views_check_bad.log
+	@test "$$(grep -c '^MISMATCH' $(LOGS)/views_check_bad.log)" -eq 1 || { echo "a port besides d failed"; exit 1; }
+
+# pin table of the integration notes, committed with its generator; RUN names the run that built the database
+.PHONY: pin-table
+pin-table:
+	$(if $(RUN),,$(error set RUN to the run that built $(BUILD)/10_final.odb))
+	DESIGN=$(BUILD)/10_final.odb RUN=$(RUN) TABLE=doc/generated/pins.rst $(OPENROAD) scripts/pin_table.tcl

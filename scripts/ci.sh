@@ -23,7 +23,7 @@ step latency make latency
 step four-state make fourstate
 step flow-to-placement make flow-ci
 step floorplan-check make floorplan-check
-step bad-inputs make -f flow/Makefile floorplan-check-bad floorplan-check-bad-chains floorplan-check-bad-outline
+step bad-inputs make -f flow/Makefile floorplan-check-bad floorplan-check-bad-chains floorplan-check-bad-outline views-check-bad
 step own-checks-bad make own-checks-bad
 step ir-sources make ir-sources-check
 step early-signoff signoff_step build/ci/early.log make early

@@ -4,16 +4,37 @@ set limit 30.0
 open_design $slow_corner
 read_clocks
 
+# scan_en at 1 on the scan flops alone
+# OpenSTA passes no rising edge through the kit's ICG once case analysis holds its test enable at 1, so
+# in the shift mode every gated register would lose its clock. Every gate passes the clock in that mode
+# anyway, so the port is released and the scan flops' SE pins are held instead.
+set scan_port [get_ports -quiet $scan_enable_port]
+if {[llength $scan_port] && [sta::pin_sim_logic_value [sta::get_port_pin_error port $scan_port]] eq "1"} {
+  unset_case_analysis $scan_port
+  set scan_enables {}
+  foreach pin [get_pins */SE] {
+    if {[string match SDF* [get_property [$pin instance] ref_name]]} { lappend scan_enables $pin }
+  }
+  set_case_analysis 1 $scan_enables
+  puts "$scan_enable_port held at 1 on [llength $scan_enables] scan flops"
+}
+
 # mean arrival of each clock's registers, srams left out as in the port budgets
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set times {}
+  set unclocked 0
   foreach pin [all_registers -clock $clock -clock_pins] {
     dict set clock_pin_of [get_full_name [$pin instance]] [get_full_name $pin]
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
     set arrival [mid_arrival $pin]
-    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] || $arrival eq ""} continue
+    if {$arrival eq "" || abs($arrival) > 1e9} {
+      incr unclocked
+      continue
+    }
     lappend times $arrival
   }
+  if {$unclocked} { error "$unclocked registers of $name have no clock arrival" }
   if {![llength $times]} { error "no register of $name has a clock arrival" }
   dict set mean $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   puts [format "clock %-8s %6d registers, mean arrival %.1f ps at %s" $name [llength $times] [dict get $mean $name] $slow_corner]

@@ -15,6 +15,7 @@ signoff_run() {
 }
 
 step flow make -f flow/Makefile final views
+step views-check make -f flow/Makefile views-check
 step signoff signoff_run
 step scan make scan
 step latency make latency
@@ -22,9 +23,12 @@ step four-state make fourstate
 step floorplan make floorplan-check PLACED=build/flow/10_final.odb
 step clock-tree make clock-tree
 step port-skew make port-skew
+step port-skew-shift env SDC=constraints/shift.sdc make port-skew
 step gated-share make gated-share
 step slvt-share make slvt-share
 step power-ratios make -j 3 power-ratios
+step power-units make power-units
+step worst-paths make worst-paths
 step ir-sources make ir-sources-check
 
 finish

@@ -42,6 +42,14 @@ FINAL_NETLIST ?= build/flow/views/dsd_slice.v
 power-units:
 	$(PYTHON) scripts/power_units.py $(POWER_RUNS) $(FINAL_NETLIST)
 
+# worst setup path at SS and worst hold path at FF of each group of paths, a report for the run record
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(CHECK_LOGS)
+	rm -f $(CHECK_LOGS)/worst_paths_SS.txt $(CHECK_LOGS)/worst_paths_FF.txt
+	DESIGN=$(FINAL_DB) SPEF=$(FINAL_SPEF) CORNER=SS REPORT=$(CHECK_LOGS)/worst_paths_SS.txt $(OPENROAD) scripts/worst_paths.tcl
+	DESIGN=$(FINAL_DB) SPEF=$(FINAL_SPEF) CORNER=FF REPORT=$(CHECK_LOGS)/worst_paths_FF.txt $(OPENROAD) scripts/worst_paths.tcl
+
 ir-sources:
 	DESIGN=$(GRID_DB) $(OPENROAD) scripts/ir_sources.tcl
 
