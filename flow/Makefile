@@ -79,7 +79,7 @@ $(BUILD)/6_dpl.inputs: $(BUILD)/5_gpl.odb flow/detail_place.tcl flow/layout_imag
 $(BUILD)/6_dpl.odb: $(BUILD)/6_dpl.inputs
 	$(call run,$(OPENROAD) flow/detail_place.tcl,6_dpl)
 
-$(BUILD)/7_cts.inputs: $(BUILD)/6_dpl.odb flow/clock_tree.tcl flow/clock_balance.tcl constraints/func.sdc $(BACKEND) FORCE
+$(BUILD)/7_cts.inputs: $(BUILD)/6_dpl.odb flow/clock_tree.tcl flow/clock_balance.tcl flow/scan_reorder.tcl constraints/func.sdc $(BACKEND) FORCE
 	$(call stamp,$(BUILD)/7_cts.odb)
 $(BUILD)/7_cts.odb: $(BUILD)/7_cts.inputs
 	$(call run,$(OPENROAD) flow/clock_tree.tcl,7_cts)

@@ -108,12 +108,10 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     set pin [$inst findITerm CLK]
     dict lappend taps [tap_of $pin] [pin_arrival $pin]
   }
-  set sram_taps {}
   foreach inst [macros] {
     set pin [$inst findITerm clk]
     set buffer [[driver_of [$pin getNet]] getInst]
     dict set taps [$buffer findITerm A] [list [pin_arrival $pin]]
-    lappend sram_taps [$buffer findITerm A]
   }
 
   # late branches; one below another late branch waits for the next round
