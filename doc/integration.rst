@@ -1,0 +1,330 @@
+Integration notes
+=================
+
+``dsd_slice`` is delivered as a flat hard macro of 232.774 x 179.040 um in ASAP7, clocked at 800 MHz, and the DSP places 60 of them. Each slice takes metric words from carrier recovery on its west edge, trades LLRs with the LDPC decoder on its east edge, and is controlled through a register port and tested through eight scan chains on its north edge. What the slice does at its ports and registers is specified in Interface. These notes give what the chip needs to place, supply, clock, constrain and test the macro.
+
+Figures come from run r10, the flow of commit 4f88ee9 and its recorded sign-off run, unless a table names another run. Each table names its run, so that it can be brought up to date from the closure run. The block is not signed off yet (section Known limits).
+
+Outline and placement
+---------------------
+
+The macro's origin is its lower left corner and its outline is the die, 232.774 um wide and 179.040 um high. The core inside keeps one row clear of the north and south edges and one site clear of the east and west edges, so no standard-cell rail of the slice reaches its edge and the only supply pins are on M9.
+
+The slice is characterized and analysed for IR drop in orientation R0. MY and the other orientations are legal for the layout, because every shape lies inside the outline, but MY swaps the metric and LDPC edges and puts the VDD bump columns where the IR analysis had VSS (section Supplies). Any orientation other than R0 therefore needs the IR analysis to be run again with the chip's bump positions, and the pin table below is given for R0.
+
+The LEF abstract obstructs M1 to M9 and the implant layers over the whole outline except the monitor's keep-out, so the chip routes no wire across the slice. Signals of the slice use M2 to M7, and its supplies use M8 and M9.
+
+Keep-out of the thermal and process monitor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's thermal and process monitor sits in a 14 x 14 um keep-out inside the slice, centered at 40% of the width from the west edge and 60% of the height up. The keep-out is set by ``keepout_size``, ``keepout_center`` and ``keepout_layers`` in the flow's settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value (run r10)
+   * - area
+     - x 86.110 to 100.110 um, y 100.424 to 114.424 um
+   * - cells
+     - none (hard placement blockage, and the rows are cut at its edges)
+   * - M1 to M4
+     - blocked, so the slice's followpin rails stop at its edges
+   * - M5 to M7
+     - free for the slice's signal routing (signal wires on M5 and M6 cross it, none on M7)
+   * - M8 and M9
+     - the slice's supply grid (one VDD rail on M8 and three straps of each net on M9 cross it)
+
+The LEF abstract leaves the keep-out open on every layer that the slice does not use there, and keeps it obstructed on every layer that the slice's wires or supply straps cross. ``flow/view_lef.tcl`` finds those layers on the final database when it writes the abstract, so the opening follows the routing of each run. In run r10 the keep-out is open on M1 to M4, M7 and the six implant layers, and obstructed on M5, M6, M8 and M9. The chip can therefore place the monitor's cells and its wiring on M1 to M4 inside the keep-out.
+
+Note that the opening is enclosed. Every layer that is open over the keep-out is obstructed over the rest of the outline, and M5 and M6 are obstructed over the whole keep-out, so the abstract gives the chip no route from the monitor to the slice's edge and no via from the M9 straps down to it. The monitor's signal and supply connections need a channel that the slice's routing leaves free, which the flow does not yet provide.
+
+Macros
+~~~~~~
+
+The seven SRAMs are placed by ``flow/floorplan.tcl`` from the keep-out and the die edges. Their positions are inside the slice and are given for the chip's floorplan checks and thermal model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - master
+     - orientation
+     - x (um)
+     - y (um)
+   * - ``g_engine[0].u_metric_ram.u_macro``
+     - ``fakeram_256x128``
+     - MY
+     - 32.616 to 49.336
+     - 95.040 to 179.040
+   * - ``g_engine[2].u_metric_ram.u_macro``
+     - ``fakeram_256x128``
+     - R0
+     - 59.346 to 76.066
+     - 0.000 to 84.000
+   * - ``u_boundary_store.u_ram.u_macro``
+     - ``fakeram_256x64``
+     - MY
+     - 76.066 to 92.786
+     - 0.000 to 42.000
+   * - ``g_engine[1].u_metric_ram.u_macro``
+     - ``fakeram_256x128``
+     - MY
+     - 110.160 to 126.880
+     - 95.040 to 179.040
+   * - ``g_engine[3].u_metric_ram.u_macro``
+     - ``fakeram_256x128``
+     - R0
+     - 136.890 to 153.610
+     - 0.000 to 84.000
+   * - ``u_extrinsic_store.g_bank[1].u_ram.u_macro``
+     - ``fakeram_256x128``
+     - MY
+     - 153.610 to 170.330
+     - 0.000 to 84.000
+   * - ``u_extrinsic_store.g_bank[0].u_ram.u_macro``
+     - ``fakeram_256x128``
+     - R0
+     - 216.054 to 232.774
+     - 95.040 to 179.040
+
+Pins
+----
+
+The 302 signal pins are 0.024 um wide and 0.192 um deep and touch the die edge. The metric link (130 pins) is spread over the middle half of the west edge on M4, the LDPC links (112 pins) over the east edge below extrinsic bank 0 on M4, and the clocks, resets, register port and scan ports (60 pins) over the north edge between metric SRAM 1 and extrinsic bank 0 on M5. The clock domain is the clock of the port's delay in the functional constraints. ``scan_en`` is static in each mode, and ``reg_wdata[15:1]`` are read by nothing, because ``run`` is the only writable bit. The table is written by ``make -f flow/Makefile pin-table RUN=NAME`` from the final database.
+
+.. include:: generated/pins.rst
+
+Supplies
+--------
+
+VDD and VSS are M9 straps, 1.6 um wide, running north to south over the full height at a pitch of 5.4 um per net, with VSS 2.7 um from VDD. They are the macro's only supply pins, and the chip must connect every strap from above. Below them the slice has M8 rails over its M2 rails, followpin rails on M1 and M2, and via stacks from M9 down to the rails and to the M4 supply pins of each SRAM.
+
+The IR analysis feeds each net at the chip's bumps. It models a bump grid of 50 um pitch per net, centered on the die, with the VSS grid offset from the VDD grid by half a pitch in x and in y. Each bump covers 16 x 16 um, and a source point is placed every 2 um along each strap of its net under the bump. ``scripts/ir_sources.tcl`` writes these points into ``signoff/dsd_slice.sources.toml`` (``make ir-sources``), and ``make ir-sources-check`` compares the file with the grid of the database. A chip whose bumps lie elsewhere over the slice must write the points from its own bump positions and run the IR analysis again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - VDD
+     - VSS
+   * - bumps over the slice
+     - 20 (x 3.887 + 50i, y 2.020 + 50j)
+     - 20 (x 28.887 + 50i, y 27.020 + 50j)
+   * - source points
+     - 480
+     - 480
+   * - static drop, run r10, sustained workload at TT
+     - 1.98% (13.8 mV)
+     - 1.84%
+
+The analysis counts the standard cells at the power of the sustained workload (64.1 mW in all, run r10). The specification's 1.6 mW for each 256x128 SRAM and 0.9 mW for the 256x64 SRAM are added to the power of each SRAM's typical view, which brings them to 3.9 mW and 3.2 mW (26.6 mW for the seven).
+
+Static drops of the levels add up from the bump to the cell. The slice's limit is 3% of the supply on each net. If the chip allots 5% in total from its bumps to the cells, the slice takes 60% of it and leaves 2% (14 mV at the typical 0.7 V) for the chip's grid, package and bumps above the M9 straps. At the drop measured in run r10 the slice uses 40% of such a budget. The chip's own grid must be analysed with its drop added to the slice's limit, not to the measured figure, because the slice's figure will move with the closure run.
+
+Clocks
+------
+
+The slice has two clock ports on the north edge. ``clk`` (pin at x = 137.052 um) runs at 800 MHz and ``clk_reg`` at 100 MHz, asynchronous to it in the functional mode. In the shift mode both run at 100 MHz from one tester source. Each port must be driven by the chip's clock tree with a slew no worse than that of a ``BUFx4_ASAP7_75t_R``.
+
+The port budgets count from the mean clock arrival at the slice's registers (section Port budgets). The chip's tree must therefore deliver the slice's clock pin early by the insertion delay below, so that the registers of the slice and of its link partners are clocked together. The timing models carry the insertion delay as their clock tree path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run r10, extracted)
+     - SS
+     - TT
+     - FF
+   * - ``clk``, mean arrival at the registers after the pin
+     - 432 ps
+     - 317 ps
+     - 254 ps
+   * - ``clk_reg``, mean arrival at the registers after the pin
+     - 69 ps
+     - 51 ps
+     - 42 ps
+   * - ``clk``, earliest and latest rising edge at a register (clock tree path of the timing model)
+     - 334 to 469 ps
+     - 254 to 354 ps
+     - 208 to 292 ps
+
+The registers at the ports arrive within 30 ps of their clock's mean arrival, as the specification requires, so the chip can time the links against one arrival per clock. ``scripts/port_skew.tcl`` (``make port-skew``) measures the largest offset of a port register from the mean. Both modes give the same figures, because the clock tree is the same and every clock gate passes the clock in the shift mode. In the shift mode the script holds the scan flops' SE pins at 1 rather than ``scan_en`` itself, for the reason given in section Hand-off views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (run r10, extracted)
+     - port registers
+     - largest offset from the mean
+   * - ``make port-skew``, func, SS
+     - 792 (``clk`` mean 432.5 ps, ``clk_reg`` mean 68.5 ps)
+     - 20.2 ps
+   * - ``make port-skew SDC=constraints/shift.sdc``, shift, SS
+     - 792 (means as in func)
+     - 20.2 ps
+   * - sign-off clocks check, both modes, every corner
+     - as above
+     - 21.8 ps
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``rst_reg_n`` the ``clk_reg`` domain. Each is synchronized by two flops in its own domain and then acts synchronously, so it takes effect at the third rising edge of its clock after the pin changes. Each must be held low for at least 8 cycles of its clock. At power-up both must be applied together and held for at least 8 ``clk_reg`` cycles (80 ns), so that the register port is reset before the core leaves reset. The reset inputs are timed only for their delay to the first synchronizer stage (one core period).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - at the ports
+   * - ``rst_n`` (core)
+     - ``met_ready``, ``post_ready`` and ``ext_valid`` fall within three ``clk`` edges and stay low until the reset ends. Beats transferred in those edges are dropped with every group in flight. The registers return to their reset values. A register access that the core had not performed is performed once after the reset, and one already performed is acknowledged once and not repeated. After the reset every link restarts empty, ``met_ready`` rises only after ``run`` is written to 1 and ``post_ready`` only after a first pass has been sent.
+   * - ``rst_reg_n`` (register port)
+     - ``reg_ack`` is low from the third ``clk_reg`` edge until an access completes after the reset. The core keeps its registers and its traffic, and the links are not affected. An access in progress is performed at most once and its acknowledge is lost. The port then ignores ``reg_req`` until it has seen it low.
+
+``rst_n`` is the reset of the DSP's core clock domain and must also reset carrier recovery and the LDPC decoder, because the slice drops every group in flight. Interface, section Resets, gives the full behaviour, including a transfer in the first cycle after each reset.
+
+Link partners
+-------------
+
+Carrier recovery and the LDPC decoder talk to the slice over valid/ready links on ``clk``. A beat is transferred at a rising edge at which valid and ready are both high, and the sender holds valid and data stable until then. Carrier recovery delivers whole groups of four frames of 64 words.
+
+The LDPC decoder has two duties that the slice relies on to avoid a deadlock:
+
+- ``ext_ready`` must never depend on ``post_ready`` or on the slice accepting posterior beats. The decoder may lower it for its own work, but it must take every extrinsic beat of every pass while its posterior beats wait.
+- The decoder needs room for 4 x 256 beats of first- and second-pass extrinsics, where a beat holds its place from its transfer until the posterior beat of the same group and position has been accepted. A decoder that frees a frame only when its last posterior beat has been accepted needs room for five frames.
+
+Posterior frames must be returned in the order in which the slice sent the passes, because the beats carry no slot or pass field. Interface, section Posterior link, gives the sequence that deadlocks with less room.
+
+The register port is a four-phase handshake on ``clk_reg``. The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, the slice raises ``reg_ack`` with ``reg_rdata`` valid, the requester drops ``reg_req``, and the slice drops ``reg_ack``. The next request may rise once ``reg_ack`` has been seen low. An access takes a few ``clk_reg`` cycles, because the request and the completion each cross a two-flop synchronizer.
+
+Port budgets
+------------
+
+Every output is driven by a register and every input goes first to a register through a port buffer, so no path runs from an input to an output. Each budget is the external delay that the slice allows, counted from the mean clock arrival at its registers of the port's clock. The chip must keep the partner's path within it. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs see 4 fF. The minimum external delay is 0 on every data port, so the partner's hold needs no more than a path of zero delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func: input, output
+     - shift: input, output
+   * - ``met_valid``, ``met_data``, ``met_ready``
+     - ``clk``
+     - 650 ps, 650 ps
+     - 650 ps, 650 ps
+   * - ``post_valid``, ``post_llr``, ``post_ready``
+     - ``clk``
+     - 450 ps, 450 ps
+     - 450 ps, 450 ps
+   * - ``ext_ready``, ``ext_valid``, ``ext_llr``, ``ext_slot``, ``ext_pos``, ``ext_pass``
+     - ``clk``
+     - 450 ps, 450 ps
+     - 450 ps, 450 ps
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - ``clk_reg``
+     - 4 ns, 4 ns
+     - 4 ns, 4 ns
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 450 ps, 450 ps
+     - 4 ns, 4 ns
+   * - ``rst_n``, ``rst_reg_n``
+     - ``clk``, ``clk_reg``
+     - delay only, at most 1.25 ns
+     - delay only, at most 1.25 ns
+
+The metric budget is wider because carrier recovery lies across the DSP, while the LDPC decoder abuts the east edge. In the shift mode the tester holds the functional links with their functional budgets. ``scan_en`` is held at 0 in the functional mode and at 1 in the shift mode, and changes only between shift and capture.
+
+Scan
+----
+
+Every flop of the slice is an ``SDFHx1`` in one of eight chains, stitched by placement. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The SRAMs are not in the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains (run r10)
+     - flops
+     - lockup latches
+   * - 0, 2, 4, 6
+     - 1,515 each
+     - none
+   * - 1, 3, 5
+     - 1,516 each
+     - none
+   * - 7
+     - 1,516
+     - ``scan_lockup_7``
+
+Chain 7 begins with the ``clk_reg`` flops and passes to the ``clk`` flops through the lockup latch ``scan_lockup_7`` (``DLLx1_ASAP7_75t_R``), which holds the last ``clk_reg`` flop's bit through the high phase of ``clk_reg``. The scan flop has an inverted output only, and the chains are stitched from it, so each chain inverts the shifted data once per flop. A pattern therefore leaves a chain of odd length inverted. The chip's test logic must account for this in its patterns.
+
+The shift mode (``constraints/shift.sdc``) runs both clocks at 100 MHz from one source with ``scan_en`` at 1, so every clock gate passes the clock. The scan ports get 4 ns each way, 40% of the shift cycle. Paths between ``clk`` and ``clk_reg`` are timed as synchronous, except hold on the D pins behind a functional crossing, which capture nothing while ``scan_en`` is 1. The chains' own crossing through the lockup latch ends on SI pins and stays timed.
+
+Hand-off views
+--------------
+
+The views are written from the final database by ``make -f flow/Makefile final views`` into ``build/flow/views``, and ``make signoff`` builds them in its flow step. ``make -f flow/Makefile views-check`` reads each of them back with the tool that consumes it. It runs every part, even after a failed one, and its last line gives PASS or FAIL with the count of failed parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - corners and modes
+   * - layout
+     - ``dsd_slice.gds``
+     - the SRAMs are empty cells, since the kit's SRAMs have no layout
+   * - abstract
+     - ``dsd_slice.lef``
+     - pins, and obstructions on every layer over the outline, open over the keep-out where the slice leaves a layer free
+   * - timing models
+     - ``dsd_slice_SS.lib``, ``dsd_slice_TT.lib``, ``dsd_slice_FF.lib``
+     - one OpenROAD session per corner with that corner's libraries alone, the functional mode, extracted parasitics
+   * - netlist
+     - ``dsd_slice.v``
+     - without taps and fillers
+   * - parasitics
+     - ``dsd_slice.spef``
+     - one for every corner, because the kit has one set of extraction rules
+   * - constraints
+     - ``dsd_slice_func.sdc``, ``dsd_slice_shift.sdc``
+     - written by ``write_sdc`` on the final database, with the reference registers of the port budgets named. In shift, ``scan_en`` is held at 1 on the scan flops' SE pins
+
+The SS corner is 0.63 V and 100 C. Each timing model gives setup and hold constraints of the inputs, a clock-to-output table of each output against its load, and the earliest and latest clock arrival at the registers as its clock tree path. It is made in the functional mode from a copy of ``constraints/func.sdc`` without the input drivers, the output load and the derates. Without a driver its constraints are scalars, and without the load its tables start at the chip's load, because ``write_timing_model`` would otherwise add the SDC's 4 fF to every load of its tables. The chip's timing must propagate its clocks into the model, because with an ideal clock OpenSTA moves the hold constraints and the clock-to-output times by the model's clock tree path. The clock-to-output table is the late one, so a hold check at a partner's register that uses it is optimistic by the spread of the slice's launch registers.
+
+The models carry no OCV derate. The chip's timing must derate the model's arcs as it derates any cell, with the 5% early and late derates of the slice's own sign-off, which then cover the slice's clock tree path and port paths as they do in the flat timing. ``make -f flow/Makefile views-check`` compares the slow model with the flat database timed with the same constraints without derates, at every port with a budget, with a tolerance of 5 ps. Both come from the same timer on the same parasitics, so only the model's tables and its reduction of each port net separate them, and 5 ps is a sixth of the setup uncertainty.
+
+Three inputs are left out of the comparison, and the check prints each with its reason. ``rst_n`` and ``rst_reg_n`` are bounded by a ``set_max_delay -ignore_clock_latency`` to their synchronizers, and ``scan_in[7]`` (run r10) starts chain 7 on the SI pin of the first stage of the ``clk_reg`` reset synchronizer, so its functional budget against ``clk`` ends on the crossing's bound of the same kind. Liberty has no equivalent of such a bound. The model folds the capture clock's latency into its setup constraint (47 ps of ``clk_reg`` on ``scan_in[7]``), which the chip's bound cannot take out again. The chip must keep the bounds of section Port budgets and take no timing of these ports from the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - read-back (run r10 database, views written by the current scripts)
+     - tool
+     - result
+   * - LEF against the database
+     - OpenROAD
+     - 232.774 x 179.040 um, 302 signal pins on the layers and rectangles of the database, VDD and VSS on M9, the keep-out open on M1 to M4, M7 and the implant layers and closed on M5, M6, M8 and M9
+   * - timing models against the flat database
+     - OpenSTA
+     - every port in all three models. At SS, 948 port figures, the constraints of the inputs within 0.01 ps and the clock-to-output times within 4.5 ps, except ``scan_out[0]`` to ``scan_out[3]`` and ``scan_out[5]``, where the model is 5.0 to 13.8 ps optimistic (fails the 5 ps tolerance, see below)
+   * - netlist, SPEF and SDC per mode
+     - OpenSTA
+     - every endpoint constrained in both modes. At SS func gives setup +24.2 ps and hold +42.6 ps, and shift +669.6 ps and +42.6 ps, the figures of the sign-off run in each mode
+   * - GDS against the LEF outline
+     - KLayout
+     - one top cell of the LEF outline, 187 cells, the two SRAM masters empty, 42 layers with shapes
+
+The clock-to-output differences on ``scan_out`` come from the layout of run r10. Its scan stitching placed each ``scan_out`` buffer at the chain's last flop, and the buffer drives up to 35 fF of wire to the pin (102 ps of wire delay on ``scan_out[1]``). The model gives the delay at the pin from a table against the load outside, which follows the resistance of such a net only in part. Every data port has its buffer beside the pin and agrees within 4.5 ps. The scan stitching now puts a buffer that no repair may touch at each ``scan_in``, ``scan_out`` and ``scan_en`` pin, so the long nets move inside the slice, where the model times them exactly, and the differences are expected to fall within the tolerance at the next run.
+
+The shift SDC holds ``scan_en`` at 1 on the SE pins of the scan flops and not on the port. The kit's ICG has a falling clock arc whose condition is (ENA) + (!ENA * SE) beside its unconditioned arc. Once case analysis makes that condition true, OpenSTA drops the unconditioned arc, and the gate passes no rising edge. With ``scan_en`` itself held at 1, every register behind a clock gate is left without a clock (20,520 unconstrained SI and D pins on run r10), and the mean arrival of the port budgets is taken over the free registers alone. The written SDC therefore times ``scan_en`` at the clock gates' test enables against the mean ``clk`` arrival, as the flow's repair does, and the chip's shift timing must do the same or use a library view of the ICG without that condition. Read back this way, the shift mode gives the slack of the sign-off run.
+
+Known limits
+------------
+
+- The SRAMs are the kit's ``fakeram`` macros, which have a typical view only. That view stands in at every corner, with a 10% derate, so every figure that involves an SRAM is an estimate, and the GDS holds the SRAMs as empty cells.
+- LVS traces metal and vias to the cells' pins. The kit has no device extraction, so the devices themselves are not compared.
+- The DRC deck of the sign-off run judged 87 of the die's 432 windows, as it draws them, and markers of the 17 rules that stock blocks also break are not judged.
+- The items that stand in ``signoff/pending`` at run r10: ``scan_in[7]`` meets the SI pin of the ``clk_reg`` reset synchronizer with no buffer, the clock-pin slew at TT is 67.4 ps on 14 registers of the posterior queue (limit 60 ps), the cell count is about 84,000 against the 52,000 of the statement of work, and half-load power is 58.2% of full load (limit 58%).

@@ -1,0 +1,192 @@
+Power
+=====
+
+Most of the slice's standard-cell power is drawn by the four window engines and their LLR lanes, whose registers are clocked only while they hold symbols. Clock gates at engine, unit and register-bank level and operand isolation on the recursion and LLR adders leave the free-running clock tree, the ungated flops and leakage as the power at idle. Standard-cell power at idle must be at most 15% of the power at full load, and at half load at most 58%, both at the typical corner (Specification, section Power intent). The seven SRAMs are reported apart from the standard cells.
+
+The figures below are those of run r10 (commit 4f88ee9), and every table of figures names it.
+
+Clock gates
+-----------
+
+Every gate is a ``dsd_clock_gate``, the wrapper of the kit's ``ICGx1_ASAP7_75t_R``. Its test enable is ``scan_en``, which makes every gate pass the clock in the shift mode. Every enable includes the synchronized reset of its domain, because reset values must reach the flops behind closed gates. With four engines the slice has 130 gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - gates
+     - enabled while
+   * - engine
+     - ``g_engine[e].u_engine.u_forward_gate``
+     - ``advance`` is high and the gamma or step stage holds a valid symbol
+   * - engine
+     - ``g_engine[e].u_engine.u_backward_gate``
+     - ``advance`` is high and the window or backward stage holds a valid symbol, or the step stage is at the last offset of a window
+   * - unit
+     - ``u_prior.u_unit_gate``
+     - ``busy`` is high or a posterior beat is accepted
+   * - unit
+     - ``u_output.u_unit_gate``
+     - ``busy`` or ``ext_valid`` is high
+   * - unit
+     - ``u_boundary_store.u_unit_gate``
+     - ``busy`` is high
+   * - register bank
+     - each of the 16 reversal-buffer entries of an engine
+     - the step stage writes the entry
+   * - register bank
+     - symbol-3 hold register of each engine
+     - the gamma stage holds symbol 2 of a word
+   * - register bank
+     - boundary capture register of each engine
+     - the backward recursion ends a window whose boundary is stored
+   * - register bank
+     - five stages of each LLR lane, the subtraction and prior bus stages of the prior unit, the edge, odd-position and write registers of the output unit
+     - ``advance`` is high and the stage holds a valid symbol, or the register is loaded
+   * - register bank
+     - queue entries of the metric loader (2), the prior unit (8) and the output unit (4)
+     - the entry is written
+   * - register bank
+     - SRAM read capture of each engine, extrinsic bank and boundary engine pair
+     - the cycle after the read, whatever the stall
+
+Each engine has two gates. The forward gate clocks the forward branch metrics, the forward recursion and the window direction flag, and below it the gates of the reversal-buffer entries and the hold register. The backward gate clocks the backward branch metrics, the backward recursion, the registers that feed the LLR lane and, below it, the boundary capture gate. The backward gate also opens at the last step of every window, because that edge loads the restart select of the backward recursion for the next window. Each half therefore stops as soon as its own stages are empty. ``busy`` is high while the issue stage holds a symbol and for 63 cycles with ``advance`` after the last one (``DRAIN_CYCLES`` in ``dsd_sequencer``).
+
+Note that run r10 was built with one gate per engine, enabled by ``advance`` and ``busy``, which kept the whole engine clocked for the 63 drain cycles after every pass. Its figures do not show the split gate.
+
+The sequencer, the synchronizers, the register block and port, the link valid flags and the read-done flags that enable the capture gates stay on the free clock. In run r10 (commit 4f88ee9), 11,760 of the 12,124 flops (97.0%) were behind a clock gate and 364 on the free clock, against a limit of at least 90%, as counted on the final database by ``scripts/gated_share.tcl`` (``make gated-share``). Every engine flop that was behind the single engine gate is behind one of the two new ones.
+
+Operand isolation
+-----------------
+
+The isolation sits at the registers one stage before each loop, and the recursion loops carry no isolation gate. While the gamma stage holds no valid symbol, the metric symbol and the prior terms are forced to zero. The forward branch metrics are then zero and the forward recursion selects its zero start value. While the window stage holds no valid symbol, the reversal-buffer read (state metrics, quadrant metrics and priors) is forced to zero, and the backward branch metrics and the registers that feed the LLR lane load zeros. The adders of an idle engine and of its LLR lane therefore see constant inputs. The reversal buffer takes its phase from a register of the sequencer (``buffer_phase``), which is parked at 0 while no window is written or read, so the read multiplexers of the engines stand still between passes.
+
+Measurement
+-----------
+
+Each figure is signoff's power check on one bench run, ``signoff run signoff/dsd_slice.toml --only power -D workload=NAME`` (``make power-runs``). The check simulates the run on the final netlist without cell delays, which leaves glitch power out, and computes power in the functional mode at the TT corner, with ``clk`` at 1.25 ns, ``clk_reg`` at 10.01 ns and the parasitics extracted from the final database (the same SPEF as the hand-off view). Each run prints the steady-state window of its workload (``FIGURE window_from_ns`` and ``window_to_ns``), and the check averages the activity over that window only, so that the reset, the loading of the first groups and the drain after the last pass do not dilute the figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bench run
+     - traffic
+     - window
+     - ``clk`` cycles
+   * - full load
+     - ``test=sustained``
+     - 20 groups back to back, the link partners neither stall nor starve the slice
+     - from the completion of group 4 to that of group 16
+     - 9,216
+   * - idle
+     - ``test=idle``
+     - ``run`` written to 1, then the clock running with no frames and a few register reads
+     - from the write of ``run`` over 20,000 cycles
+     - 20,058
+   * - half load
+     - ``test=halfload``
+     - 24 groups, one offered every 1,536 cycles, which is half the sustained rate
+     - from the completion of group 4 to that of group 20
+     - 24,576
+
+``make power-ratios`` reads the three reports and compares the standard-cell power with the limits. The table gives the database of run r10 (commit 4f88ee9) measured over these windows at commit b9668e9. Its own sign-off run had averaged over the whole runs (37.543, 3.220 and 21.847 mW of standard cells, a half-load ratio of 58.2%), which counts the start-up of the sustained run as full load.
+
+.. list-table:: Run r10 database (commit 4f88ee9), TT, functional mode, windows as above
+   :header-rows: 1
+
+   * - figure
+     - total (mW)
+     - SRAMs (mW)
+     - standard cells (mW)
+     - of full load
+     - limit
+   * - full load
+     - 65.918
+     - 26.590
+     - 39.328
+     - 100%
+     -
+   * - idle
+     - 29.589
+     - 26.467
+     - 3.122
+     - 7.9%
+     - at most 15%
+   * - half load
+     - 48.757
+     - 26.530
+     - 22.227
+     - 56.5%
+     - at most 58%
+
+Half of full load plus half of idle would give 54.0%. The other 2.5 points are power that the half-load run draws beyond that linear estimate, most of it in the engines of run r10, whose single gate stayed open through the sequencer's drain.
+
+Power by unit
+-------------
+
+The table is generated by ``scripts/power_units.py`` (``make power-units``) from the instance tables of the three power runs and the final netlist (``build/flow/views/dsd_slice.v``). Cells with a name from the RTL hierarchy are counted to their unit. Flat synthesis leaves most combinational cells with generated names (``_081040_``), and each of these is counted to the unit of the first named cell in its fanout in the final netlist, or else in its fanin. Clock buffers below a clock gate count to the unit of that gate, and the metric SRAM multiplexers to the metric loader. The clock tree above the gates, the hold buffers, the port buffers and the buffers of timing repair form rows of their own. Fillers, tap cells and decaps are left out, and the SRAMs are listed in the next section. The excess is the half-load power minus the mean of full load and idle. The script fails if more than 1% of the standard-cell power cannot be attributed to a unit.
+
+The table below is its output for run r10 (commit 4f88ee9), from the instance tables of its sign-off run, which averaged over the whole runs. All of the standard-cell power was attributed.
+
+==========================  ==========================  =========  =========  =========  ===========
+unit                        instance                    full (uW)  idle (uW)  half (uW)  excess (uW)
+==========================  ==========================  =========  =========  =========  ===========
+engine 0                    ``g_engine[0].u_engine``      4,653.5       79.9    2,658.2        291.6
+engine 2                    ``g_engine[2].u_engine``      4,615.8       76.8    2,632.6        286.3
+engine 1                    ``g_engine[1].u_engine``      4,582.3       78.1    2,616.9        286.6
+engine 3                    ``g_engine[3].u_engine``      4,572.2       66.6    2,606.0        286.6
+repair buffers                                            4,456.7      890.4    2,738.9         65.3
+LLR lane 3                  ``g_engine[3].u_llr_lane``    2,730.0        7.3    1,415.3         46.6
+LLR lane 0                  ``g_engine[0].u_llr_lane``    2,700.5        7.2    1,401.3         47.4
+LLR lane 1                  ``g_engine[1].u_llr_lane``    2,700.0        7.2    1,399.7         46.1
+LLR lane 2                  ``g_engine[2].u_llr_lane``    2,680.3        7.0    1,389.4         45.7
+clock tree above the gates                                1,381.4    1,381.4    1,381.4          0.0
+prior unit                  ``u_prior``                     931.9      177.3      597.5         42.9
+output unit                 ``u_output``                    539.1       29.5      297.0         12.7
+sequencer                   ``u_sequencer``                 317.1      320.9      313.9         -5.2
+metric loader               ``u_metric_loader``             244.8       30.0      135.6         -1.8
+extrinsic store             ``u_extrinsic_store``           135.4        8.5       73.6          1.7
+hold buffers                                                123.7        3.9       66.0          2.3
+port buffers                                                 77.2        0.0       39.4          0.8
+boundary store              ``u_boundary_store``             74.6       20.7       57.7         10.0
+register block              ``u_regs``                       16.7       16.7       16.7          0.0
+register port               ``u_reg_port``                    5.6        5.6        5.6          0.0
+synchronizers                                                 4.4        4.4        4.4          0.0
+scan lockup latch                                             0.1        0.1        0.1          0.0
+standard cells                                           37,543.2    3,219.5   21,847.2      1,465.9
+==========================  ==========================  =========  =========  =========  ===========
+
+The four engines carry 1.15 mW of the 1.47 mW of excess in run r10, whose single engine gate stayed open through the 63 drain cycles after every pass. Of the 3.2 mW at idle, 1.38 mW is the clock tree above the gates and 0.89 mW the repair buffers, most of which drive the reversal-buffer read select of the engines. In run r10 that select followed the sequencer's position tags, which keep counting while no pass runs, and the parked buffer phase replaces it. The unit rows include 6.1 mW at full load of clock buffers below the gates, 3.2 mW of it in the engines and 2.3 mW in the LLR lanes.
+
+SRAMs
+-----
+
+The six ``fakeram_256x128`` and the ``fakeram_256x64`` drew 26.6 mW in each run of r10 (commit 4f88ee9). Of this, 16.1 mW comes from their Liberty, and 10.5 mW is added by the sign-off configuration, 1.6 mW for each 256x128 and 0.9 mW for the 256x64, the figures that the IR analysis uses.
+
+.. list-table:: Run r10 (commit 4f88ee9), TT
+   :header-rows: 1
+
+   * - figure
+     - from Liberty (mW)
+     - added (mW)
+     - SRAMs (mW)
+   * - full load
+     - 16.085
+     - 10.500
+     - 26.585
+   * - idle
+     - 15.966
+     - 10.500
+     - 26.466
+   * - half load
+     - 16.029
+     - 10.500
+     - 26.529
+
+The SRAMs are left out of the ratios for two reasons. Their Liberty has a typical view only, and their power does not depend on the gating. Their clock pins are on the free clock, and their Liberty charges energy for every clock edge, whether the macro is accessed or not, and a fixed leakage. They draw nearly the same power at idle as at full load. Counted in, they would hide the effect of the gating behind a model figure.
+
+Estimates
+---------
+
+Figures that rest on the typical-only SRAM views are estimates. These are the SRAM power of every run and the total power (64.1, 29.7 and 48.4 mW in run r10), and with them the IR drop, which is computed at the full-load total. The standard-cell figures and the ratios use the SRAM views only for the pin capacitances and output transitions of the macros, which load the SRAM clock buffers in the clock tree above the gates, the address and data drivers and the read capture registers. That part is small, and those figures are not marked as estimates.
