@@ -39,6 +39,22 @@ proc read_flow_constraints {} {
   set_multicycle_path 7 -hold -from [get_ports scan_en]
 }
 
+# The port buffers are dont_touch so that setup repair cannot take them out, as it did on eight
+# ports. Buffering and hold repair must insert cells beside them, which dont_touch forbids
+# (RSZ-3006 before a scan_out buffer, RSZ-3009 at a port), so they are free for those alone.
+proc with_port_buffers_free {script} {
+  set block [ord::get_db_block]
+  set kept [lmap inst [$block getInsts] { if {[$inst isDoNotTouch]} { $inst getName } else continue }]
+  foreach name $kept { [$block findInst $name] setDoNotTouch 0 }
+  set failed [catch { uplevel 1 $script } message options]
+  foreach name $kept {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "repair removed the port buffer $name" }
+    $inst setDoNotTouch 1
+  }
+  if {$failed} { return -options $options $message }
+}
+
 proc check_constraints {{checks {}}} {
   tee -variable messages -quiet [list check_setup -verbose {*}$checks]
   puts -nonewline $messages

@@ -11,7 +11,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 # repair runs in a session of its own, because the resizer crashed (SIGSEGV in repair_design) in the
 # session that placed by timing and stitched the chains
 estimate_parasitics -placement
-repair_design
+with_port_buffers_free { repair_design }
 
 # synthesis gives every constant one tie cell, whose net then crossed the die to 132 pins (2 ns of slew)
 foreach tie [list $tie_low $tie_high] {

@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
 }
 
 # slew and capacitance against the extracted wires, which some long nets miss by up to 25 ps
-repair_design
+with_port_buffers_free { repair_design }
 
 foreach inst [$block getInsts] {
   if {[resized $inst]} { $inst setPlacementStatus PLACED }

@@ -17,13 +17,9 @@ report_worst_slack -min
 # repair against the routed estimate, rerouting only what moved
 global_route -start_incremental
 # extraction of run r09 read up to 8% more slew than this estimate on a dozen long nets
-repair_design -slew_margin 15
+with_port_buffers_free { repair_design -slew_margin 15 }
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent -repair_tns 100
-# hold repair buffers an input at the port itself, which the port buffers' dont_touch forbids
-set port_buffers [lmap inst [[ord::get_db_block] getInsts] { if {[$inst isDoNotTouch]} { set inst } else continue }]
-foreach inst $port_buffers { $inst setDoNotTouch 0 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
-foreach inst $port_buffers { $inst setDoNotTouch 1 }
+with_port_buffers_free { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent }
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_grt_incremental.congestion
 check_placement -verbose

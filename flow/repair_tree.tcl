@@ -8,13 +8,9 @@ backend_parasitics
 estimate_parasitics -placement
 
 # setup binds at the slow corner and hold at the fast one, and both corners are loaded
-repair_design
+with_port_buffers_free { repair_design }
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent -repair_tns 100
-# hold repair buffers an input at the port itself, which the port buffers' dont_touch forbids
-set port_buffers [lmap inst [[ord::get_db_block] getInsts] { if {[$inst isDoNotTouch]} { set inst } else continue }]
-foreach inst $port_buffers { $inst setDoNotTouch 0 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
-foreach inst $port_buffers { $inst setDoNotTouch 1 }
+with_port_buffers_free { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent }
 
 detailed_placement
 optimize_mirroring
