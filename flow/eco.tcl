@@ -90,4 +90,13 @@ foreach step {{_R$ _L} {_L$ _SL}} {
 puts "eco: $swapped swaps to a lower Vt"
 report_check_types -max_slew -violators
 
+# setup against the extracted wires, by a lower Vt alone, so again no wire changes. Run r11 reached
+# global route 60 ps short on engine 2's reversal-buffer read, behind hold buffers of the tree stage.
+# the hold buffers keep their delay
+report_worst_slack -max
+set_dont_use [get_lib_cells -quiet {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_SL}]
+repair_timing -setup -sequence vt_swap -setup_margin $setup_margin
+report_worst_slack -max
+report_worst_slack -min
+
 save_stage 10_eco
