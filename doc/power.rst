@@ -8,7 +8,7 @@ The figures below are those of run r10 (commit 4f88ee9), and every table of figu
 Clock gates
 -----------
 
-Every gate is a ``dsd_clock_gate``, the wrapper of the kit's ``ICGx1_ASAP7_75t_R``. Its test enable is ``scan_en``, which makes every gate pass the clock in the shift mode. Every enable includes the synchronized reset of its domain, because reset values must reach the flops behind closed gates. With four engines the slice has 130 gates.
+Every gate is a ``dsd_clock_gate``, the wrapper of the kit's ``ICGx1_ASAP7_75t_R``. Its test enable is ``scan_en``, which makes every gate pass the clock in the shift mode. Every enable includes the synchronized reset of its domain, because reset values must reach the flops behind closed gates. With four engines the slice has 126 gates.
 
 .. list-table::
    :header-rows: 1
@@ -17,11 +17,8 @@ Every gate is a ``dsd_clock_gate``, the wrapper of the kit's ``ICGx1_ASAP7_75t_R
      - gates
      - enabled while
    * - engine
-     - ``g_engine[e].u_engine.u_forward_gate``
-     - ``advance`` is high and the gamma or step stage holds a valid symbol
-   * - engine
-     - ``g_engine[e].u_engine.u_backward_gate``
-     - ``advance`` is high and the window or backward stage holds a valid symbol, or the step stage is at the last offset of a window
+     - ``g_engine[e].u_engine.u_engine_gate``
+     - ``advance`` is high and the gamma, step, window or backward stage holds a symbol of a pass
    * - unit
      - ``u_prior.u_unit_gate``
      - ``busy`` is high or a posterior beat is accepted
@@ -50,7 +47,7 @@ Every gate is a ``dsd_clock_gate``, the wrapper of the kit's ``ICGx1_ASAP7_75t_R
      - SRAM read capture of each engine, extrinsic bank and boundary engine pair
      - the cycle after the read, whatever the stall
 
-Each engine has two gates. The forward gate clocks the forward branch metrics, the forward recursion and the window direction flag, and below it the gates of the reversal-buffer entries and the hold register. The backward gate clocks the backward branch metrics, the backward recursion, the registers that feed the LLR lane and, below it, the boundary capture gate. The backward gate also opens at the last step of every window, because that edge loads the restart select of the backward recursion for the next window. Each half therefore stops as soon as its own stages are empty. ``busy`` is high while the issue stage holds a symbol and for 63 cycles with ``advance`` after the last one (``DRAIN_CYCLES`` in ``dsd_sequencer``).
+Each engine has one gate, which clocks the branch metrics, both recursions, the window direction flag and the registers that feed the LLR lane, and below it the gates of the reversal-buffer entries, the hold register and the boundary capture. It opens with the first branch metric of a pass and closes after its last backward step, so between passes the whole engine stands. ``busy`` is high while the issue stage holds a symbol and for 63 cycles with ``advance`` after the last one (``DRAIN_CYCLES`` in ``dsd_sequencer``).
 
 Note that run r10 was built with one gate per engine, enabled by ``advance`` and ``busy``, which kept the whole engine clocked for the 63 drain cycles after every pass. Its figures do not show the split gate.
 

@@ -339,7 +339,7 @@ In the ``shift`` mode the tester drives both clock ports from one 100 MHz source
 Power intent
 ------------
 
-Clock gates sit at three levels. Each engine has two, one for its forward half and one for its backward half, and each is enabled only while ``advance`` is high and its own stages hold a symbol. The forward gate opens while the branch-metric or forward step stage holds one. The backward gate opens while the window or backward stage holds one, and also for the last step of every window, which loads the restart of the backward recursion. The prior unit, the output unit and the boundary store each have a unit gate, enabled while the pipeline holds work or their link transfers a beat. Below these, each reversal-buffer entry, each queue entry and each pipeline register bank has its own gate, so only one buffer entry is clocked per cycle. The loader has only its queue-entry gates, which open on the metric handshake. The sequencer, the synchronizers, the link valid flags and the register port stay on the free clock. At least 90% of the flops must be behind a gate, and 95% is planned.
+Clock gates sit at three levels. Each engine has its own gate, enabled while ``advance`` is high and one of the engine's stages holds a symbol of a pass, from the branch metrics to the backward step. It closes as soon as the last backward step of a pass is done, and it opens again with the first branch metric of the next. The prior unit, the output unit and the boundary store each have a unit gate, enabled while the pipeline holds work or their link transfers a beat. Below these, each reversal-buffer entry, each queue entry and each pipeline register bank has its own gate, so only one buffer entry is clocked per cycle. The loader has only its queue-entry gates, which open on the metric handshake. The sequencer, the synchronizers, the link valid flags and the register port stay on the free clock. At least 90% of the flops must be behind a gate, and 95% is planned.
 
 Operand isolation is applied at the registers that feed the recursion and LLR adders. They are gated with their datapath, and the metric and prior inputs of the branch-metric registers are forced to zero while the engine is idle. The isolation sits one stage before the loop, so the loop itself carries no isolation gate. The reversal buffer takes its phase from a sequencer register that is parked at 0 while no window is being written or read, so the read multiplexer does not cycle through stale entries between passes.
 

@@ -5,7 +5,7 @@
 # ones get delay cells in front of their branch as the srams do. A branch whose parent branch moves in the
 # same round waits for the next, because the parent's move shifts it too.
 set balance_window 15.0
-set balance_rounds 10
+set balance_rounds 6
 set delay_cell HB1xp67_ASAP7_75t_L
 
 set_propagated_clock [all_clocks]
@@ -98,41 +98,7 @@ foreach {option ports} [list -from $inputs -to $outputs] {
   }
 }
 set registers [lsort -unique $registers]
-set port_registers $registers
 puts "balance: [llength $registers] port registers"
-
-# the halves of an engine trade data every cycle, from the reversal buffer to the backward registers.
-# The tree builder put delay buffers in front of engine 2's backward gate and left its registers 40 ps
-# after the buffer entries (run r11), and hold repair then delayed the read multiplexer, which also ends
-# the select's setup path. Each half's gate is held to the mean as the port registers are, by the
-# registers that its own branch clocks.
-proc gate_registers {gate} {
-  set found {}
-  set pending [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[regexp {^(BUF|HB)} [$master getName]]} {
-        lappend pending [[$inst findITerm Y] getNet]
-      } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-        lappend found $iterm
-      }
-    }
-  }
-  return $found
-}
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [regexp {u_engine\.u_(forward|backward)_gate} [$inst getName]]} {
-    lappend gates $inst
-  }
-}
-puts "balance: [llength $gates] engine gates"
 
 set inserted 0
 for {set round 0} {$round < $balance_rounds} {incr round} {
@@ -146,9 +112,6 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     set pin [$inst findITerm clk]
     set buffer [[driver_of [$pin getNet]] getInst]
     dict set taps [$buffer findITerm A] [list [pin_arrival $pin]]
-  }
-  foreach gate $gates {
-    dict set taps [$gate findITerm CLK] [lmap pin [gate_registers $gate] { pin_arrival $pin }]
   }
 
   # late branches; one below another late branch waits for the next round
@@ -203,12 +166,7 @@ foreach inst [macros] {
   puts [format "balance: %s clock %+.1f ps from the mean of %.1f ps" [odb_name $inst] \
     [expr {[pin_arrival [$inst findITerm clk]] - $mean}] $mean]
 }
-set offsets [lmap inst $port_registers { expr {[pin_arrival [$inst findITerm CLK]] - $mean} }]
-puts [format "balance: %d port registers from %+.1f to %+.1f ps of the mean" [llength $port_registers] \
+set offsets [lmap inst $registers { expr {[pin_arrival [$inst findITerm CLK]] - $mean} }]
+puts [format "balance: %d port registers from %+.1f to %+.1f ps of the mean" [llength $registers] \
   [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
-foreach gate $gates {
-  set times [lmap pin [gate_registers $gate] { pin_arrival $pin }]
-  puts [format "balance: %s branch %+.1f ps from the mean, %d registers" [odb_name $gate] \
-    [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}] [llength $times]]
-}
 puts "balance: $inserted delay cells"

@@ -32,28 +32,19 @@ module dsd_engine (
 );
 
   // clock gates
-  logic forward_clk;
-  logic backward_clk;
+  logic engine_clk;
   logic word_clk;
   logic hold_clk;
   logic boundary_clk;
   logic [15:0] entry_clk;
   logic read_done;
 
-  // each half runs only while its own stages hold a symbol. The backward half also takes the
-  // last step edge of each window, which loads the restart of the first window of a pass
-  dsd_clock_gate u_forward_gate (
+  // open from the first branch metric of a pass to its last backward step, and no longer
+  dsd_clock_gate u_engine_gate (
     .clk        (clk),
-    .enable     ((advance & (gamma_valid | step_valid)) | rst),
+    .enable     ((advance & (gamma_valid | step_valid | backward_valid | beta_valid)) | rst),
     .test_enable(test_enable),
-    .gated_clk  (forward_clk)
-  );
-
-  dsd_clock_gate u_backward_gate (
-    .clk        (clk),
-    .enable     ((advance & ((step_valid & (step_phase == 4'd15)) | backward_valid | beta_valid)) | rst),
-    .test_enable(test_enable),
-    .gated_clk  (backward_clk)
+    .gated_clk  (engine_clk)
   );
 
   dsd_clock_gate u_word_gate (
@@ -64,7 +55,7 @@ module dsd_engine (
   );
 
   dsd_clock_gate u_hold_gate (
-    .clk        (forward_clk),
+    .clk        (engine_clk),
     .enable     ((gamma_valid & (gamma_symbol == 2'd2)) | rst),
     .test_enable(test_enable),
     .gated_clk  (hold_clk)
@@ -133,7 +124,7 @@ module dsd_engine (
     end
   end
 
-  always_ff @(posedge forward_clk) begin
+  always_ff @(posedge engine_clk) begin
     forward_branch <= forward_branch_next;
     forward_metrics <= symbol;
     forward_prior0 <= gamma_valid ? prior0 : 7'd0;
@@ -145,7 +136,7 @@ module dsd_engine (
   logic [3:0][9:0] alpha;
 
   dsd_acs u_forward (
-    .clk         (forward_clk),
+    .clk         (engine_clk),
     .start_select(forward_start),
     .start_value ('0),
     .branch      (forward_branch),
@@ -163,7 +154,7 @@ module dsd_engine (
   assign entry_index = direction ? (4'd15 - buffer_phase) : buffer_phase;
   assign entry_write = {alpha, forward_metrics, forward_prior0, forward_prior1};
 
-  always_ff @(posedge forward_clk) begin
+  always_ff @(posedge engine_clk) begin
     if (step_phase == 4'd15) begin
       direction <= ~direction;
     end
@@ -171,7 +162,7 @@ module dsd_engine (
 
   for (genvar index = 0; index < 16; index++) begin : g_entry
     dsd_clock_gate u_entry_gate (
-      .clk        (forward_clk),
+      .clk        (engine_clk),
       .enable     ((step_valid & (entry_index == index)) | rst),
       .test_enable(test_enable),
       .gated_clk  (entry_clk[index])
@@ -227,7 +218,7 @@ module dsd_engine (
     end
   end
 
-  always_ff @(posedge backward_clk) begin
+  always_ff @(posedge engine_clk) begin
     backward_branch <= backward_branch_next;
     lane_alpha <= read_alpha;
     lane_prior0 <= read_prior0;
@@ -252,7 +243,7 @@ module dsd_engine (
   end
 
   dsd_acs u_backward (
-    .clk         (backward_clk),
+    .clk         (engine_clk),
     .start_select(backward_start),
     .start_value (start_value),
     .branch      (backward_branch),
@@ -265,7 +256,7 @@ module dsd_engine (
   logic [3:1][9:0] boundary_diff;
 
   dsd_clock_gate u_boundary_gate (
-    .clk        (backward_clk),
+    .clk        (engine_clk),
     .enable     ((backward_start & boundary_capture) | rst),
     .test_enable(test_enable),
     .gated_clk  (boundary_clk)
