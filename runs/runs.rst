@@ -87,6 +87,15 @@ One row per run that decided something. Slack is at SS with ideal clocks until t
      - 0
      - 0 router violations; no judged deck marker
      - 13,114
+   * - r11 closure attempt, split engine gates
+     - 3795698
+     - global route; stopped in detailed routing
+     - -60.5
+     - -623.9
+     - +14.2
+     - 0
+     - not run
+     - 13,403
 
 Records of the runs that changed the design:
 
@@ -100,3 +109,4 @@ Records of the runs that changed the design:
 - r08: port registers pulled to the mean arrival (trial)
 - r09: first routed layout and first whole sign-off run
 - r10: the fixes of r09 rebuilt from synthesis, and the sign-off run that is recorded
+- r11: closure attempt from a clean checkout with split engine gates, stopped at global route
