@@ -33,6 +33,7 @@ puts "eco: $swapped swaps to a lower Vt"
 report_check_types -max_slew -violators
 
 # setup against the extracted wires, by a lower Vt alone, while the hold buffers keep theirs
+backend_parasitics
 report_worst_slack -max
 set_dont_use [get_lib_cells -quiet {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_SL}]
 repair_timing -setup -sequence vt_swap -setup_margin $setup_margin
