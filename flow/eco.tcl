@@ -6,6 +6,12 @@ read_tree_constraints
 keep_flop_sizes
 foreach corner $corner_names { read_spef -corner $corner $build/10_route.spef }
 set block [ord::get_db_block]
+
+# the router's database callbacks must stand before any swap, or swapMaster crashed the resizer
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports/10_eco.congestion
+
 # The ECO keeps every footprint, so no wire changes and nothing is routed again. In run r12 repair_design
 # resized one buffer for a slew miss, and the router then found no access point on a neighbour's pin
 # (DRT-1231) and stopped the stage.
