@@ -7,11 +7,6 @@ keep_flop_sizes
 foreach corner $corner_names { read_spef -corner $corner $build/10_route.spef }
 set block [ord::get_db_block]
 
-# the router's database callbacks must stand before any swap, or swapMaster crashed the resizer
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $reports/10_eco.congestion
-
 # The ECO keeps every footprint, so no wire changes and nothing is routed again. In run r12 repair_design
 # resized one buffer for a slew miss, and the router then found no access point on a neighbour's pin
 # (DRT-1231) and stopped the stage.
@@ -38,11 +33,8 @@ foreach step {{_R$ _L} {_L$ _SL}} {
 puts "eco: $swapped swaps to a lower Vt"
 report_check_types -max_slew -violators
 
-# setup against the extracted wires, by a lower Vt alone, while the hold buffers keep theirs
-backend_parasitics
-report_worst_slack -max
-set_dont_use [get_lib_cells -quiet {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_SL}]
-repair_timing -setup -sequence vt_swap -setup_margin $setup_margin
+# no setup repair here: in run r12 repair_timing -sequence vt_swap met setup with 62 swaps, but the
+# resizer routed the nets of the swapped cells again globally and left 144 loaded nets with no wires
 report_worst_slack -max
 report_worst_slack -min
 
