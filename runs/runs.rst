@@ -96,6 +96,15 @@ One row per run that decided something. Slack is at SS with ideal clocks until t
      - 0
      - not run
      - 13,403
+   * - r12 closure run, one engine gate
+     - 7c88b7d, ECO onwards cb50681
+     - GDS and views; whole sign-off run (SIGNOFF FAIL)
+     - +15.9 (signoff, 144 nets unwired)
+     - 0.0
+     - -4.4 at SS on scan_in[6]
+     - 0
+     - 0 router violations; 144 open nets; no judged deck marker
+     - 13,177
 
 Records of the runs that changed the design:
 
@@ -110,3 +119,4 @@ Records of the runs that changed the design:
 - r09: first routed layout and first whole sign-off run
 - r10: the fixes of r09 rebuilt from synthesis, and the sign-off run that is recorded
 - r11: closure attempt from a clean checkout with split engine gates, stopped at global route
+- r12: closure run from a clean checkout; power, clock slew and port buffers met, ECO left 144 nets unwired

@@ -3,7 +3,17 @@ source scripts/session.tcl
 # the worst path of each group of paths at one corner, setup at SS and hold at FF by default
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : $slow_corner}]
 set check [expr {$corner eq $slow_corner ? "max" : "min"}]
-open_design $corner
+# the kit ships the FF SIMPLE RVT view twice with equal contents, so the older of a pair is taken, as the flow does
+suppress_message STA 1212
+foreach vt {RVT LVT SLVT} {
+  foreach family {AO INVBUF OA SIMPLE SEQ} {
+    set files [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib*]]
+    if {![llength $files]} { error "no $family $vt $corner library" }
+    read_liberty [lindex $files 0]
+  }
+}
+foreach master $macro_masters { read_liberty $lib_dir/$master.lib }
+open_design
 read_clocks
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -36,10 +46,12 @@ foreach {name arguments} $groups {
   set path [lindex $paths 0]
   lappend summary [format "%-18s %8.1f ps  %s -> %s" $name [expr {[get_property $path slack]}] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-  sta::with_output_to_variable text { report_checks {*}$arguments -path_delay $check -format full_clock -digits 1 -fields {fanout cap slew} }
   set channel [open $report a]
-  puts $channel "=== $name, [expr {$check eq "max" ? "setup" : "hold"}] at $corner\n$text"
+  puts $channel "=== $name, [expr {$check eq "max" ? "setup" : "hold"}] at $corner"
   close $channel
+  sta::redirect_file_append_begin $report
+  report_checks {*}$arguments -path_delay $check -format full_clock -digits 1 -fields {fanout cap slew}
+  sta::redirect_file_end
 }
 puts "worst paths, [expr {$check eq "max" ? "setup" : "hold"}] at $corner, 5% derate"
 puts [join $summary "\n"]

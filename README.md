@@ -2,47 +2,55 @@
 
 `dsd_slice` is the iterative differential soft decoder slice of a 200G coherent DSP. It treats the differential quadrant encoding of DP-16QAM symbols as an inner rate-one code, decodes it with windowed max-log forward and backward recursions in four lockstep engines, and trades 6-bit soft bits with the LDPC decoder beside it over three passes per frame. The block is a flat ASAP7 hard macro of 232.774 x 179.040 um, clocked at 800 MHz, with seven single-port SRAMs, built from SystemVerilog by the project's own Yosys and OpenROAD scripts. The DSP places 60 of them.
 
-![global route](runs/images/global_route.png)
+<img src="runs/images/final_layout.png" width="600" alt="final layout of run r12">
 
-The picture is the global-routed database of run r10 (commit 4f88ee9). The metric SRAMs of engines 0 and 1 and extrinsic bank 0 hang from the north edge, the others stand on the south edge, and the hatched square is the keep-out of the thermal and process monitor.
+The picture is the final database of run r12 (commit 7c88b7d) before fill. The metric SRAMs of engines 0 and 1 and extrinsic bank 0 hang from the north edge, the others stand on the south edge, and the empty square is the keep-out of the thermal and process monitor.
 
-**The block is not signed off.** The last whole sign-off run is that of run r10 (commit 4f88ee9), whose figures the table gives. Since then the RTL changed once after its freeze, for the half-load power (the engine gate now closes after the last backward step of a pass, and the reversal buffer's phase is parked between passes, commits e150f9c and 7c88b7d). The back end takes the frozen outline, buffers every scan port at its pin, moves clock leaves onto far registers, regroups the scan chains by clock leaf and repairs setup in the ECO stage by lower Vt. Run r11 (commit 3795698) was stopped at global route, 60.5 ps short at SS, by a split of the engine gate that is now withdrawn (runs/r11_closure_attempt.rst). Run r12, the closure run, is `make signoff` on a clean checkout of commit 7c88b7d.
+**The block is not signed off, and release 1.0 has not been made.** The closure run r12, `make signoff` on a clean checkout of commit 7c88b7d, ended SIGNOFF FAIL with 24 checks passed and routing, LVS, parasitics and slack failed (runs/r12_closure_run.rst). Its ECO stage, a Vt-only setup repair by the resizer, left 144 nets without wires, and one scan input misses hold by 4.4 ps. The ECO's setup repair is withdrawn at commit ff01c47, which keeps every wire on r12's routed database, and the next closure run starts from there.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Run r10 is the flow of commit 4f88ee9 from synthesis, and its whole sign-off run (`signoff run signoff/dsd_slice.toml -j 8 --record`) ended SIGNOFF OPEN with 27 checks passed and clocks and electrical open.
+Figures come from run r12 (commit 7c88b7d, its ECO stage and later from commit cb50681) unless the last column names another run. Its sign-off run is `signoff run signoff/dsd_slice.toml -j 8 --record` inside `make signoff`. Its timing and power figures include the 144 nets without wires, whose parasitics are missing, so they are optimistic there.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput | at least 1,040 M symbols/s | 1,066.7 M symbols/s | r10 sign-off run (bench) |
-| extrinsic latency | at most 42 cycles (41 planned) | 41 cycles, worst of 24,576 symbols | `make latency`, commit 4f88ee9 |
-| bench, coverage, mutants, faults | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs, 100% of lines (464) and branches (161), 30 of 30 and 20 of 20 mutants with the SRAM access monitor (28 of 30 and 19 of 20 by the design's bench alone), 3 of 3 faults caught | r10 sign-off run |
-| standard cells | about 52,000 | 87,783 after synthesis (r01), 83,971 logic cells and 93,458 placed cells on the routed layout | r01, r10 |
-| setup and hold | met in both modes at every corner, extracted, 5% OCV | setup +24.2 ps at SS (TT +190.1, FF +280.2), hold +10.0 ps at FF (SS +42.6, TT +27.6) in the functional mode; shift met with more | r10 sign-off run |
-| outline | width 1.3 x height, 54% starting utilization | 232.774 x 179.040 um, 54.4% planned, 54.0% routed (13,114 um2 of cells) | r10 |
-| detailed routing | no violation | 0 router violations, none in signoff's routing check | r10 |
-| DRC, LVS | no class of error beyond a stock block's; LVS clean | no judged deck marker on the 87 windows drawn; LVS (metal and vias traced to the cells' pins, no device extraction in the kit) clean | r10 sign-off run |
-| IR drop | at most 3% | 1.98% (VDD), 1.84% (VSS) at the sustained workload's 64.1 mW | r10 sign-off run |
-| electrical | Liberty's slew, capacitance and fanout; a buffer at each port | slew, capacitance and fanout met; `scan_in[7]` has no buffer (open) | r10 sign-off run |
-| clock-pin slew | at most 60 ps at TT | 67.4 ps on 14 registers (open) | r10 sign-off run |
-| scan chains | eight, lengths within 10%, lockup latch at the clock change, no chain ending on a synchronizer | 8 chains of 1,515 and 1,516 flops, one lockup latch; the shift simulation passes on the final netlist | `make floorplan-check`, `make scan`, r10 |
-| gated flops | at least 90% | 97.0% | `make gated-share`, r10 |
-| SLVT cells | at most 32% | 0.3% of cells | `make slvt-share`, r10 |
-| port registers | within 30 ps of the mean clock arrival | 20.2 ps (own check at SS); 21.8 ps in signoff's clocks check | `make port-skew`, r10 |
-| keep-out, pins, macros, layers | as the plan | all items pass | `make floorplan-check`, r10 |
-| idle and half-load power | at most 15% and 58% of full load | idle 8.6%, half load 58.2% of 37.5 mW of standard cells at TT | `make power-ratios`, r10 |
+| sustained throughput | at least 1,040 M symbols/s | 1,066.7 M symbols/s | r12 sign-off run (bench, goals) |
+| extrinsic latency | at most 42 cycles (41 planned) | 41 cycles, worst of 24,576 symbols | `make latency`, r12 |
+| bench, coverage, mutants, faults | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs, 100% of lines and branches, 30 of 30 and 20 of 20 mutants with the SRAM access monitor (28 of 30 and 19 of 20 by the design's bench alone), 7 of 7 faults caught | r12 sign-off run |
+| standard cells | about 52,000 (statement of work); planned at the size measured at four engines | 89,177 after synthesis, 85,315 logic cells and 94,323 placed cells on the routed layout | r12 |
+| setup | met in both modes at every corner, extracted, 5% OCV | +15.9 ps at SS (TT +211.5, FF +289.1), with 144 nets unrouted (open) | r12 sign-off run |
+| hold | met in both modes at every corner | -4.4 ps at SS, -1.2 ps at TT, -0.3 ps at FF on `scan_in[6]` into the SI pin of `g_engine[0].u_engine.entry[516]`, every other endpoint met (open) | r12 sign-off run |
+| outline | the frozen 232.774 x 179.040 um (41,675.9 um2) | 232.774 x 179.040 um, 54.7% planned, 54.1% routed (13,177 um2 of cells) | r12 (goals, `make floorplan-check`) |
+| detailed routing | no violation | 0 router violations; signoff's trace finds 144 nets open, which the ECO's resizer left without wires (open) | r12 |
+| DRC, LVS | no class of error beyond a stock block's; LVS clean | no judged deck marker; LVS (metal and vias traced to the cells' pins, no device extraction in the kit) finds the same 144 opens (open) | r12 sign-off run |
+| IR drop | at most 3% | 2.00% (VDD), 1.85% (VSS) at the sustained workload's 66.4 mW | r12 sign-off run |
+| electrical | Liberty's slew, capacitance and fanout; a buffer at each port | met; every port, the scan ports included, has its buffer | r12 sign-off run |
+| clock-pin slew | at most 60 ps at TT | 33.8 ps | r12 sign-off run |
+| scan chains | eight, lengths within 10%, lockup latch at the clock change, no chain ending on a synchronizer | 8 chains of 1,516 flops, one lockup latch; the shift simulation passes on the final netlist | `make floorplan-check`, `make scan`, r12 |
+| gated flops | at least 90% | 97.0% | `make gated-share`, r12 |
+| SLVT cells | at most 32% | 0.5% of cells | `make slvt-share`, r12 |
+| port registers | within 30 ps of the mean clock arrival | 22.9 ps in both modes (own check at SS); 23.3 ps in signoff's clocks check | `make port-skew`, r12 |
+| keep-out, pins, macros, layers | as the plan | all items pass | `make floorplan-check`, r12 |
+| idle and half-load power | at most 15% and 58% of full load | idle 5.4%, half load 53.6% of 39.8 mW of standard cells at TT, over each run's steady-state window (SRAMs' 26.6 mW left out) | `make power-ratios`, r12 |
+| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, read back | LEF, GDS and the three timing models pass (the SS model within 4.7 ps of the flat port timing); the SDC read-back fails on the 144 unannotated nets | `make -f flow/Makefile views-check`, r12 |
 
 ## Closed and open
 
-`signoff/pending` is empty: the fixes above answer each item that run r10 left open, and run r12 judges them.
+Closed since run r10: clock-pin slew (67.4 ps to 33.8 ps at TT), port buffers (`scan_in[7]`), the frozen outline as a goal on die area, and the planned size, which the specification now gives as the size measured at four engines. Half-load power is 53.6% of full load (limit 58%, r10 58.2% over whole runs), and idle 5.4% (r10 8.6%).
 
-- r10's electrical miss (`scan_in[7]` without a buffer) is answered by the scan port buffers, its clock-pin slew (67.4 ps on 14 posterior-queue registers at TT) by the leaf placement after the tree, and its half-load ratio (58.2%) by the engine gate and the windowed power figures (56.5% on r10's own database measured over the windows).
-- The routed layout has about 84,000 logic cells (r10). The specification now plans the size measured at four engines, 87,783 cells after synthesis (run r01), against the statement of work's about 52,000, which assumed about 7,000 um2 of cells. Four engines are the fewest that meet the throughput at three passes with seven SRAMs.
-- The deck judged 87 of the die's 432 windows, as signoff draws them; markers of the 17 rules that stock blocks also break are not judged.
+Open, in `signoff/pending` with figure and cause:
+
+- `dsd_slice:routing`, `dsd_slice:lvs`, `dsd_slice:parasitics`: 144 nets without wires in run r12, left by the ECO stage's setup repair, which the resizer made by Vt swaps and then routed globally again. The ECO stage of commit ff01c47 has no such repair and leaves no net without wires on r12's routed database, but no sign-off run has judged it yet.
+- `dsd_slice:slack`: hold -4.4 ps at SS on `scan_in[6]`, whose chain starts on a reversal-buffer register behind two clock gates, about 65 ps after the mean arrival that the port's budget assumes. Setup depends on the ECO: without the withdrawn repair, setup read -18.3 ps at SS in the flow's session on r12's extracted routed database.
+
+Other limits:
+
+- The routed layout has about 85,000 logic cells (r12) against the statement of work's about 52,000, which assumed about 7,000 um2 of cells. Four engines are the fewest that meet the throughput at three passes with seven SRAMs, and the specification plans the size measured at four engines (87,783 cells after synthesis in run r01).
+- The deck judged the windows that signoff draws; markers of the 17 rules that stock blocks also break are not judged.
 - A release counts only the design's bench for mutants, which catches 28 of 30 and 19 of 20; the SRAM access monitor that catches the other two stands in a second bench (r04).
 - SRAM timing and power rest on the kit's typical-only fakeram views, so the figures that involve the SRAMs are estimates.
-- The monitor's keep-out is open on M1 to M4 in the abstract, but the slice's wiring on M5 and M6 and its supply straps cross it, so the abstract gives the chip no path from the monitor to the slice's edge (integration notes, section Keep-out of the thermal and process monitor).
-- Release 1.0 has not been made.
+- The monitor's keep-out is open on M1 to M4, M7 and the implants in the abstract, but the slice's wiring on M5 and M6 and its supply straps on M8 and M9 cross it, so the abstract gives the chip no path from the monitor to the slice's edge (integration notes, section Keep-out of the thermal and process monitor).
+- `scan_en` paths into the SE pins are not judged by signoff, which holds `scan_en` by case analysis in both modes.
 
 ## Hand-off views
 
