@@ -87,16 +87,15 @@ Power
 
 ``make power-ratios`` ran signoff's power check on the final database once per workload, each averaged over the window that its run prints, at TT. The r10 column is r10's database measured over the same windows (commit b9668e9), since r10's own run had averaged over the whole runs (58.2% at half load).
 
-==========================  ===============  ===============
-figure                      run r10          run r12
-==========================  ===============  ===============
-full load, standard cells   39.328 mW        39.810 mW
-idle                        3.122 mW, 7.9%   2.163 mW, 5.4%
-half load                   22.227 mW, 56.5% 21.326 mW, 53.6%
-half load beyond the mean   1.002 mW         0.339 mW
-of full load and idle
-SRAMs (each workload)       26.5 to 26.6 mW  26.5 to 26.6 mW
-==========================  ===============  ===============
+============================================  =================  =================
+figure                                        run r10            run r12
+============================================  =================  =================
+full load, standard cells                     39.328 mW          39.810 mW
+idle                                          3.122 mW, 7.9%     2.163 mW, 5.4%
+half load                                     22.227 mW, 56.5%   21.326 mW, 53.6%
+half load beyond the mean of full and idle    1.002 mW           0.339 mW
+SRAMs (each workload)                         26.5 to 26.6 mW    26.5 to 26.6 mW
+============================================  =================  =================
 
 The units that ``make power-units`` (``scripts/power_units.py``) finds above half of full plus half of idle, in uW:
 
@@ -120,19 +119,19 @@ Worst paths by group
 
 ``make worst-paths`` (``scripts/worst_paths.tcl``) on the final database with its SPEF, functional mode, 5% derate. The FF half failed inside ``make signoff`` on the kit's two FF SIMPLE RVT views and was run again on the same database after the script took the older of the pair, as the flow does. Slack in ps.
 
-=====================  ======  =====  =====================================================================
-group                  setup   hold   what limits it
-                       (SS)    (FF)
-=====================  ======  =====  =====================================================================
-recursion loop         +32.4   +11.9  setup: one ACS step of ``g_engine[0].u_forward``, 1,037 ps of carry, compare and select with two BUFx2 of the placement stage (83 ps each) on fanouts of 12 and 10; hold: a scan shift step inside the loop's registers
-SRAM read capture      +860.1  +111.4 the fakeram's typical-only clock-to-output (an estimate)
-prior adders           +152.5  +20.3  setup: ``subtract_tag`` into the prior subtraction; hold: a scan shift step
-LLR adders             +171.0  +11.7  setup: ``u_backward.metric`` into ``gamma_beta``; hold: ``lane_alpha`` into ``alpha_norm``
-input ports            +65.9   -0.3   setup: ``met_valid`` into the slot state; hold: ``scan_in[6]`` into a late-clocked first flop (the miss)
-output ports           +267.4  +54.1  ``met_ready`` and ``ext_llr`` against their budgets
-clk_reg to clk         +779.8  none   the register port's address into the read data, under the 1.25 ns max delay; no hold check by the exception's hold false path
-clk to clk_reg         +1019.2 none   the read data into the port's holding register, as above
-=====================  ======  =====  =====================================================================
+=====================  =======  ======  =====================================================================
+group                  setup    hold    what limits it
+                       (SS)     (FF)
+=====================  =======  ======  =====================================================================
+recursion loop         +32.4    +11.9   setup: one ACS step of ``g_engine[0].u_forward``, 1,037 ps of carry, compare and select with two BUFx2 of the placement stage (83 ps each) on fanouts of 12 and 10; hold: a scan shift step inside the loop's registers
+SRAM read capture      +860.1   +111.4  the fakeram's typical-only clock-to-output (an estimate)
+prior adders           +152.5   +20.3   setup: ``subtract_tag`` into the prior subtraction; hold: a scan shift step
+LLR adders             +171.0   +11.7   setup: ``u_backward.metric`` into ``gamma_beta``; hold: ``lane_alpha`` into ``alpha_norm``
+input ports            +65.9    -0.3    setup: ``met_valid`` into the slot state; hold: ``scan_in[6]`` into a late-clocked first flop (the miss)
+output ports           +267.4   +54.1   ``met_ready`` and ``ext_llr`` against their budgets
+clk_reg to clk         +779.8   none    the register port's address into the read data, under the 1.25 ns max delay; no hold check by the exception's hold false path
+clk to clk_reg         +1019.2  none    the read data into the port's holding register, as above
+=====================  =======  ======  =====================================================================
 
 These figures carry the 144 unwired nets, whose missing parasitics make the paths through them optimistic.
 
