@@ -36,10 +36,17 @@ proc read_corner_libraries {} {
   }
 }
 
-# the port budgets follow the clock tree once it is built
+# The port budgets follow the clock tree once it is built.
+# The flow repairs hold on the scan inputs against a budget 30 ps tighter than the modes give. A chain's
+# first flop can sit on any branch of the tree, and the register that the budgets take as the mean
+# arrival moves from one stage to the next: in run r12 the path from scan_in[6] had at least 17 ps of
+# hold slack after the global-route repair, got no hold buffer, and sign-off read -4.4 ps at SS.
+set scan_in_hold_margin 30
 proc read_tree_constraints {} {
+  global scan_in_hold_margin
   set ::clock_tree_built 1
   read_flow_constraints
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$scan_in_hold_margin}] [get_ports {scan_in[*]}]
 }
 
 proc backend_parasitics {} {
