@@ -20,7 +20,7 @@ foreach step {{_R$ _L} {_L$ _SL}} {
   set drivers {}
   foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $slews] {
     set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
-    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     if {$inst ni $drivers} { lappend drivers $inst }
   }
   foreach inst $drivers {
@@ -67,7 +67,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   foreach end $ends {
     foreach pin [[$end path] pins] {
       if {[$pin is_top_level_port]} continue
-      set inst [$block findInst [get_full_name [$pin instance]]]
+      set inst [sta::sta_to_db_inst [$pin instance]]
       if {$inst eq "NULL" || $inst in $chosen || ![eco_candidate $inst]} continue
       if {[eco_faster [$inst getMaster]] eq "NULL"} continue
       lappend chosen $inst
@@ -89,7 +89,7 @@ set undone 0
 foreach end $ends {
   foreach pin [[$end path] pins] {
     if {[$pin is_top_level_port]} continue
-    set inst [$block findInst [get_full_name [$pin instance]]]
+    set inst [sta::sta_to_db_inst [$pin instance]]
     if {$inst eq "NULL" || ![info exists eco_swapped([$inst getName])]} continue
     $inst swapMaster [[ord::get_db] findMaster $eco_swapped([$inst getName])]
     unset eco_swapped([$inst getName])
@@ -99,5 +99,99 @@ foreach end $ends {
 puts "eco: [array size eco_swapped] cells keep a lower Vt for setup, $undone swaps taken back for hold"
 report_worst_slack -max
 report_worst_slack -min
+
+# Hold: on each path under the margin at either corner, a BUFx2 takes the delay cell HB2xp67 of its Vt,
+# which has its outline, an input pin that covers the BUFx2's and an output pin within the BUFx2's. The
+# swap stands only where every via that lands on the cell's pins from M1 lies inside the new cell's pins,
+# so no wire changes. In run r13 the routed wires took the write data of an SRAM from the global-route
+# repair's 20 ps of hold to -0.4 ps at FF. An ECO that inserted buffers and routed their nets again made
+# the router route the whole block (over 33 GB), which the ECO stage cannot afford.
+set eco_hold_margin 5
+
+# the points of the vias from M1 that land inside the cell's outline
+proc eco_m1_vias {net inst} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return {} }
+  set box [$inst getBBox]
+  set found {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set point {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} break
+    if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      continue
+    }
+    if {$op == $::odb::dbWireDecoder_TECH_VIA} {
+      set via [$decoder getTechVia]
+    } elseif {$op == $::odb::dbWireDecoder_VIA} {
+      set via [$decoder getVia]
+    } else continue
+    if {[[$via getBottomLayer] getName] ne "M1"} continue
+    lassign $point x y
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      lappend found $point
+    }
+  }
+  return $found
+}
+
+# every point lies inside one of the pin's shapes on M1
+proc eco_pin_covers {iterm points} {
+  foreach point $points {
+    lassign $point x y
+    set inside 0
+    foreach {layer rect} [join [$iterm getGeometries]] {
+      if {[$layer getName] ne "M1"} continue
+      if {$x >= [$rect xMin] && $x <= [$rect xMax] && $y >= [$rect yMin] && $y <= [$rect yMax]} { set inside 1; break }
+    }
+    if {!$inside} { return 0 }
+  }
+  return 1
+}
+
+set hold_ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+  -slack_max $eco_hold_margin]
+puts "eco: [llength $hold_ends] hold endpoints under $eco_hold_margin ps"
+set delay_cells {}
+foreach end $hold_ends {
+  set done 0
+  foreach pin [lreverse [[$end path] pins]] {
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![regexp {^BUFx2_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] - vt] || ![eco_candidate $inst]} continue
+    set slower [[ord::get_db] findMaster HB2xp67_ASAP7_75t_$vt]
+    if {$slower eq "NULL"} continue
+    set vias {}
+    foreach name {A Y} { dict set vias $name [eco_m1_vias [[$inst findITerm $name] getNet] $inst] }
+    set old [$inst getMaster]
+    $inst swapMaster $slower
+    if {[eco_pin_covers [$inst findITerm A] [dict get $vias A]] && [eco_pin_covers [$inst findITerm Y] [dict get $vias Y]]} {
+      puts "eco: [$inst getName] to [$slower getName] for [get_full_name [$end pin]]"
+      dict set delay_cells $inst $old
+      set done 1
+      break
+    }
+    $inst swapMaster $old
+  }
+  if {!$done} { puts "eco: no buffer on the hold path to [get_full_name [$end pin]] could take a delay cell" }
+}
+# a delay cell whose net then misses the slew or capacitance limit takes its BUFx2 back
+tee -variable limits -quiet {report_check_types -max_slew -max_capacitance -violators}
+foreach {- name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $limits] {
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+  if {![llength $driver]} continue
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  if {![dict exists $delay_cells $inst]} continue
+  puts "eco: [$inst getName] back to [[dict get $delay_cells $inst] getName], its net misses a limit"
+  $inst swapMaster [dict get $delay_cells $inst]
+  dict unset delay_cells $inst
+}
+puts "eco: [dict size $delay_cells] buffers became delay cells for hold"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 
 save_stage 10_eco
