@@ -3,7 +3,7 @@ Integration notes
 
 ``dsd_slice`` is delivered as a flat hard macro of 232.774 x 179.040 um in ASAP7, clocked at 800 MHz, and the DSP places 60 of them. Each slice takes metric words from carrier recovery on its west edge, trades LLRs with the LDPC decoder on its east edge, and is controlled through a register port and tested through eight scan chains on its north edge. What the slice does at its ports and registers is specified in Interface. These notes give what the chip needs to place, supply, clock, constrain and test the macro.
 
-Figures come from run r10, the flow of commit 4f88ee9 and its recorded sign-off run, unless a table names another run. Each table names its run, so that it can be brought up to date from the closure run. The block is not signed off yet (section Known limits).
+Each table and figure names its run. Run r14 (commit 885c9dd, routed layout of run r13 at commit fdb7eca) is the run whose sign-off ended SIGNOFF PASS; figures still of run r10 (commit 4f88ee9) say so. Release 1.0 has not been made (section Known limits).
 
 Outline and placement
 ---------------------
@@ -23,7 +23,7 @@ The chip's thermal and process monitor sits in a 14 x 14 um keep-out inside the 
    :header-rows: 1
 
    * - item
-     - value (run r10)
+     - value (run r14)
    * - area
      - x 86.110 to 100.110 um, y 100.424 to 114.424 um
    * - cells
@@ -35,7 +35,7 @@ The chip's thermal and process monitor sits in a 14 x 14 um keep-out inside the 
    * - M8 and M9
      - the slice's supply grid (one VDD rail on M8 and three straps of each net on M9 cross it)
 
-The LEF abstract leaves the keep-out open on every layer that the slice does not use there, and keeps it obstructed on every layer that the slice's wires or supply straps cross. ``flow/view_lef.tcl`` finds those layers on the final database when it writes the abstract, so the opening follows the routing of each run. In run r10 the keep-out is open on M1 to M4, M7 and the six implant layers, and obstructed on M5, M6, M8 and M9. The chip can therefore place the monitor's cells and its wiring on M1 to M4 inside the keep-out.
+The LEF abstract leaves the keep-out open on every layer that the slice does not use there, and keeps it obstructed on every layer that the slice's wires or supply straps cross. ``flow/view_lef.tcl`` finds those layers on the final database when it writes the abstract, so the opening follows the routing of each run. In run r14 the keep-out is open on M1 to M4, M7 and the six implant layers, and obstructed on M5, M6, M8 and M9. The chip can therefore place the monitor's cells and its wiring on M1 to M4 inside the keep-out.
 
 Note that the opening is enclosed. Every layer that is open over the keep-out is obstructed over the rest of the outline, and M5 and M6 are obstructed over the whole keep-out, so the abstract gives the chip no route from the monitor to the slice's edge and no via from the M9 straps down to it. The monitor's signal and supply connections need a channel that the slice's routing leaves free, which the flow does not yet provide.
 
@@ -114,13 +114,13 @@ The IR analysis feeds each net at the chip's bumps. It models a bump grid of 50 
    * - source points
      - 480
      - 480
-   * - static drop, run r10, sustained workload at TT
-     - 1.98% (13.8 mV)
-     - 1.84%
+   * - static drop, run r14, sustained workload at TT
+     - 2.00% (14.0 mV)
+     - 1.85% (12.9 mV)
 
-The analysis counts the standard cells at the power of the sustained workload (64.1 mW in all, run r10). The specification's 1.6 mW for each 256x128 SRAM and 0.9 mW for the 256x64 SRAM are added to the power of each SRAM's typical view, which brings them to 3.9 mW and 3.2 mW (26.6 mW for the seven).
+The analysis counts the standard cells at the power of the sustained workload (66.4 mW in all, run r14). The specification's 1.6 mW for each 256x128 SRAM and 0.9 mW for the 256x64 SRAM are added to the power of each SRAM's typical view, which brings them to 3.9 mW and 3.2 mW (26.6 mW for the seven).
 
-Static drops of the levels add up from the bump to the cell. The slice's limit is 3% of the supply on each net. If the chip allots 5% in total from its bumps to the cells, the slice takes 60% of it and leaves 2% (14 mV at the typical 0.7 V) for the chip's grid, package and bumps above the M9 straps. At the drop measured in run r10 the slice uses 40% of such a budget. The chip's own grid must be analysed with its drop added to the slice's limit, not to the measured figure, because the slice's figure will move with the closure run.
+Static drops of the levels add up from the bump to the cell. The slice's limit is 3% of the supply on each net. If the chip allots 5% in total from its bumps to the cells, the slice takes 60% of it and leaves 2% (14 mV at the typical 0.7 V) for the chip's grid, package and bumps above the M9 straps. At the drop measured in run r14 the slice uses 40% of such a budget. The chip's own grid must be analysed with its drop added to the slice's limit, not to the measured figure, because the slice's figure will move with the closure run.
 
 Clocks
 ------
@@ -132,19 +132,19 @@ The port budgets count from the mean clock arrival at the slice's registers (sec
 .. list-table::
    :header-rows: 1
 
-   * - figure (run r10, extracted)
+   * - figure (run r14 unless named, extracted)
      - SS
      - TT
      - FF
    * - ``clk``, mean arrival at the registers after the pin
-     - 432 ps
-     - 317 ps
-     - 254 ps
+     - 426 ps
+     - 313 ps
+     - 252 ps
    * - ``clk_reg``, mean arrival at the registers after the pin
-     - 69 ps
-     - 51 ps
-     - 42 ps
-   * - ``clk``, earliest and latest rising edge at a register (clock tree path of the timing model)
+     - 70 ps
+     - 52 ps
+     - 43 ps
+   * - ``clk``, earliest and latest rising edge at a register (clock tree path of the timing model, run r10)
      - 334 to 469 ps
      - 254 to 354 ps
      - 208 to 292 ps
@@ -154,18 +154,18 @@ The registers at the ports arrive within 30 ps of their clock's mean arrival, as
 .. list-table::
    :header-rows: 1
 
-   * - check (run r10, extracted)
+   * - check (run r14, extracted)
      - port registers
      - largest offset from the mean
    * - ``make port-skew``, func, SS
-     - 792 (``clk`` mean 432.5 ps, ``clk_reg`` mean 68.5 ps)
-     - 20.2 ps
+     - 792 (``clk`` mean 425.7 ps, ``clk_reg`` mean 70.0 ps)
+     - 22.4 ps
    * - ``make port-skew SDC=constraints/shift.sdc``, shift, SS
      - 792 (means as in func)
-     - 20.2 ps
+     - 22.4 ps
    * - sign-off clocks check, both modes, every corner
      - as above
-     - 21.8 ps
+     - 23.2 ps
 
 Resets
 ------
@@ -245,13 +245,10 @@ Every flop of the slice is an ``SDFHx1`` in one of eight chains, stitched by pla
 .. list-table::
    :header-rows: 1
 
-   * - chains (run r10)
+   * - chains (run r14)
      - flops
      - lockup latches
-   * - 0, 2, 4, 6
-     - 1,515 each
-     - none
-   * - 1, 3, 5
+   * - 0 to 6
      - 1,516 each
      - none
    * - 7
@@ -296,12 +293,12 @@ The SS corner is 0.63 V and 100 C. Each timing model gives setup and hold constr
 
 The models carry no OCV derate. The chip's timing must derate the model's arcs as it derates any cell, with the 5% early and late derates of the slice's own sign-off, which then cover the slice's clock tree path and port paths as they do in the flat timing. ``make -f flow/Makefile views-check`` compares the slow model with the flat database timed with the same constraints without derates, at every port with a budget, with a tolerance of 5 ps. Both come from the same timer on the same parasitics, so only the model's tables and its reduction of each port net separate them, and 5 ps is a sixth of the setup uncertainty.
 
-Three inputs are left out of the comparison, and the check prints each with its reason. ``rst_n`` and ``rst_reg_n`` are bounded by a ``set_max_delay -ignore_clock_latency`` to their synchronizers, and ``scan_in[7]`` (run r10) starts chain 7 on the SI pin of the first stage of the ``clk_reg`` reset synchronizer, so its functional budget against ``clk`` ends on the crossing's bound of the same kind. Liberty has no equivalent of such a bound. The model folds the capture clock's latency into its setup constraint (47 ps of ``clk_reg`` on ``scan_in[7]``), which the chip's bound cannot take out again. The chip must keep the bounds of section Port budgets and take no timing of these ports from the model.
+Three inputs are left out of the comparison, and the check prints each with its reason. ``rst_n`` and ``rst_reg_n`` are bounded by a ``set_max_delay -ignore_clock_latency`` to their synchronizers, and ``scan_in[7]`` (runs r10 to r14) starts chain 7 on the SI pin of the first stage of the ``clk_reg`` reset synchronizer, so its functional budget against ``clk`` ends on the crossing's bound of the same kind. Liberty has no equivalent of such a bound. The model folds the capture clock's latency into its setup constraint (47 ps of ``clk_reg`` on ``scan_in[7]``), which the chip's bound cannot take out again. The chip must keep the bounds of section Port budgets and take no timing of these ports from the model.
 
 .. list-table::
    :header-rows: 1
 
-   * - read-back (run r10 database, views written by the current scripts)
+   * - read-back (run r14, inside ``make signoff``)
      - tool
      - result
    * - LEF against the database
@@ -309,15 +306,15 @@ Three inputs are left out of the comparison, and the check prints each with its 
      - 232.774 x 179.040 um, 302 signal pins on the layers and rectangles of the database, VDD and VSS on M9, the keep-out open on M1 to M4, M7 and the implant layers and closed on M5, M6, M8 and M9
    * - timing models against the flat database
      - OpenSTA
-     - every port in all three models. At SS, 948 port figures, the constraints of the inputs within 0.01 ps and the clock-to-output times within 4.5 ps, except ``scan_out[0]`` to ``scan_out[3]`` and ``scan_out[5]``, where the model is 5.0 to 13.8 ps optimistic (fails the 5 ps tolerance, see below)
+     - every port in all three models (304 ports, none missing or extra). At SS, 948 port figures, the largest difference 4.80 ps (``post_ready``, falling clock to output), within the 5 ps tolerance
    * - netlist, SPEF and SDC per mode
      - OpenSTA
-     - every endpoint constrained in both modes. At SS func gives setup +24.2 ps and hold +42.6 ps, and shift +669.6 ps and +42.6 ps, the figures of the sign-off run in each mode
+     - every endpoint constrained in both modes. At SS func gives setup +14.5 ps and hold +41.7 ps, and shift +674.2 ps and +41.7 ps, the figures of the sign-off run in each mode
    * - GDS against the LEF outline
      - KLayout
-     - one top cell of the LEF outline, 187 cells, the two SRAM masters empty, 42 layers with shapes
+     - one top cell of the LEF outline, 200 cells, the two SRAM masters empty, 42 layers with shapes
 
-The clock-to-output differences on ``scan_out`` come from the layout of run r10. Its scan stitching placed each ``scan_out`` buffer at the chain's last flop, and the buffer drives up to 35 fF of wire to the pin (102 ps of wire delay on ``scan_out[1]``). The model gives the delay at the pin from a table against the load outside, which follows the resistance of such a net only in part. Every data port has its buffer beside the pin and agrees within 4.5 ps. The scan stitching now puts a buffer that no repair may touch at each ``scan_in``, ``scan_out`` and ``scan_en`` pin, so the long nets move inside the slice, where the model times them exactly, and the differences are expected to fall within the tolerance at the next run.
+In run r10 the model was 5.0 to 13.8 ps optimistic on five ``scan_out`` ports, whose buffers stood at each chain's last flop and drove up to 35 fF of wire to the pin. The scan stitching now puts a buffer that no repair may touch at each ``scan_in``, ``scan_out`` and ``scan_en`` pin, so the long nets lie inside the slice, where the model times them exactly, and in run r14 every port agrees within 4.8 ps.
 
 The shift SDC holds ``scan_en`` at 1 on the SE pins of the scan flops and not on the port. The kit's ICG has a falling clock arc whose condition is (ENA) + (!ENA * SE) beside its unconditioned arc. Once case analysis makes that condition true, OpenSTA drops the unconditioned arc, and the gate passes no rising edge. With ``scan_en`` itself held at 1, every register behind a clock gate is left without a clock (20,520 unconstrained SI and D pins on run r10), and the mean arrival of the port budgets is taken over the free registers alone. The written SDC therefore times ``scan_en`` at the clock gates' test enables against the mean ``clk`` arrival, as the flow's repair does, and the chip's shift timing must do the same or use a library view of the ICG without that condition. Read back this way, the shift mode gives the slack of the sign-off run.
 
@@ -327,4 +324,6 @@ Known limits
 - The SRAMs are the kit's ``fakeram`` macros, which have a typical view only. That view stands in at every corner, with a 10% derate, so every figure that involves an SRAM is an estimate, and the GDS holds the SRAMs as empty cells.
 - LVS traces metal and vias to the cells' pins. The kit has no device extraction, so the devices themselves are not compared.
 - The DRC deck of the sign-off run judged 87 of the die's 432 windows, as it draws them, and markers of the 17 rules that stock blocks also break are not judged.
-- The items that stand in ``signoff/pending`` at run r10: ``scan_in[7]`` meets the SI pin of the ``clk_reg`` reset synchronizer with no buffer, the clock-pin slew at TT is 67.4 ps on 14 registers of the posterior queue (limit 60 ps), the cell count is about 84,000 against the 52,000 of the statement of work, and half-load power is 58.2% of full load (limit 58%).
+- ``signoff/pending`` is empty at run r14, whose sign-off run ended SIGNOFF PASS. r14 resumed the build of run r13 at the ECO stage, so release 1.0, which needs a clean-checkout ``make signoff`` and ``signoff run --release``, has not been made.
+- Hold at FF is +2.1 ps on an SRAM's write data in run r14, after the ECO stage swapped five buffers for delay cells; the flow keeps no margin for the hold that detailed routing takes from those pins.
+- The cell count is about 85,000 logic cells against the 52,000 of the statement of work (specification, section Function).

@@ -105,6 +105,24 @@ One row per run that decided something. Slack is at SS with ideal clocks until t
      - 0
      - 0 router violations; 144 open nets; no judged deck marker
      - 13,177
+   * - r13 closure run from a clean checkout
+     - fdb7eca
+     - GDS and views; whole sign-off run (SIGNOFF FAIL)
+     - +14.5
+     - 0.0
+     - -0.36 on an SRAM's write data
+     - 0
+     - 0 router violations; no judged deck marker
+     - 13,177
+   * - r14 r13 resumed at the ECO stage
+     - 885c9dd
+     - GDS and views; whole sign-off run (SIGNOFF PASS)
+     - +14.5
+     - 0.0
+     - +2.1
+     - 0
+     - 0 router violations; no judged deck marker
+     - 13,177
 
 Records of the runs that changed the design:
 
@@ -120,3 +138,5 @@ Records of the runs that changed the design:
 - r10: the fixes of r09 rebuilt from synthesis, and the sign-off run that is recorded
 - r11: closure attempt from a clean checkout with split engine gates, stopped at global route
 - r12: closure run from a clean checkout; power, clock slew and port buffers met, ECO left 144 nets unwired
+- r13: closure run from a clean checkout with the ECO's Vt swaps that keep the wires; one hold miss of 0.36 ps at FF
+- r14: r13 resumed at the ECO stage with the hold swaps; SIGNOFF PASS
