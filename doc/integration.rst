@@ -3,7 +3,7 @@ Integration notes
 
 ``dsd_slice`` is delivered as a flat hard macro of 232.774 x 179.040 um in ASAP7, clocked at 800 MHz, and the DSP places 60 of them. Each slice takes metric words from carrier recovery on its west edge, trades LLRs with the LDPC decoder on its east edge, and is controlled through a register port and tested through eight scan chains on its north edge. What the slice does at its ports and registers is specified in Interface. These notes give what the chip needs to place, supply, clock, constrain and test the macro.
 
-Each table and figure names its run. Run r14 (commit 885c9dd, routed layout of run r13 at commit fdb7eca) is the run whose sign-off ended SIGNOFF PASS; figures still of run r10 (commit 4f88ee9) say so. Release 1.0 has not been made (section Known limits).
+Each table and figure names its run. Run r14 (commit 885c9dd, routed layout of run r13 at commit fdb7eca) is the run whose sign-off ended SIGNOFF PASS; figures still of run r10 (commit 4f88ee9) say so. Run r15, release 1.0 at the same commit from a clean checkout, gave the same figures.
 
 Outline and placement
 ---------------------
@@ -324,6 +324,6 @@ Known limits
 - The SRAMs are the kit's ``fakeram`` macros, which have a typical view only. That view stands in at every corner, with a 10% derate, so every figure that involves an SRAM is an estimate, and the GDS holds the SRAMs as empty cells.
 - LVS traces metal and vias to the cells' pins. The kit has no device extraction, so the devices themselves are not compared.
 - The DRC deck of the sign-off run judged 87 of the die's 432 windows, as it draws them, and markers of the 17 rules that stock blocks also break are not judged.
-- ``signoff/pending`` is empty at run r14, whose sign-off run ended SIGNOFF PASS. r14 resumed the build of run r13 at the ECO stage, so release 1.0, which needs a clean-checkout ``make signoff`` and ``signoff run --release``, has not been made.
-- Hold at FF is +2.1 ps on an SRAM's write data in run r14, after the ECO stage swapped five buffers for delay cells; the flow keeps no margin for the hold that detailed routing takes from those pins.
+- ``signoff/pending`` is empty. Release 1.0 (commit 885c9dd) was signed off by run r15, a clean-checkout ``make signoff`` and ``signoff run --release`` (runs/r15_release_1_0.rst).
+- Hold at FF is +2.1 ps on an SRAM's write data in runs r14 and r15, after the ECO stage swapped five buffers for delay cells; the flow keeps no margin for the hold that detailed routing takes from those pins.
 - The cell count is about 85,000 logic cells against the 52,000 of the statement of work (specification, section Function).

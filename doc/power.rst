@@ -3,7 +3,7 @@ Power
 
 Most of the slice's standard-cell power is drawn by the four window engines and their LLR lanes, whose registers are clocked only while they hold symbols. Clock gates at engine, unit and register-bank level and operand isolation on the recursion and LLR adders leave the free-running clock tree, the ungated flops and leakage as the power at idle. Standard-cell power at idle must be at most 15% of the power at full load, and at half load at most 58%, both at the typical corner (Specification, section Power intent). The seven SRAMs are reported apart from the standard cells.
 
-Every table of figures names its run. The figures are those of run r14 (commit 885c9dd, its routed layout from run r13 at commit fdb7eca) unless a table names another.
+Every table of figures names its run. The figures are those of run r14 (commit 885c9dd, its routed layout from run r13 at commit fdb7eca) unless a table names another. Run r15, release 1.0 at the same commit from a clean checkout, gave the same figures.
 
 Clock gates
 -----------

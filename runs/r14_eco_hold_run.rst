@@ -3,7 +3,7 @@ Closure run resumed at the ECO stage: SIGNOFF PASS
 
 Run r14 is ``make signoff`` as one command in the clone of run r13 after it took commit 885c9dd, started at 04:01 and ended at 05:17 on the same day. The clone had been a clean checkout of commit fdb7eca with an empty build folder at the start of r13. Commit 885c9dd changes only ``flow/eco.tcl``, so the content hashes of the stages from synthesis to detailed routing matched r13's, those stages were kept, and the ECO stage, the final stage, the views and every check after them ran afresh. No stage was run by hand. ``signoff run signoff/dsd_slice.toml -j 8 --record`` ended **SIGNOFF PASS** with 28 checks passed, and lock, frozen, antenna, rebuilt, levels and record had nothing to judge (as in r13: no copy of the specification's limits beside the clone, nothing frozen, no antenna rules in the kit, no committed view listed for rebuilding, no hardened macro, and record only writes runs/signoff.csv). All 16 steps of ``make signoff`` passed: the flow (ECO onwards, 18 minutes), views-check, the sign-off run (34 minutes), the scan shift simulation, latency (whose result make found current from r13, since nothing it reads had changed), four-state, the floorplan and chain check, the clock tree, port skew in both modes, the gated-flop and SLVT shares, power ratios, power by unit, worst paths and the IR source points. runs/signoff.csv holds the sign-off run's figures.
 
-Because r14 resumed r13's build rather than starting from an empty build folder, it is not the clean-checkout run that release 1.0 asks for (section What was not run).
+Because r14 resumed r13's build rather than starting from an empty build folder, it is not the clean-checkout run that release 1.0 asks for; run r15 is (runs/r15_release_1_0.rst).
 
 What changed since run r13
 --------------------------

@@ -123,6 +123,15 @@ One row per run that decided something. Slack is at SS with ideal clocks until t
      - 0
      - 0 router violations; no judged deck marker
      - 13,177
+   * - r15 release 1.0 from a clean checkout
+     - 885c9dd
+     - GDS and views; whole sign-off run (SIGNOFF PASS) and --release
+     - +14.5
+     - 0.0
+     - +2.1
+     - 0
+     - 0 router violations; no judged deck marker
+     - 13,177
 
 Records of the runs that changed the design:
 
@@ -140,3 +149,4 @@ Records of the runs that changed the design:
 - r12: closure run from a clean checkout; power, clock slew and port buffers met, ECO left 144 nets unwired
 - r13: closure run from a clean checkout with the ECO's Vt swaps that keep the wires; one hold miss of 0.36 ps at FF
 - r14: r13 resumed at the ECO stage with the hold swaps; SIGNOFF PASS
+- r15: release 1.0, make signoff from a clean checkout of 885c9dd and the --release run

@@ -2,46 +2,45 @@
 
 `dsd_slice` is the iterative differential soft decoder slice of a 200G coherent DSP. It treats the differential quadrant encoding of DP-16QAM symbols as an inner rate-one code, decodes it with windowed max-log forward and backward recursions in four lockstep engines, and trades 6-bit soft bits with the LDPC decoder beside it over three passes per frame. The block is a flat ASAP7 hard macro of 232.774 x 179.040 um, clocked at 800 MHz, with seven single-port SRAMs, built from SystemVerilog by the project's own Yosys and OpenROAD scripts. The DSP places 60 of them.
 
-<img src="runs/images/final_layout.png" width="600" alt="final layout of run r14">
+<img src="runs/images/final_layout.png" width="600" alt="final layout of release 1.0, run r15">
 
-The picture is the final database of run r14 (commit 885c9dd) before fill. The metric SRAMs of engines 0 and 1 and extrinsic bank 0 hang from the north edge, the others stand on the south edge, and the empty square is the keep-out of the thermal and process monitor.
+The picture is the final database of run r15, release 1.0 (commit 885c9dd), before fill. The metric SRAMs of engines 0 and 1 and extrinsic bank 0 hang from the north edge, the others stand on the south edge, and the empty square is the keep-out of the thermal and process monitor.
 
-**Run r14 ended SIGNOFF PASS, and release 1.0 has not been made.** r14 is `make signoff` as one command at commit 885c9dd in the clone of run r13, which had been a clean checkout of commit fdb7eca with an empty build folder. Only the ECO stage changed between the two commits, so the stages from synthesis to detailed routing were kept from r13 by their content hashes, and the ECO stage, the final database, the views, `signoff run signoff/dsd_slice.toml -j 8 --record` and every check of the project's own ran afresh (runs/r14_eco_hold_run.rst). r13 itself, the full run from the empty build folder, ended SIGNOFF FAIL on one hold miss of 0.36 ps at FF (runs/r13_closure_run.rst). Release 1.0 needs `make signoff` from a clean checkout with an empty build folder at the release commit and then `signoff run signoff/dsd_slice.toml --release`; neither has been run on commit 885c9dd.
+**Release 1.0 is commit 885c9dd, signed off.** Run r15 is `make signoff` as one command on a clean checkout of that commit with an empty build folder: its sign-off run `signoff run signoff/dsd_slice.toml -j 8 --record` ended SIGNOFF PASS with 29 checks passed, the lock among them, and all 16 steps of `make signoff` passed. `signoff run signoff/dsd_slice.toml --release` on the same build then ended SIGNOFF PASS with 30 checks passed (runs/r15_release_1_0.rst). Runs r13 and r14 led to it: r13, the first full run at commit fdb7eca, missed hold by 0.36 ps at FF on one SRAM's write data (runs/r13_closure_run.rst), and r14 resumed r13's build at the ECO stage of commit 885c9dd and passed (runs/r14_eco_hold_run.rst).
 
 ## Targets and results
 
-Figures come from run r14 (commit 885c9dd; stages up to detailed routing from r13, commit fdb7eca) unless the last column names another run. Its sign-off run is `signoff run signoff/dsd_slice.toml -j 8 --record` inside `make signoff`.
+Figures come from run r15, release 1.0 (commit 885c9dd, a clean checkout with an empty build folder), unless the last column names another run. Its sign-off run is `signoff run signoff/dsd_slice.toml -j 8 --record` inside `make signoff`; every figure below equals run r14's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput | at least 1,040 M symbols/s | 1,066.7 M symbols/s | r14 sign-off run (bench, goals) |
-| extrinsic latency | at most 42 cycles (41 planned) | 41 cycles, worst of 24,576 symbols | `make latency`, r13 (r14 found it current) |
-| bench, coverage, mutants, faults | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 16 of 16 items, 100% of lines and branches, 30 of 30 and 20 of 20 mutants with the SRAM access monitor (28 of 30 and 19 of 20 by the design's bench alone), 7 of 7 faults caught | r14 sign-off run |
-| standard cells | about 52,000 (statement of work); planned at the size measured at four engines | 89,177 after synthesis, 85,315 logic cells and 94,327 placed cells on the routed layout | r14 |
-| setup | met in both modes at every corner, extracted, 5% OCV | +14.5 ps at SS (TT +214.0, FF +289.3); shift mode +674.2 ps at SS | r14 sign-off run |
-| hold | met in both modes at every corner | +2.1 ps at FF on an SRAM's write data (SS +41.7, TT +20.6), both modes | r14 sign-off run |
-| outline | the frozen 232.774 x 179.040 um (41,675.9 um2) | 232.774 x 179.040 um, 54.7% planned, 54.1% routed (13,177 um2 of cells) | r14 (goals, `make floorplan-check`) |
-| detailed routing | no violation | 0 router violations, 0 of 94,289 signal nets open, no short | r14 sign-off run |
-| DRC, LVS | no class of error beyond a stock block's; LVS clean | no judged deck marker (87 of 432 windows drawn); LVS (metal and vias traced to the cells' pins, no device extraction in the kit) clean | r14 sign-off run |
-| IR drop | at most 3% | 2.00% (VDD), 1.85% (VSS) at the sustained workload's 66.4 mW | r14 sign-off run |
-| electrical | Liberty's slew, capacitance and fanout; a buffer at each port | met, worst slew 316.5 ps at SS (limit 320 ps); every port, the scan ports included, has its buffer | r14 sign-off run |
-| clock-pin slew | at most 60 ps at TT | 35.7 ps | r14 sign-off run |
-| scan chains | eight, lengths within 10%, lockup latch at the clock change, no chain ending on a synchronizer | 8 chains of 1,516 flops, one lockup latch; the shift simulation passes on the final netlist | `make floorplan-check`, `make scan`, r14 |
-| gated flops | at least 90% | 97.0% | `make gated-share`, r14 |
-| SLVT cells | at most 32% | 0.4% of cells | `make slvt-share`, r14 |
-| port registers | within 30 ps of the mean clock arrival | 22.4 ps in both modes (own check at SS); 23.2 ps in signoff's clocks check | `make port-skew`, r14 |
-| keep-out, pins, macros, layers | as the plan | all items pass | `make floorplan-check`, r14 |
-| idle and half-load power | at most 15% and 58% of full load | idle 5.4%, half load 53.6% of 39.8 mW of standard cells at TT, over each run's steady-state window (SRAMs' 26.6 mW left out) | `make power-ratios`, r14 |
-| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, read back | every view read back by its consumer, views-check passes | `make -f flow/Makefile views-check`, r14 |
+| sustained throughput | at least 1,040 M symbols/s | 1,066.7 M symbols/s | r15 sign-off run (bench, goals) |
+| extrinsic latency | at most 42 cycles (41 planned) | 41 cycles, worst of 24,576 symbols | `make latency`, r15 |
+| bench, coverage, mutants, faults | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 16 of 16 items, 100% of lines and branches, 30 of 30 and 20 of 20 mutants with the SRAM access monitor (28 of 30 and 19 of 20 by the design's bench alone), 7 of 7 faults caught | r15 sign-off run |
+| standard cells | about 52,000 (statement of work); planned at the size measured at four engines | 89,177 after synthesis, 85,315 logic cells and 94,327 placed cells on the routed layout | r15 |
+| setup | met in both modes at every corner, extracted, 5% OCV | +14.5 ps at SS (TT +214.0, FF +289.3); shift mode +674.2 ps at SS | r15 sign-off run |
+| hold | met in both modes at every corner | +2.1 ps at FF on an SRAM's write data (SS +41.7, TT +20.6), both modes | r15 sign-off run |
+| outline | the frozen 232.774 x 179.040 um (41,675.9 um2) | 232.774 x 179.040 um, 54.7% planned, 54.1% routed (13,177 um2 of cells) | r15 (goals, `make floorplan-check`) |
+| detailed routing | no violation | 0 router violations, 0 of 94,289 signal nets open, no short | r15 sign-off run |
+| DRC, LVS | no class of error beyond a stock block's; LVS clean | no judged deck marker (87 of 432 windows drawn); LVS (metal and vias traced to the cells' pins, no device extraction in the kit) clean | r15 sign-off run |
+| IR drop | at most 3% | 2.00% (VDD), 1.85% (VSS) at the sustained workload's 66.4 mW | r15 sign-off run |
+| electrical | Liberty's slew, capacitance and fanout; a buffer at each port | met, worst slew 316.5 ps at SS (limit 320 ps); every port, the scan ports included, has its buffer | r15 sign-off run |
+| clock-pin slew | at most 60 ps at TT | 35.7 ps | r15 sign-off run |
+| scan chains | eight, lengths within 10%, lockup latch at the clock change, no chain ending on a synchronizer | 8 chains of 1,516 flops, one lockup latch; the shift simulation passes on the final netlist | `make floorplan-check`, `make scan`, r15 |
+| gated flops | at least 90% | 97.0% | `make gated-share`, r15 |
+| SLVT cells | at most 32% | 0.4% of cells | `make slvt-share`, r15 |
+| port registers | within 30 ps of the mean clock arrival | 22.4 ps in both modes (own check at SS); 23.2 ps in signoff's clocks check | `make port-skew`, r15 |
+| keep-out, pins, macros, layers | as the plan | all items pass | `make floorplan-check`, r15 |
+| idle and half-load power | at most 15% and 58% of full load | idle 5.4%, half load 53.6% of 39.8 mW of standard cells at TT, over each run's steady-state window (SRAMs' 26.6 mW left out) | `make power-ratios`, r15 |
+| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, read back | every view read back by its consumer, views-check passes | `make -f flow/Makefile views-check`, r15 |
 
 ## Closed and open
 
-Closed since run r12: the 144 unwired nets (the ECO keeps every wire and swaps Vt by `swapMaster` alone), the hold miss on `scan_in[6]` (the flow repairs the scan inputs against a budget 30 ps tighter than the modes'), and the hold that routing took from the SRAMs' write data in r13 (the ECO swaps BUFx2 for the delay cell of the same outline where the vias stay on the pins). `signoff/pending` is empty.
+Closed since run r12, in release 1.0: the 144 unwired nets (the ECO keeps every wire and swaps Vt by `swapMaster` alone), the hold miss on `scan_in[6]` (the flow repairs the scan inputs against a budget 30 ps tighter than the modes'), and the hold that routing took from the SRAMs' write data in r13 (the ECO swaps BUFx2 for the delay cell of the same outline where the vias stay on the pins). `signoff/pending` is empty.
 
 Open:
 
-- Release 1.0: no clean-checkout `make signoff` of commit 885c9dd has finished and no `signoff run --release` has been run.
-- Thin margins in r14: hold +2.1 ps at FF on `wd_in[81]` of engine 2's metric SRAM, and the worst slew 316.5 ps at SS against 320 ps. The flow keeps no margin for the hold that detailed routing takes from the SRAMs' write data (17 ps in r13); the ECO's swaps cover it in this run.
+- Thin margins in release 1.0 (r15, as in r14): hold +2.1 ps at FF on `wd_in[81]` of engine 2's metric SRAM, and the worst slew 316.5 ps at SS against 320 ps. The flow keeps no margin for the hold that detailed routing takes from the SRAMs' write data (17 ps in r13); the ECO's swaps cover it in this run.
 
 Other limits:
 
@@ -51,7 +50,7 @@ Other limits:
 - SRAM timing and power rest on the kit's typical-only fakeram views, so the figures that involve the SRAMs are estimates.
 - The monitor's keep-out is open on M1 to M4, M7 and the implants in the abstract, but the slice's wiring on M5 and M6 and its supply straps on M8 and M9 cross it, so the abstract gives the chip no path from the monitor to the slice's edge (integration notes, section Keep-out of the thermal and process monitor).
 - `scan_en` paths into the SE pins are not judged by signoff, which holds `scan_en` by case analysis in both modes.
-- The sign-off runs of r13 and r14 ran in a clone without the specification's limits beside it, so their lock check had nothing to compare; the working copy's `make verify` compares them.
+- The sign-off runs of r13 and r14 ran in a clone without the specification's limits beside it, so their lock check had nothing to compare; r15's did compare them and passed.
 
 ## Hand-off views
 
