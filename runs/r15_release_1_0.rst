@@ -18,3 +18,25 @@ Margins
 -------
 
 The release stands with two thin margins, both listed in the README: hold +2.1 ps at FF on an SRAM's write data, where no buffer on the path qualified for the ECO's swap, and the worst slew at SS, 316.5 ps against 320 ps. Routing took about 17 ps of hold from the SRAMs' write data after the global-route repair, and the flow keeps no margin for that before routing.
+
+Against run r10
+---------------
+
+Run r10 (commit 4f88ee9) was the recorded sign-off run before the closure work. The per-unit power table before and after the gate change is in runs/r12_closure_run.rst.
+
+=========================  ===================================  ===================================
+figure                     run r10                              run r15, release 1.0
+=========================  ===================================  ===================================
+verdict                    OPEN, 27 passed                      PASS, 29 passed; --release PASS, 30
+setup, SS                  +24.2 ps                             +14.5 ps
+hold, worst corner         +10.0 ps at FF                       +2.1 ps at FF
+clock-pin slew (TT)        67.4 ps, 14 pins (limit 60)          35.7 ps
+port buffers               scan_in[7] without one               every port buffered
+port registers (signoff)   21.8 ps                              23.2 ps
+IR drop VDD / VSS          1.98% / 1.84%                        2.00% / 1.85%
+power (sustained)          64.1 mW, whole run                   66.4 mW, over the window
+idle / full load           8.6% whole run, 7.9% over windows    5.4% over windows
+half load / full load      58.2% whole run, 56.5% over windows  53.6% over windows
+hold buffers, tree / grt   1,458 / 146                          910 / 60
+placed cells, cell area    93,458, 13,114 um2                   94,327, 13,177 um2
+=========================  ===================================  ===================================
