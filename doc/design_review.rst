@@ -1,7 +1,7 @@
 Design review
 =============
 
-The slice architecture was reviewed against the statement of work before any design work, by reading only. The review worked concrete cases through the plan, recomputed its budgets and reported only faults that it could show with a failing case. The plan was then changed as stated below, and no requirement was relaxed. Findings DR13 and DR14 came later, from the coverage report and the four-state run, and changed the plan in the same way. Findings DR15 to DR17 came from a second review of the plan. Each finding names the test or run that covers it, and the last column states whether that coverage has run.
+The slice architecture was reviewed against the statement of work before any design work, by reading only. The review worked concrete cases through the plan, recomputed its budgets and reported only faults that it could show with a failing case. The plan was then changed as stated below, and no requirement was relaxed. Findings DR13 and DR14 came later, from the coverage report and the four-state run, and changed the plan in the same way. Findings DR15 to DR17 came from a second review of the plan, and MR1 to MR5 from the review of the monitor access of release 1.1. Each finding names the test or run that covers it, and the last column states whether that coverage has run.
 
 .. list-table::
    :header-rows: 1
@@ -115,3 +115,33 @@ The slice architecture was reviewed against the statement of work before any des
      - The done flag keeps a performed access through the reset (DR5). Interface states that such an access is acknowledged exactly once, possibly while ``rst_n`` is still low, is not performed again, and that the reset clears its effect, so ``run`` reads 0 afterwards.
      - ``test=reset_crossing``, with the 8-cycle reset falling in each ``clk`` cycle across a write of ``run``, a read of ``control`` and a write of ``config``
      - run: passes (RTL of commit 909f643). 23 of 80 resets fell between a performed write of ``run`` and its ``reg_ack``, and 8 of those writes were acknowledged while ``rst_n`` was low.
+   * - MR1
+     - Each M9 strap was to land on one M7 shape of its own width. A shape 1.6 um across breaks the deck's maximum M7 width of 0.64 um (M7.W.2) and is not in the M7 width table (0.032 to 0.544 um), so all six landings would be markers and the abstract would publish pins of an illegal width.
+     - serious
+     - Each strap lands on M7 fingers of 0.544 um on M7 tracks, two under a whole strap and one under each strap that crosses the keep-out only in part, and the fingers are the abstract's pin shapes.
+     - the sign-off run's drc and routing checks on the final database, with the deck windows over the keep-out named in the run record
+     - not run yet
+   * - MR2
+     - The corridor was to free M6 as well. Slice wires kept on M6 under an abstract that opens M6 let a chip jog on M6 short a monitor line, and blocking M6 over the 64.6 um of the corridor takes about 1,000 horizontal tracks across x = 93 um. A horizontal layer gives a vertical corridor no tracks along its length.
+     - serious
+     - The corridor is on M5 and M7 only. M6 stays the slice's and stays obstructed in the abstract, and the chip changes layers over the keep-out.
+     - floorplan check on the final database and the abstract
+     - not run yet
+   * - MR3
+     - The grid was to be built before the routing blockages. A 2 um corridor cannot fall between straps 2.7 um apart, so up to about 120 stacks from M8 to the M2 rails would leave M5 to M7 metal in it, each a short to a monitor line on M5.
+     - serious
+     - The blockages are drawn at the floorplan stage and the grid is built around them, so the straps that overlap the corridor get no rail stack north of the keep-out and the rows under it are fed along M2. The region check counts supply shapes.
+     - floorplan check (supply shapes in both regions), the grid stage's own check, and the sign-off grid and IR checks
+     - run: the grid stage reports 239 stacks obstructed by the corridor and finds no supply shape of the slice below M8 in it (trial build of the floorplan and grid); the sign-off checks not run yet
+   * - MR4
+     - The monitor is supplied through the slice's straps and fingers, so its supply starts at the slice's drop there and its current adds to that drop, and the integration notes gave the chip no figure for it.
+     - serious
+     - Integration gives the drop at the fingers from the IR voltage map and an estimate for a monitor of up to 1 mW, and the chip keeps the monitor's stack and grid within what its budget leaves above it.
+     - the sign-off IR check, and the drop at the fingers read from its voltage map
+     - not run yet
+   * - MR5
+     - CI stops at global placement, before routing, fill and the abstract exist, so a region check of the final database either fails every landing or passes whatever routing does.
+     - minor
+     - CI checks the settings and the placed database (blockages at the queried positions, no supply shape on M5 to M7 in the regions), and ``make signoff`` also checks the final database and the abstract.
+     - the floorplan check in CI and under ``make signoff``, each part seen to fail on a bad input
+     - not run yet

@@ -461,8 +461,26 @@ Metric SRAM 2 and the boundary SRAM abut back to back, as do metric SRAM 3 and e
 
 The engines sit beside their SRAMs around the keep-out, the loader is at the west edge, and the output and prior units are between the two extrinsic banks at the east.
 
-The keep-out has a hard placement blockage, no rows, and routing blockages on M1 to M4, so the followpin rails stop at its edges. The metric pins sit in the middle of the west edge. The LDPC pins are on the east edge below extrinsic bank 0 (y below H - 84). The register, scan, clock and reset pins are on the north edge in the gap between metric SRAM 1 and extrinsic bank 0 (x from 126.9 to 216.1 um on this die), with ``clk`` at x = 137.1 um, the plan's 116 um of 197 scaled to the die.
+The keep-out has a hard placement blockage, no rows, and routing blockages on M1 to M7, so the followpin rails stop at its edges (section Monitor access). The metric pins sit in the middle of the west edge. The LDPC pins are on the east edge below extrinsic bank 0 (y below H - 84). The register, scan, clock and reset pins are on the north edge in the gap between metric SRAM 1 and extrinsic bank 0 (x from 126.9 to 216.1 um on this die), with ``clk`` at x = 137.1 um, the plan's 116 um of 197 scaled to the die.
 
 Signals are routed on M2 to M7. The power grid is followpin rails on M1 and M2, M8 rails over the M2 rails, and vertical M9 straps 1.6 um wide, one of each net every 5.4 um, with two-column via stacks down to the rails and, over each SRAM, down to its M4 supply pins in the same columns. An SRAM's current runs along the straps that cross it to the nearest rows, which is why the straps are twice as dense as the bumps need. The IR analysis feeds each rail at the chip's bumps, modelled as source points on the M9 straps under each bump of a 50 um grid per rail, with the VDD and VSS grids offset by half a pitch. The SRAMs are counted at 1.6 mW (256x128) and 0.9 mW (256x64). Static drop must stay within 3% on each rail.
+
+Monitor access
+~~~~~~~~~~~~~~
+
+The chip places its thermal and process monitor in the keep-out, supplies it from the slice's grid and brings its signals out through a corridor to the north edge. Release 1.0 blocked the keep-out on M1 to M4 only, so the slice's wires on M5 and M6 and its M8 and M9 supply crossed it, and the abstract obstructed every other layer over the whole outline. The monitor could be placed but neither supplied nor read.
+
+Over the keep-out (x 86.110 to 100.110 um, y 100.424 to 114.424 um) the slice draws no signal wire, via or fill on M1 to M7. Its M9 straps stay. Six straps cross the keep-out, three of each net, two of them only in part (VDD at x 85.654 to 87.254 and VSS at 99.154 to 100.754 um). M7 takes no shape wider than 0.64 um (deck rule M7.W.2) and only the widths of its width table, 0.032, 0.16, 0.288, 0.416 and 0.544 um, so a strap of 1.6 um cannot land on one M7 shape. Each strap instead gets fingers of 0.544 um, centered on M7 tracks inside the strap and at least 0.1 um inside the keep-out, 0.072 um apart (the M7 spacing for wide metal), so two fit under a whole strap (2 x 0.544 + 0.072 = 1.16 um) and one under each strap that crosses the keep-out only in part, ten in all. They run from y = 101.440 to 113.408 um, 1 um inside the keep-out's south and north sides with their ends on the deck's 32 nm grid, which leaves a band of about 1 um at each side where the chip can change layers. M8 bars of the rails' 0.2 um width, one every 1 um along the fingers, join each strap to its fingers with two rows of V8 cuts to the strap and two rows of V7 cuts to each finger. The fingers are shapes of the ``VDD`` and ``VSS`` pins in the abstract, and the chip drops its monitor's supply from them to M4 with its own stacks. An M8 rail that reached the bars would be cut back to the keep-out's edges. On this floorplan the only M8 rail over the keep-out is the one of the row at y = 114.48 um, which overlaps its north side by 0.156 um and stays clear of the bars, so none is cut.
+
+The corridor is 2 um wide, centered on the keep-out's x center (x 92.110 to 94.110 um), and runs from the keep-out's north side (y = 114.424 um) to the die's north edge. It is on the vertical layers M5 and M7 only, where the slice draws no wire, via, supply shape or fill. M6 is horizontal and gives a vertical corridor no tracks along its length, so it stays the slice's and stays obstructed in the abstract, and the chip changes layers over the keep-out, where M1 to M7 are open. A chip wire of minimum width centered on a track must keep the minimum spacing to the abstract's obstruction on either side. M5 (pitch 48 nm, offset 12 nm, width and spacing 24 nm) then has 40 usable tracks, from x = 92.172 to 94.044 um, and M7 (pitch 64 nm, offset 16 nm, width and spacing 32 nm) has 30, from x = 92.176 to 94.032 um. The north-edge pins start at x = 137 um, so none meets the corridor. The corridor crosses the standard-cell rows between metric SRAMs 0 and 1, whose cells and M1 to M4 wiring stay, and only the slice's vertical routes on M5 and M7 move aside.
+
+Both regions are routing blockages that the floorplan stage draws from the settings, at the position of the keep-out as the database gives it. The grid is built after them and treats them as obstructions, so no stack from the M8 rails down to the followpin rails lands in the corridor. The two straps that overlap the corridor, VDD at x 91.054 to 92.654 um and VSS at x 93.754 to 95.354 um, get none of their 120 and 119 rail stacks north of the keep-out (the grid stage reports each as obstructed), and the rows under the corridor are fed along their M2 rails from the straps of the same net 5.4 um to either side. The abstract is written from the same settings, not from what the router used. It opens M1 to M7 and the implant layers over the keep-out, with the fingers as pin shapes, opens M5 and M7 over the corridor, and keeps M6 over the corridor and M8 and M9 everywhere. The floorplan check holds the settings and the placed database in CI, and the final database and the abstract under ``make signoff``.
+
+The IR analysis and its source points are unchanged, and the monitor's current, which the slice does not know, is left out of it. Integration gives the drop at the fingers from the analysis and an estimate for a monitor of up to 1 mW.
+
+Hold at the SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow repairs hold on the SRAMs' inputs with 20 ps more margin than elsewhere, as a hold uncertainty on the SRAMs' clock pins during repair. In run r13 the repair at global route left every endpoint at 17.4 ps or more with estimated wires, and detailed routing took the write data of engine 0's metric SRAM to -0.36 ps at FF, a loss of 17.8 ps. The margin covers that loss, so the routed layout meets hold without the ECO stage's buffer swaps. The scan inputs keep their own margin of 30 ps for the reason given in the flow.
 
 The clock enters at the north edge at 0.59 W (x = 137.1 um on this die, 116 um of the plan's 197), just east of metric SRAM 1 and near the center of the register mass. The tree is built with M5 wire parasitics, and the SRAM clock pins hang on the register tree rather than on a separate macro tree. The registers at the ports must receive the clock within 30 ps of their mean arrival. Cells are RVT first, with LVT and SLVT only where timing needs them, and SLVT at most 32% of cells.

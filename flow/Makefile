@@ -54,12 +54,12 @@ $(BUILD)/1_synth.inputs: $(RTL) flow/synth.tcl flow/settings.tcl FORCE
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.inputs
 	$(call run,$(YOSYS) -c flow/synth.tcl,1_synth)
 
-$(BUILD)/2_floorplan.inputs: $(BUILD)/1_synth.v flow/floorplan.tcl constraints/func.sdc $(COMMON) FORCE
+$(BUILD)/2_floorplan.inputs: $(BUILD)/1_synth.v flow/floorplan.tcl flow/view_keepout.tcl constraints/func.sdc $(COMMON) FORCE
 	$(call stamp,$(BUILD)/2_floorplan.odb)
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.inputs
 	$(call run,$(OPENROAD) flow/floorplan.tcl,2_floorplan)
 
-$(BUILD)/3_pdn.inputs: $(BUILD)/2_floorplan.odb flow/pdn.tcl constraints/func.sdc $(COMMON) FORCE
+$(BUILD)/3_pdn.inputs: $(BUILD)/2_floorplan.odb flow/pdn.tcl flow/view_keepout.tcl constraints/func.sdc $(COMMON) FORCE
 	$(call stamp,$(BUILD)/3_pdn.odb)
 $(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.inputs
 	$(call run,$(OPENROAD) flow/pdn.tcl,3_pdn)
@@ -128,10 +128,13 @@ $(BUILD)/sdc.done: $(BUILD)/sdc.inputs
 	@cp $< $@.built
 sdc: $(BUILD)/sdc.done
 
-# PLACED=$(BUILD)/6_dpl.odb checks the detailed placement instead
+# PLACED=$(BUILD)/6_dpl.odb checks the detailed placement instead. With ABSTRACT, the block's LEF, PLACED is
+# taken as the routed database, whose wires, vias and fill in the monitor's regions are counted, and the
+# abstract is checked against it.
 PLACED ?= $(BUILD)/5_gpl.odb
-floorplan-check: $(PLACED)
-	FLOORPLAN_DB=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl
+ABSTRACT ?=
+floorplan-check: $(PLACED) $(ABSTRACT)
+	FLOORPLAN_DB=$(PLACED) $(if $(ABSTRACT),FLOORPLAN_ABSTRACT=$(ABSTRACT)) $(OPENROAD) scripts/check_floorplan.tcl
 
 # the check must reject the floorplan with a rotated sram
 floorplan-check-bad:
@@ -158,6 +161,41 @@ floorplan-check-bad-outline:
 	  > $(LOGS)/floorplan_check_bad_outline.log 2>&1; then cat $(LOGS)/floorplan_check_bad_outline.log; echo "the moved die passed"; exit 1; fi
 	@grep "FAIL\|FLOORPLAN CHECK" $(LOGS)/floorplan_check_bad_outline.log
 	@grep -q "^FAIL outline" $(LOGS)/floorplan_check_bad_outline.log
+
+# $(call floorplan_bad,description,abstract,items) runs the check on a description in $(CASES), with an
+# abstract there if one is named, and wants it to reach its verdict and fail on exactly the items given
+CASES = tests/cases/floorplan
+define floorplan_bad
+@mkdir -p $(LOGS)
+@if FLOORPLAN_DESCRIPTION=$(CASES)/$(1).tcl $(if $(2),FLOORPLAN_ABSTRACT=$(CASES)/$(2).lef) $(OPENROAD) scripts/check_floorplan.tcl \
+  > $(LOGS)/floorplan_check_$(1)$(if $(2),_$(2)).log 2>&1; then cat $(LOGS)/floorplan_check_$(1)$(if $(2),_$(2)).log; echo "$(1) $(2) passed"; exit 1; fi
+@grep "FAIL\|FLOORPLAN CHECK" $(LOGS)/floorplan_check_$(1)$(if $(2),_$(2)).log
+@grep -q "^FLOORPLAN CHECK FAIL" $(LOGS)/floorplan_check_$(1)$(if $(2),_$(2)).log || { echo "$(1) $(2) stopped before the verdict"; exit 1; }
+@count=0; for item in $(3); do count=$$((count + 1)); \
+  grep -q "^FAIL $$item " $(LOGS)/floorplan_check_$(1)$(if $(2),_$(2)).log || { echo "$$item did not fail"; exit 1; }; done; \
+  test "$$(grep -c '^FAIL' $(LOGS)/floorplan_check_$(1)$(if $(2),_$(2)).log)" -eq $$count || { echo "another item failed as well"; exit 1; }
+endef
+
+# the monitor access: the corridor, supply and fingers of the placed slice, then the routed regions and the abstract
+.PHONY: floorplan-check-bad-corridor floorplan-check-bad-corridor-supply floorplan-check-bad-finger-width \
+  floorplan-check-bad-finger-missing floorplan-check-bad-corridor-wire floorplan-check-bad-keepout-fill \
+  floorplan-check-bad-abstract floorplan-check-bad-abstract-uncut
+floorplan-check-bad-corridor:
+	$(call floorplan_bad,moved_corridor,,"corridor routing")
+floorplan-check-bad-corridor-supply:
+	$(call floorplan_bad,corridor_stack,,"corridor supply")
+floorplan-check-bad-finger-width:
+	$(call floorplan_bad,wide_finger,,"supply fingers")
+floorplan-check-bad-finger-missing:
+	$(call floorplan_bad,missing_finger,,"fingers as planned")
+floorplan-check-bad-corridor-wire:
+	$(call floorplan_bad,corridor_wire,placed_slice,"corridor signal wires" "corridor signal vias")
+floorplan-check-bad-keepout-fill:
+	$(call floorplan_bad,keepout_fill,placed_slice,"keep-out fill")
+floorplan-check-bad-abstract:
+	$(call floorplan_bad,placed_slice,closed_corridor,"abstract corridor")
+floorplan-check-bad-abstract-uncut:
+	$(call floorplan_bad,placed_slice,uncut_abstract,"abstract supply pins" "abstract keep-out" "abstract corridor")
 
 clean:
 	rm -rf $(BUILD)

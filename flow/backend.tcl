@@ -49,6 +49,34 @@ proc read_tree_constraints {} {
   set_input_delay {*}[at_mean_arrival clk] -min [expr {-$scan_in_hold_margin}] [get_ports {scan_in[*]}]
 }
 
+# The flow repairs hold on the SRAMs' inputs against a margin sram_hold_margin larger than the other
+# endpoints'. In run r13 the hold repair at global route left every endpoint at 17.4 ps or more with
+# estimated wires at both corners, and the routed wires took the write data of engine 0's metric SRAM
+# to -0.36 ps at FF, a loss of 17.8 ps after the repair; the write data of engine 2's metric SRAM ended
+# between +0.7 and +5 ps. 20 ps covers that loss with 2 ps to spare. The margin stands as a hold
+# uncertainty on the SRAMs' clock pins, which the timer applies to every check that the macro's clock
+# captures: write data, address and enables. A clock pin's uncertainty takes the place of the clock's,
+# so the clock's own hold uncertainty from the mode's SDC is added to it, and the pins get the clock's
+# back after the repair, so that the ECO and the stage reports judge the modes' budgets.
+set sram_hold_margin 20
+proc sdc_hold_uncertainty {} {
+  set channel [open constraints/func.sdc]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^set_clock_uncertainty -hold (\S+) \[all_clocks\]$} $text -> value]} {
+    error "constraints/func.sdc gives no hold uncertainty for all clocks"
+  }
+  return $value
+}
+proc repair_hold {} {
+  global sram_hold_margin hold_margin max_buffer_percent
+  set pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram_*" *] -filter "name == clk"]
+  if {[llength $pins] != 7} { error "expected the clock pins of seven SRAMs, found [llength $pins]" }
+  set_clock_uncertainty -hold [expr {[sdc_hold_uncertainty] + $sram_hold_margin}] $pins
+  with_port_buffers_free { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent }
+  unset_clock_uncertainty -hold $pins
+}
+
 proc backend_parasitics {} {
   global kit_dir clock_wire_layer signal_layers
   source $kit_dir/setRC.tcl

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/view_keepout.tcl
 
 foreach lef [kit_lefs $vt_flavors] { read_lef $lef }
 read_libraries
@@ -144,7 +145,13 @@ set keepout_x [expr {round(1000 * ([lindex $keepout_center 0] * $width - $keepou
 set keepout_y [expr {round(1000 * ([lindex $keepout_center 1] * $height - $keepout_size / 2)) / 1000.0}]
 set keepout [list $keepout_x $keepout_y [expr {$keepout_x + $keepout_size}] [expr {$keepout_y + $keepout_size}]]
 create_blockage -region $keepout
-foreach layer $keepout_layers { create_obstruction -region $keepout -layer $layer }
+# the routing blockages of the keep-out and of the monitor's corridor, at the positions that every later
+# stage and check queries from the placement blockage
+proc region_um {region} { lmap value $region { um $value } }
+set keepout_region [region_um [keepout_box $block]]
+foreach layer $keepout_layers { create_obstruction -region $keepout_region -layer $layer }
+set corridor_region [region_um [corridor_box $block]]
+foreach layer $corridor_layers { create_obstruction -region $corridor_region -layer $layer }
 
 # sram columns, from the keep-out outwards
 proc down {x} { global site_width; expr {$site_width * floor($x / $site_width + 1e-9)} }
@@ -167,6 +174,7 @@ if {$width - $sram_width - ($metric3_x + 2 * $sram_width) < $macro_clearance} { 
 set channel [open $reports/2_floorplan_size.txt w]
 puts $channel $derivation
 puts $channel [format "keep-out %.3f %.3f to %.3f %.3f" {*}$keepout]
+puts $channel [format "corridor %.3f %.3f to %.3f %.3f on %s" {*}$corridor_region [join $corridor_layers " "]]
 foreach {inst x y orientation} $placements {
   $inst setOrient $orientation
   $inst setLocation [dbu $x] [dbu $y]

@@ -19,7 +19,7 @@ global_route -start_incremental
 # extraction of run r09 read up to 8% more slew than this estimate on a dozen long nets
 with_port_buffers_free { repair_design -slew_margin 15 }
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent -repair_tns 100
-with_port_buffers_free { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent }
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_grt_incremental.congestion
 check_placement -verbose

@@ -10,7 +10,7 @@ estimate_parasitics -placement
 # setup binds at the slow corner and hold at the fast one, and both corners are loaded
 with_port_buffers_free { repair_design }
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent -repair_tns 100
-with_port_buffers_free { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent }
+repair_hold
 
 detailed_placement
 optimize_mirroring

@@ -53,7 +53,11 @@ set site asap7sc7p5t
 set macro_clearance 10.0
 set keepout_size 14.0
 set keepout_center {0.40 0.60}
-set keepout_layers {M1 M2 M3 M4}
+# the slice leaves the keep-out free on M1 to M7 but for its supply fingers, and the corridor free on
+# the vertical layers M5 and M7 from the keep-out's north side to the die's north edge
+set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+set corridor_width 2.0
+set corridor_layers {M5 M7}
 set clock_pin_fraction [expr {116.0 / 197.0}]
 set pin_layer_east_west M4
 set pin_layer_north M5
@@ -75,6 +79,17 @@ set strap_width 1.6
 # an sram's current runs along the M9 straps over it to the rows, so they stand twice as dense as the bumps need
 set strap_pitch 5.4
 set strap_offset 2.7
+# supply fingers for the monitor under each M9 strap that crosses the keep-out: M7 takes no shape wider
+# than 0.64 um and only the widths of its width table, of which 0.544 um is the widest; two of them with
+# the table's 0.072 um spacing fit under a 1.6 um strap
+set finger_layer M7
+set finger_width 0.544
+set finger_count 2
+set finger_space 0.072
+set finger_edge 0.1
+set finger_margin 1.0
+# M8 bars that join a strap to its fingers, with the rails' width
+set finger_bar_pitch 1.0
 
 # placement
 set path_groups {

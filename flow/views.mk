@@ -99,7 +99,7 @@ STA ?= sta -no_init -exit
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEWS_CHECK = $(BUILD)/views_check
 
-.PHONY: views-check views-check-bad
+.PHONY: views-check views-check-bad views-check-lef-bad
 # Every part runs, and the last line counts the failed ones. The model comparisons read the flat
 # figures of this run only, so the folder is emptied first and a failed flat session fails them too.
 VIEWS_PARTS = 8
@@ -139,6 +139,27 @@ views-check-bad:
 	@grep "^MISMATCH\|^views check" $(LOGS)/views_check_bad.log
 	@grep -q "^MISMATCH d rise setup" $(LOGS)/views_check_bad.log
 	@test "$$(grep -c '^MISMATCH' $(LOGS)/views_check_bad.log)" -eq 1 || { echo "a port besides d failed"; exit 1; }
+
+# The LEF part must pass an abstract of the grid stage's database and reject it with the corridor closed
+# on M7 and the last VSS finger dropped, on those two alone. Closing the corridor also changes the M7 area.
+# The placed database does not serve, because global placement still leaves cells over the keep-out,
+# which the writer refuses.
+LEF_CASE = $(LOGS)/views_check_lef_bad
+LEF_CASE_DB = $(BUILD)/3_pdn.odb
+views-check-lef-bad:
+	@rm -rf $(LEF_CASE) && mkdir -p $(LEF_CASE)
+	@BUILD=$(LEF_CASE) LEF_DB=$(LEF_CASE_DB) $(OPENROAD) flow/view_lef.tcl > $(LEF_CASE).log 2>&1 \
+	  || { tail -20 $(LEF_CASE).log; echo "no abstract of $(LEF_CASE_DB)"; exit 1; }
+	@PART=lef DESIGN=$(LEF_CASE_DB) LEF=$(LEF_CASE)/views/dsd_slice.lef.tmp OUT=$(LEF_CASE)/good \
+	  $(OPENROAD) scripts/views_check.tcl >> $(LEF_CASE).log 2>&1 || { grep "^LEF\|^Error" $(LEF_CASE).log; echo "the abstract failed"; exit 1; }
+	@tclsh tests/cases/views/closed_corridor.tcl $(LEF_CASE)/views/dsd_slice.lef.tmp $(LEF_CASE)/closed_corridor.lef
+	@if PART=lef DESIGN=$(LEF_CASE_DB) LEF=$(LEF_CASE)/closed_corridor.lef OUT=$(LEF_CASE)/bad \
+	  $(OPENROAD) scripts/views_check.tcl > $(LEF_CASE)_closed.log 2>&1; then echo "the closed corridor passed"; exit 1; fi
+	@grep "^LEF\|^Error" $(LEF_CASE)_closed.log
+	@grep -q "^LEF fault: M7 is obstructed over the corridor, " $(LEF_CASE)_closed.log
+	@grep -q "^LEF fault: M7 obstructs " $(LEF_CASE)_closed.log
+	@grep -q "^LEF fault: VSS pin shapes: .* missing ([0-9. ]*)$$" $(LEF_CASE)_closed.log
+	@test "$$(cat $(LEF_CASE)/bad/lef.txt)" = 3 || { echo "a fault besides the corridor and the finger"; exit 1; }
 
 # pin table of the integration notes, committed with its generator; RUN names the run that built the database
 .PHONY: pin-table

@@ -1,5 +1,6 @@
 # reads FLOORPLAN_DB, a placed database, or FLOORPLAN_DESCRIPTION, a floorplan written as a Tcl dict
 source flow/settings.tcl
+source flow/view_keepout.tcl
 
 set targets {
   die {232.774 179.040}
@@ -7,7 +8,17 @@ set targets {
   aspect 1.3
   keepout_size 14.0
   keepout_center {0.40 0.60}
-  keepout_layers {M1 M2 M3 M4}
+  keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+  corridor_width 2.0
+  corridor_layers {M5 M7}
+  finger_layer M7
+  finger_width 0.544
+  finger_width_table {0.032 0.16 0.288 0.416 0.544}
+  finger_length 1.0
+  finger_count 2
+  finger_space 0.072
+  finger_edge 0.1
+  finger_margin 1.0
   clearance 10.0
   signal_layers {M2 M7}
   supply_layers {M8 M9}
@@ -41,6 +52,137 @@ proc item {ok name figure} {
 proc near {a b {tolerance 0.0005}} { expr {abs($a - $b) <= $tolerance} }
 proc on_grid {value step} { expr {abs($value / $step - round($value / $step)) < 1e-4} }
 proc layer_index {layer} { lsearch $::layer_order $layer }
+proc in_table {value table} { expr {[lsearch -exact [lmap entry $table { near $value $entry }] 1] >= 0} }
+proc same_box {a b} { expr {[llength $a] == 4 && [near [lindex $a 0] [lindex $b 0]] && [near [lindex $a 1] [lindex $b 1]] && [near [lindex $a 2] [lindex $b 2]] && [near [lindex $a 3] [lindex $b 3]]} }
+
+# the monitor's regions in the database
+proc inside {box area} {
+  lassign $area x0 y0 x1 y1
+  expr {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1}
+}
+
+proc via_layers {via} { list [[$via getBottomLayer] getName] [[$via getTopLayer] getName] }
+
+proc master_metal {master} {
+  set layers {}
+  set boxes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] { lappend boxes {*}[$mpin getGeometry] }
+  }
+  foreach box $boxes {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} { dict set layers [$layer getName] 1 }
+  }
+  return [dict keys $layers]
+}
+
+# a shape counts once in each region it overlaps, on every layer it touches, with the first one kept as an example
+proc tally {kind layers x0 y0 x1 y1 name} {
+  upvar 1 areas areas tally tally
+  dict for {region area} $areas {
+    lassign $area ax0 ay0 ax1 ay1
+    if {$x1 <= $ax0 || $x0 >= $ax1 || $y1 <= $ay0 || $y0 >= $ay1} continue
+    foreach layer $layers {
+      set key [list $region $kind $layer]
+      if {[dict exists $tally $key]} {
+        lassign [dict get $tally $key] count example
+        dict set tally $key [list [incr count] $example]
+      } else {
+        dict set tally $key [list 1 [list $name {*}[lmap value [list $x0 $y0 $x1 $y1] { ord::dbu_to_microns $value }]]]
+      }
+    }
+  }
+}
+
+# Supply shapes within a drawn finger count as finger shapes. Fill wires count as fill and also as the
+# supply or signal shapes of their net, and a filler cell counts by its outline on each layer that its
+# master has metal on.
+proc describe_regions {block keepout fingers} {
+  set areas [list keepout $keepout corridor [corridor_box $block]]
+  lassign $keepout hx0 hy0 hx1 hy1
+  lassign [dict get $areas corridor] cx0 - cx1 hy1
+  set hx0 [expr {min($hx0, $cx0)}]
+  set hx1 [expr {max($hx1, $cx1)}]
+  set finger_boxes [lmap finger $fingers { lmap value [lrange $finger 1 4] { ord::microns_to_dbu $value } }]
+  set tally {}
+  set path [odb::dbWirePath]
+  set segment [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set supply [expr {[$net getSigType] in {POWER GROUND}}]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        if {$x1 <= $hx0 || $x0 >= $hx1 || $y1 <= $hy0 || $y0 >= $hy1} continue
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} { set via [$box getBlockVia] }
+          set layers [via_layers $via]
+        } else {
+          set layers [list [[$box getTechLayer] getName]]
+        }
+        if {$supply} {
+          set kind supply
+          foreach finger $finger_boxes {
+            lassign $finger fx0 fy0 fx1 fy1
+            if {$x0 >= $fx0 && $y0 >= $fy0 && $x1 <= $fx1 && $y1 <= $fy1} { set kind finger }
+          }
+        } else {
+          set kind [expr {[$box isVia] ? "via" : "wire"}]
+        }
+        tally $kind $layers $x0 $y0 $x1 $y1 $name
+        if {[$box getWireShapeType] in {FILLWIRE DRCFILL}} { tally fill $layers $x0 $y0 $x1 $y1 $name }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $segment]} {
+        set shape [$segment cget -shape]
+        lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+        if {$x1 <= $hx0 || $x0 >= $hx1 || $y1 <= $hy0 || $y0 >= $hy1} continue
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          set layers [via_layers $via]
+          set kind [expr {$supply ? "supply" : "via"}]
+        } else {
+          set layers [list [[$shape getTechLayer] getName]]
+          set kind [expr {$supply ? "supply" : "wire"}]
+        }
+        tally $kind $layers $x0 $y0 $x1 $y1 $name
+      }
+    }
+  }
+  set metal {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE_SPACER"} continue
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    if {$x1 <= $hx0 || $x0 >= $hx1 || $y1 <= $hy0 || $y0 >= $hy1} continue
+    if {![dict exists $metal [$master getName]]} { dict set metal [$master getName] [master_metal $master] }
+    tally fill [dict get $metal [$master getName]] $x0 $y0 $x1 $y1 [$inst getName]
+  }
+  foreach fill [$block getFills] {
+    set rect [$fill getRect]
+    tally fill [list [[$fill getTechLayer] getName]] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] fill
+  }
+
+  set regions {}
+  foreach region {keepout corridor} {
+    foreach kind {supply finger wire via fill} {
+      set found {}
+      foreach layer $::layer_order {
+        if {[dict exists $tally [list $region $kind $layer]]} { dict set found $layer [dict get $tally [list $region $kind $layer]] }
+      }
+      dict set regions $region $kind $found
+    }
+  }
+  return $regions
+}
 
 # description from the database
 proc describe_database {file} {
@@ -99,6 +241,11 @@ proc describe_database {file} {
   }
   dict set found pins $pins
 
+  # the monitor's supply fingers are the M7 stripes that lie wholly in the keep-out, and are judged apart
+  global finger_layer
+  set keepout [expr {[catch { keepout_box $block } box] ? {} : $box}]
+  set fingers {}
+  set straps {}
   set supply {}
   set supply_pins {}
   foreach net [$block getNets] {
@@ -107,6 +254,13 @@ proc describe_database {file} {
       foreach shape [$swire getWires] {
         if {[$shape isVia]} continue
         set layer [[$shape getTechLayer] getName]
+        if {[llength $keepout] && $layer eq "M9" && [overlaps $shape $keepout]} {
+          lappend straps [list [$net getName] {*}[box $shape]]
+        }
+        if {[llength $keepout] && $layer eq $finger_layer && [$shape getWireShapeType] eq "STRIPE" && [inside $shape $keepout]} {
+          lappend fingers [list [$net getName] {*}[box $shape]]
+          continue
+        }
         set long [expr {max([um [$shape getDX]], [um [$shape getDY]])}]
         dict lappend supply $layer [list [$shape getWireShapeType] $long]
       }
@@ -128,6 +282,12 @@ proc describe_database {file} {
     list $kinds $longest
   }]
   dict set found supply_pins [lsort -unique $supply_pins]
+  if {[llength $keepout]} {
+    dict set found fingers $fingers
+    dict set found straps $straps
+    dict set found monitor_fingers [lmap finger [monitor_fingers $block] { list [lindex $finger 0] {*}[lmap value [lrange $finger 1 4] { um $value }] }]
+    dict set found regions [describe_regions $block $keepout $fingers]
+  }
 
   set keepout_cells 0
   foreach blockage [$block getBlockages] {
@@ -267,6 +427,7 @@ if {[info exists ::env(FLOORPLAN_DB)]} {
 } else {
   error "set FLOORPLAN_DB or FLOORPLAN_DESCRIPTION"
 }
+if {[info exists ::env(FLOORPLAN_ABSTRACT)]} { puts "abstract $::env(FLOORPLAN_ABSTRACT)" }
 
 lassign [dict get $description die] die_x0 die_y0 width height
 lassign [dict get $description core] core_x0 core_y0 core_x1 core_y1
@@ -281,6 +442,13 @@ set settings_ok [expr {$utilization == [dict get $targets utilization] && $aspec
   && $scan_cell eq [dict get $targets scan_cell]}]
 item $settings_ok "flow settings" [format "utilization %.2f, aspect %.2f, keep-out %.1f um at %s on %s, clearance %.1f um, signals %s, clk at %.3f W, scan cell %s" \
   $utilization $aspect $keepout_size $keepout_center $keepout_layers $macro_clearance [join $signal_layers -] $clock_pin_fraction $scan_cell]
+set monitor_ok [expr {$corridor_width == [dict get $targets corridor_width] && $corridor_layers eq [dict get $targets corridor_layers]
+  && $finger_layer eq [dict get $targets finger_layer] && $finger_width == [dict get $targets finger_width]
+  && [in_table $finger_width [dict get $targets finger_width_table]] && $finger_count == [dict get $targets finger_count]
+  && $finger_space == [dict get $targets finger_space] && $finger_edge == [dict get $targets finger_edge]
+  && $finger_margin == [dict get $targets finger_margin]}]
+item $monitor_ok "monitor settings" [format "corridor %.1f um on %s, up to %d fingers of %.3f um on %s under each strap, %.3f um apart, %.1f um in from the keep-out's sides and %.1f um from its ends" \
+  $corridor_width [join $corridor_layers { and }] $finger_count $finger_width $finger_layer $finger_space $finger_edge $finger_margin]
 
 # utilization
 set macro_area 0.0
@@ -319,6 +487,7 @@ set hard [lsearch -all -inline -index 4 [dict get $description blockages] 0]
 if {[llength $hard] != 1} {
   item 0 "keep-out" "[llength $hard] hard placement blockages, expected one"
   set keepout {0 0 0 0}
+  set corridor {}
 } else {
   set keepout [lrange [lindex $hard 0] 0 3]
   lassign $keepout x0 y0 x1 y1
@@ -326,13 +495,25 @@ if {[llength $hard] != 1} {
     && [near [expr {($x0 + $x1) / 2}] $center_x 0.002] && [near [expr {($y0 + $y1) / 2}] $center_y 0.002]}] \
     "keep-out" [format "hard blockage %.3f x %.3f um centred at %.3f %.3f (target %.1f um at %.3f %.3f)" \
     [expr {$x1 - $x0}] [expr {$y1 - $y0}] [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $size $center_x $center_y]
-  set blocked {}
-  foreach obstruction [dict get $description obstructions] {
-    lassign $obstruction layer ox0 oy0 ox1 oy1
-    if {$ox0 <= $x0 + $epsilon && $oy0 <= $y0 + $epsilon && $ox1 >= $x1 - $epsilon && $oy1 >= $y1 - $epsilon} { lappend blocked $layer }
+  set corridor [list [expr {($x0 + $x1) / 2 - [dict get $targets corridor_width] / 2}] $y1 \
+    [expr {($x0 + $x1) / 2 + [dict get $targets corridor_width] / 2}] $height]
+  foreach {region area name} [list keepout $keepout keep-out corridor $corridor corridor] {
+    set blocked {}
+    set others {}
+    foreach obstruction [dict get $description obstructions] {
+      if {[same_box [lrange $obstruction 1 4] $area]} {
+        lappend blocked [lindex $obstruction 0]
+      } elseif {![same_box [lrange $obstruction 1 4] $keepout] && ![same_box [lrange $obstruction 1 4] $corridor]} {
+        lappend others [format "%s at %.3f %.3f to %.3f %.3f" {*}$obstruction]
+      }
+    }
+    set missing [lmap layer [dict get $targets ${region}_layers] { expr {$layer in $blocked ? [continue] : $layer} }]
+    set others [lmap other $others { expr {[lindex $other 0] in $missing ? $other : [continue]} }]
+    item [expr {![llength $missing]}] "$name routing" [expr {[llength $missing] ? \
+      [format "no obstruction on %s equal to the %s at %.3f %.3f to %.3f %.3f%s" [join $missing {, }] $name {*}$area \
+      [expr {[llength $others] ? ", but [join $others {, }]" : ""}]] : \
+      [format "obstructions on %s equal to the %s at %.3f %.3f to %.3f %.3f" [join [lsort -unique $blocked] {, }] $name {*}$area]}]
   }
-  set missing [lmap layer [dict get $targets keepout_layers] { expr {$layer in $blocked ? [continue] : $layer} }]
-  item [expr {![llength $missing]}] "keep-out routing" "blocked on [join [lsort -unique $blocked] {, }][expr {[llength $missing] ? ", open on [join $missing {, }]" : ""}]"
   set rows 0
   foreach row [dict get $description rows] {
     lassign $row rx0 ry0 rx1 ry1
@@ -488,6 +669,242 @@ dict for {layer shape} $supply {
 if {[dict get $description supply_pins] ne [lindex [dict get $targets supply_layers] end]} { lappend wrong "supply pins on [dict get $description supply_pins]" }
 item [expr {![llength $wrong]}] "supply layers" [expr {[llength $wrong] ? [join $wrong {; }] : \
   "rails on M1 and M2, mesh on [join [dict get $targets supply_layers] { and }], landings on [join [lmap layer [dict keys $supply] { expr {$layer in {M1 M2 M8 M9} ? [continue] : $layer} }] {, }], pins on [dict get $description supply_pins]"}]
+
+# monitor access
+proc need {args} {
+  if {![dict exists $::description {*}$args]} { error "the description holds no [join $args { }]" }
+  dict get $::description {*}$args
+}
+
+proc rounded {shapes} { lsort [lmap shape $shapes { list [lindex $shape 0] {*}[lmap value [lrange $shape 1 4] { format %.3f $value }] }] }
+
+proc shape_text {shape} { format "%s at %.3f %.3f to %.3f %.3f" {*}$shape }
+
+# entries of a region's kinds on the given layers, each {layer count example}
+proc region_hits {region kinds layers} {
+  set hits {}
+  foreach kind $kinds {
+    dict for {layer entry} [need regions $region $kind] {
+      if {$layer in $layers} { lappend hits [list $layer {*}$entry] }
+    }
+  }
+  return $hits
+}
+
+proc hits_text {hits} {
+  join [lmap hit [lrange $hits 0 4] { lassign $hit layer count example; format "%d on %s, first %s" $count $layer [shape_text $example] }] {; }
+}
+
+proc layer_list {layers} {
+  set indices [lsort -integer [lmap layer $layers { layer_index $layer }]]
+  set first [lindex $::layer_order [lindex $indices 0]]
+  set last [lindex $::layer_order [lindex $indices end]]
+  expr {[llength $indices] > 2 && [lindex $indices end] - [lindex $indices 0] == [llength $indices] - 1 ? "$first to $last" : [join $layers { and }]}
+}
+
+# with FLOORPLAN_ABSTRACT the database is the routed one and the abstract written from it is checked too
+set final [info exists ::env(FLOORPLAN_ABSTRACT)]
+set keepout_blocked [dict get $targets keepout_layers]
+set corridor_blocked [dict get $targets corridor_layers]
+set finger_layer_target [dict get $targets finger_layer]
+# a supply stack that reaches M5 or M7 also lands on M6, so supply is held off M5 to M7 in the corridor,
+# while signal wires may still cross it on M6
+set corridor_indices [lsort -integer [lmap layer $corridor_blocked { layer_index $layer }]]
+set corridor_supply_blocked [lrange $layer_order [lindex $corridor_indices 0] [lindex $corridor_indices end]]
+
+if {![llength $corridor]} {
+  item 0 "monitor access" "no keep-out to take the regions from"
+} else {
+  set fingers [need fingers]
+  set straps [need straps]
+  set table [dict get $targets finger_width_table]
+  set widest [dict get $targets finger_width]
+  set shortest [dict get $targets finger_length]
+  lassign $keepout kx0 ky0 kx1 ky1
+  set wrong {}
+  if {![llength $fingers]} { lappend wrong "no $finger_layer_target fingers in the keep-out" }
+  set widths {}
+  set lengths {}
+  foreach finger $fingers {
+    lassign $finger net x0 y0 x1 y1
+    set across [expr {min($x1 - $x0, $y1 - $y0)}]
+    set along [expr {max($x1 - $x0, $y1 - $y0)}]
+    dict set widths [format %.3f $across] 1
+    lappend lengths $along
+    set where [format "%s finger at x %.3f" $net $x0]
+    if {![in_table $across $table] || $across > $widest + $epsilon} { lappend wrong [format "%s is %.3f um wide" $where $across] }
+    if {$along < $shortest - $epsilon} { lappend wrong [format "%s is %.3f um long" $where $along] }
+    if {$x0 < $kx0 - $epsilon || $y0 < $ky0 - $epsilon || $x1 > $kx1 + $epsilon || $y1 > $ky1 + $epsilon} { lappend wrong "$where leaves the keep-out" }
+    set under 0
+    foreach strap $straps {
+      lassign $strap strap_net sx0 sy0 sx1 sy1
+      if {$strap_net eq $net && $sx0 <= $x0 + $epsilon && $sy0 <= $y0 + $epsilon && $sx1 >= $x1 - $epsilon && $sy1 >= $y1 - $epsilon} { set under 1 }
+    }
+    if {!$under} { lappend wrong "$where is under no M9 strap of $net" }
+  }
+  foreach strap $straps {
+    lassign $strap strap_net sx0 - sx1
+    set below [lmap finger $fingers { lassign $finger net x0 - x1; expr {$net eq $strap_net && $x0 >= $sx0 - $epsilon && $x1 <= $sx1 + $epsilon ? 1 : [continue]} }]
+    if {![llength $below]} { lappend wrong [format "the %s strap at x %.3f has no finger" $strap_net $sx0] }
+  }
+  item [expr {![llength $wrong]}] "supply fingers" [expr {[llength $wrong] ? [join [lrange $wrong 0 9] {; }] : \
+    [format "%d on %s, %s um wide (table %s, at most %.3f), %.3f um long, each under an M9 strap of its own net in the keep-out, %d straps landed" \
+    [llength $fingers] $finger_layer_target [join [dict keys $widths] {, }] [join $table { }] $widest [tcl::mathfunc::min {*}$lengths] [llength $straps]]}]
+
+  set drawn [rounded $fingers]
+  set planned [rounded [need monitor_fingers]]
+  set extra [lmap finger $drawn { expr {$finger in $planned ? [continue] : $finger} }]
+  set absent [lmap finger $planned { expr {$finger in $drawn ? [continue] : $finger} }]
+  item [expr {![llength $extra] && ![llength $absent]}] "fingers as planned" [expr {[llength $extra] || [llength $absent] ? \
+    [join [concat [lmap finger [lrange $extra 0 2] { format "drawn but not planned: %s" [shape_text $finger] }] \
+    [lmap finger [lrange $absent 0 2] { format "planned but not drawn: %s" [shape_text $finger] }]] {; }] : \
+    "the [llength $drawn] fingers drawn are those that the straps, the $finger_layer_target tracks and the settings give"}]
+
+  # supply in the regions
+  set hits [concat [region_hits keepout supply $keepout_blocked] \
+    [lmap hit [region_hits keepout finger $keepout_blocked] { expr {[lindex $hit 0] eq $finger_layer_target ? [continue] : $hit} }]]
+  set landed [lmap hit [region_hits keepout finger $finger_layer_target] { lindex $hit 1 }]
+  item [expr {![llength $hits]}] "keep-out supply" [expr {[llength $hits] ? [hits_text $hits] : \
+    [format "nothing on %s but the %d %s fingers and the %d cuts within them" [layer_list $keepout_blocked] [llength $fingers] $finger_layer_target \
+    [expr {[tcl::mathop::+ 0 {*}$landed] - [llength $fingers]}]]}]
+
+  set hits [region_hits corridor {supply finger} $corridor_supply_blocked]
+  set present [lmap {layer entry} [need regions corridor supply] { format "%s %d" $layer [lindex $entry 0] }]
+  item [expr {![llength $hits]}] "corridor supply" [expr {[llength $hits] ? [hits_text $hits] : \
+    "nothing on [layer_list $corridor_supply_blocked], shapes by layer [join $present {, }]"}]
+
+  # routed database
+  if {$final} {
+    foreach {region name blocked} [list keepout keep-out $keepout_blocked corridor corridor $corridor_blocked] {
+      foreach {kind label} {wire "signal wires" via "signal vias" fill fill} {
+        set hits [region_hits $region $kind $blocked]
+        set present [lmap {layer entry} [need regions $region $kind] { expr {$layer in $blocked ? [continue] : "$layer [lindex $entry 0]"} }]
+        item [expr {![llength $hits]}] "$name $label" [expr {[llength $hits] ? [hits_text $hits] : \
+          "none on [layer_list $blocked][expr {[llength $present] ? ", by layer elsewhere [join $present {, }]" : ""}]"}]
+      }
+    }
+  }
+}
+
+# abstract
+# The obstructions must leave each region open on its layers and cover the rest of the outline on every
+# metal layer, and the fingers must be the only M7 shapes of the supply pins.
+proc read_abstract {file} {
+  global design
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set found 0
+  set section ""
+  set pins {}
+  set obstructions {}
+  foreach line $lines {
+    set text [string trim $line]
+    if {$section eq ""} {
+      if {$text eq "MACRO $design"} { set section macro; set found 1 }
+      continue
+    }
+    if {$section eq "macro"} {
+      if {[regexp {^PIN (\S+)$} $text -> pin]} { set section pin; set layer "" }
+      if {$text eq "OBS"} { set section obstruction; set layer "" }
+      if {$text eq "END $design"} break
+      continue
+    }
+    if {($section eq "pin" && $text eq "END $pin") || ($section eq "obstruction" && $text eq "END")} { set section macro; continue }
+    if {[regexp {^LAYER (\S+)} $text -> layer]} continue
+    if {[regexp {^(POLYGON|VIA)\M} $text]} { error "$file holds a shape that is no rectangle: $text" }
+    if {![string match "RECT*" $text]} continue
+    if {![regexp {^RECT\s+(?:MASK\s+\d+\s+)?(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s*;$} $text -> ax ay bx by]} {
+      error "$file holds an unreadable rectangle: $text"
+    }
+    set rect [list [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}]]
+    if {$section eq "pin"} {
+      dict lappend pins $pin [list $layer {*}$rect]
+    } else {
+      dict lappend obstructions $layer $rect
+    }
+  }
+  return [list found $found pins $pins obstructions $obstructions]
+}
+
+# area of a box covered by the union of rectangles, by strips between their x edges
+proc covered {rects area} {
+  lassign $area ax0 ay0 ax1 ay1
+  set clipped {}
+  foreach rect $rects {
+    lassign $rect x0 y0 x1 y1
+    set x0 [expr {max($x0, $ax0)}]
+    set y0 [expr {max($y0, $ay0)}]
+    set x1 [expr {min($x1, $ax1)}]
+    set y1 [expr {min($y1, $ay1)}]
+    if {$x0 < $x1 && $y0 < $y1} { lappend clipped [list $x0 $y0 $x1 $y1] }
+  }
+  set edges [lsort -real -unique [concat {*}[lmap rect $clipped { list [lindex $rect 0] [lindex $rect 2] }]]]
+  set total 0.0
+  foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+    set spans [lsort -real -index 0 [lmap rect $clipped { expr {[lindex $rect 0] <= $left && [lindex $rect 2] >= $right ? [list [lindex $rect 1] [lindex $rect 3]] : [continue]} }]]
+    set top $ay0
+    foreach span $spans {
+      lassign $span low high
+      if {$high > $top} {
+        set total [expr {$total + ($high - max($low, $top)) * ($right - $left)}]
+        set top $high
+      }
+    }
+  }
+  return $total
+}
+proc box_area {area} { lassign $area x0 y0 x1 y1; expr {($x1 - $x0) * ($y1 - $y0)} }
+
+if {$final && [llength $corridor]} {
+  set file $::env(FLOORPLAN_ABSTRACT)
+  set metals [lsearch -all -inline -regexp $layer_order {^M[0-9]+$}]
+  if {![file isfile $file]} {
+    item 0 "abstract" "no file at '$file'"
+  } elseif {![dict get [set abstract [read_abstract $file]] found]} {
+    item 0 "abstract" "$file holds no MACRO $design"
+  } else {
+    set pins [dict get $abstract pins]
+    set obstructions [dict get $abstract obstructions]
+
+    set wrong {}
+    foreach net {VDD VSS} {
+      if {![dict exists $pins $net]} { lappend wrong "no PIN $net"; continue }
+      set shapes [lmap shape [dict get $pins $net] { expr {[lindex $shape 0] eq $finger_layer_target ? [list $net {*}[lrange $shape 1 4]] : [continue]} }]
+      set wanted [rounded [lmap finger $fingers { expr {[lindex $finger 0] eq $net ? $finger : [continue]} }]]
+      set shapes [rounded $shapes]
+      foreach shape $shapes { if {$shape ni $wanted} { lappend wrong "$net has [shape_text $shape], which is no finger" } }
+      foreach finger $wanted { if {$finger ni $shapes} { lappend wrong [format "%s has no pin shape on its finger at %.3f %.3f to %.3f %.3f" {*}$finger] } }
+    }
+    item [expr {![llength $wrong]}] "abstract supply pins" [expr {[llength $wrong] ? [join [lrange $wrong 0 9] {; }] : \
+      "the $finger_layer_target shapes of VDD and VSS are exactly the [llength $fingers] fingers of the database"}]
+
+    foreach {area name blocked} [list $keepout keep-out $keepout_blocked $corridor corridor $corridor_blocked] {
+      set wrong {}
+      foreach layer $metals {
+        set rects [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}]
+        set part [covered $rects $area]
+        if {$layer in $blocked && $part > $epsilon} { lappend wrong [format "%s obstructs %.3f um2 of it" $layer $part] }
+        if {$layer ni $blocked && $part < [box_area $area] - $epsilon} { lappend wrong [format "%s leaves %.3f um2 of it open" $layer [expr {[box_area $area] - $part}]] }
+      }
+      item [expr {![llength $wrong]}] "abstract $name" [expr {[llength $wrong] ? [join $wrong {; }] : \
+        "open on [layer_list $blocked], obstructed on [join [lmap layer $metals { expr {$layer in $blocked ? [continue] : $layer} }] {, }]"}]
+    }
+
+    set wrong {}
+    set outline [list $die_x0 $die_y0 $width $height]
+    foreach layer $metals {
+      if {![dict exists $obstructions $layer]} { lappend wrong "no obstruction on $layer"; continue }
+      set opened {}
+      if {$layer in $keepout_blocked} { lappend opened $keepout }
+      if {$layer in $corridor_blocked} { lappend opened $corridor }
+      set part [covered [concat [dict get $obstructions $layer] $opened] $outline]
+      if {$part < [box_area $outline] - $epsilon} { lappend wrong [format "%s leaves %.3f um2 open outside the regions" $layer [expr {[box_area $outline] - $part}]] }
+    }
+    item [expr {![llength $wrong]}] "abstract obstructions" [expr {[llength $wrong] ? [join $wrong {; }] : \
+      "[join $metals {, }] obstruct the whole outline outside the regions that they open"}]
+  }
+}
 
 # scan chains
 # timing repair may give a scan flop another threshold voltage, which leaves it the same flop

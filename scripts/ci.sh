@@ -23,7 +23,10 @@ step latency make latency
 step four-state make fourstate
 step flow-to-placement make flow-ci
 step floorplan-check make floorplan-check
-step bad-inputs make -f flow/Makefile floorplan-check-bad floorplan-check-bad-chains floorplan-check-bad-outline views-check-bad
+step bad-inputs make -f flow/Makefile floorplan-check-bad floorplan-check-bad-chains floorplan-check-bad-outline \
+  floorplan-check-bad-corridor floorplan-check-bad-corridor-supply floorplan-check-bad-finger-width floorplan-check-bad-finger-missing \
+  floorplan-check-bad-corridor-wire floorplan-check-bad-keepout-fill floorplan-check-bad-abstract floorplan-check-bad-abstract-uncut \
+  views-check-bad views-check-lef-bad
 step own-checks-bad make own-checks-bad
 step ir-sources make ir-sources-check
 step early-signoff signoff_step build/ci/early.log make early

@@ -20,7 +20,7 @@ step signoff signoff_run
 step scan make scan
 step latency make latency
 step four-state make fourstate
-step floorplan make floorplan-check PLACED=build/flow/10_final.odb
+step floorplan make floorplan-check PLACED=build/flow/10_final.odb ABSTRACT=build/flow/views/dsd_slice.lef
 step clock-tree make clock-tree
 step port-skew make port-skew
 step port-skew-shift env SDC=constraints/shift.sdc make port-skew

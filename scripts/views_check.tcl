@@ -1,11 +1,62 @@
 source scripts/session.tcl
 
-# flat timing at the ports of the final database, and the LEF view against its pins
+# flat timing at the ports of the final database, and the LEF view against its pins and the monitor's regions
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : $slow_corner}]
 set out $::env(OUT)
 file mkdir $out
-open_design $corner
+
+# PART=lef reads back the LEF alone, without libraries, parasitics or constraints, so that an abstract
+# written from an earlier stage's database can be checked
+set part [expr {[info exists ::env(PART)] ? $::env(PART) : "all"}]
+if {$part ni {all lef}} { error "PART is all or lef, not $part" }
+if {$part eq "lef" && ![info exists ::env(LEF)]} { error "set LEF to the abstract for the LEF part" }
+open_design [expr {$part eq "lef" ? "" : $corner}]
 set block [ord::get_db_block]
+
+# area of the union of boxes {x0 y0 x1 y1}, within a region if one is given
+proc union_area {boxes {region {}}} {
+  set clipped {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {[llength $region]} {
+      lassign $region rx0 ry0 rx1 ry1
+      set x0 [expr {max($x0, $rx0)}]
+      set y0 [expr {max($y0, $ry0)}]
+      set x1 [expr {min($x1, $rx1)}]
+      set y1 [expr {min($y1, $ry1)}]
+    }
+    if {$x0 < $x1 && $y0 < $y1} { lappend clipped [list $x0 $y0 $x1 $y1] }
+  }
+  set xs [lsort -integer -unique [concat {*}[lmap box $clipped { list [lindex $box 0] [lindex $box 2] }]]]
+  set ys [lsort -integer -unique [concat {*}[lmap box $clipped { list [lindex $box 1] [lindex $box 3] }]]]
+  set area 0.0
+  foreach xa [lrange $xs 0 end-1] xb [lrange $xs 1 end] {
+    foreach ya [lrange $ys 0 end-1] yb [lrange $ys 1 end] {
+      foreach box $clipped {
+        lassign $box x0 y0 x1 y1
+        if {$x0 <= $xa && $x1 >= $xb && $y0 <= $ya && $y1 >= $yb} {
+          set area [expr {$area + double($xb - $xa) * ($yb - $ya)}]
+          break
+        }
+      }
+    }
+  }
+  return $area
+}
+
+proc box_area {box} {
+  lassign $box x0 y0 x1 y1
+  expr {double($x1 - $x0) * ($y1 - $y0)}
+}
+
+proc coverage {boxes region} {
+  set area [union_area $boxes $region]
+  if {$area == 0} { return open }
+  if {abs($area - [box_area $region]) < 1} { return obstructed }
+  return "partly open"
+}
+
+proc box_text {box} { join [lmap value $box { format %.3f [um $value] }] " " }
 
 # LEF
 # the abstract must have the die's size and every port of the block, on the same layer and rectangle
@@ -46,42 +97,125 @@ if {[info exists ::env(LEF)]} {
   if {[llength [$master getMTerms]] != [llength [$block getBTerms]]} {
     lappend lef_faults "[llength [$master getMTerms]] pins in the LEF, [llength [$block getBTerms]] in the block"
   }
-  set obstructions [lsort -unique [lmap box [$master getObstructions] { [$box getTechLayer] getName }]]
 
-  # the keep-out open on every layer that the block leaves free there, and closed on the others
+  # obstructions and supply shapes of the abstract
+  set tech [ord::get_db_tech]
+  set obstructed {}
+  foreach box [$master getObstructions] {
+    if {[$box isVia]} continue
+    dict lappend obstructed [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set supply {}
+  set top 0
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box isVia]} continue
+        set layer [$box getTechLayer]
+        if {[$layer getType] eq "ROUTING"} { set top [expr {max($top, [$layer getRoutingLevel])}] }
+        if {[$mterm getSigType] in {POWER GROUND} && [$layer getName] eq $finger_layer} {
+          lappend supply [list [$mterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+
+  # layers judged
+  # Every routing layer up to the highest pin layer belongs to the block and must be obstructed outside the
+  # regions that the settings open. Implants and cut layers are judged by their area alone.
+  set judged {}
+  set others {}
+  foreach layer [$tech getLayers] {
+    set name [$layer getName]
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top} {
+      lappend judged $name
+    } elseif {[dict exists $obstructed $name]} {
+      lappend others $name
+    }
+  }
+  set listed [concat $judged $others]
+  set obstruction_layers [dict keys $obstructed]
+  foreach layer $judged {
+    if {![dict exists $obstructed $layer]} { dict set obstructed $layer {} }
+  }
+
+  # regions from the database, judgement from the settings
   source flow/view_keepout.tcl
   set keepout [keepout_box $block]
-  lassign $keepout x0 y0 x1 y1
-  set used [layers_over $block $keepout]
-  set outline [expr {double([$die dx]) * [$die dy]}]
-  set hole [expr {double($x1 - $x0) * ($y1 - $y0)}]
-  set square [expr {double([[ord::get_db_tech] getDbUnitsPerMicron]) ** 2}]
-  foreach layer $obstructions {
-    set boxes [lmap box [$master getObstructions] { expr {[[$box getTechLayer] getName] eq $layer ? $box : [continue]} }]
-    set area [tcl::mathop::+ {*}[lmap box $boxes { expr {double([$box getDX]) * [$box getDY]} }]]
-    set covered [llength [lmap box $boxes { expr {[$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 && [$box yMax] >= $y1 ? 1 : [continue]} }]]
-    set touched [llength [lmap box $boxes { expr {[overlaps $box $keepout] ? 1 : [continue]} }]]
-    if {$layer in $used} {
-      if {!$covered} { lappend lef_faults "$layer carries the block's wires over the keep-out but is open there" }
-      set wanted $outline
-    } else {
-      if {$touched} { lappend lef_faults "$layer is obstructed over the keep-out, which the block leaves free on it" }
-      set wanted [expr {$outline - $hole}]
+  set corridor [corridor_box $block]
+  set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set square [expr {double([$tech getDbUnitsPerMicron]) ** 2}]
+  foreach region {keepout corridor} label {keep-out corridor} {
+    set states {}
+    foreach layer $listed {
+      set state [coverage [dict get $obstructed $layer] [set $region]]
+      dict lappend states $state $layer
+      if {$layer ni $judged} continue
+      set open [expr {$layer in $corridor_layers || ($region eq "keepout" && $layer in $keepout_layers)}]
+      set seen [expr {$state eq "partly open" && $open ? "partly obstructed" : $state}]
+      if {$open && $state ne "open"} {
+        lappend lef_faults "$layer is $seen over the $label, which the settings open"
+      } elseif {!$open && $state ne "obstructed"} {
+        lappend lef_faults "$layer is $seen over the $label, which the block keeps"
+      }
     }
+    set listing [lmap state {open obstructed "partly open"} {
+      expr {[dict exists $states $state] ? "$state on [join [dict get $states $state] { }]" : [continue]}
+    }]
+    lassign [set $region] x0 y0 x1 y1
+    puts "LEF: $label [format %.3f [um $x0]] [format %.3f [um $y0]] to [format %.3f [um $x1]] [format %.3f [um $y1]], [join $listing {, }]"
+  }
+
+  # obstructed area per layer
+  foreach layer $listed {
+    set wanted [box_area $outline]
+    set type [[$tech findLayer $layer] getType]
+    if {$layer in $corridor_layers} {
+      set wanted [expr {$wanted - [box_area $keepout] - [box_area $corridor]}]
+    } elseif {$layer in $keepout_layers || $type ni {ROUTING CUT}} {
+      set wanted [expr {$wanted - [box_area $keepout]}]
+    }
+    set area [union_area [dict get $obstructed $layer]]
     if {abs($area - $wanted) > 1} { lappend lef_faults "$layer obstructs [format %.1f [expr {$area / $square}]] um2, expected [format %.1f [expr {$wanted / $square}]] um2" }
   }
-  foreach layer $keepout_layers {
-    if {$layer in $used} { lappend lef_faults "the block's wires cross the keep-out on $layer" }
+
+  # supply fingers
+  # the abstract's supply shapes on the finger layer must be the fingers that the grid stage drew under
+  # the straps of this database, and no obstruction may cover one
+  set fingers [lmap finger [monitor_fingers $block] { lrange $finger 0 4 }]
+  foreach net [lsort -unique [concat [lmap shape $supply { lindex $shape 0 }] [lmap finger $fingers { lindex $finger 0 }]]] {
+    set found [lsort [lmap shape $supply { expr {[lindex $shape 0] eq $net ? [lrange $shape 1 4] : [continue]} }]]
+    set wanted [lsort [lmap finger $fingers { expr {[lindex $finger 0] eq $net ? [lrange $finger 1 4] : [continue]} }]]
+    set inside [lsort -integer -index 0 [lmap box $found { expr {[union_area [list $box] $keepout] > 0 ? $box : [continue]} }]]
+    set widths [lsort -unique [lmap box $inside { format %.3f [um [expr {[lindex $box 2] - [lindex $box 0]}]] }]]
+    set spans [lsort -unique [lmap box $inside { format "%.3f to %.3f" [um [lindex $box 1]] [um [lindex $box 3]] }]]
+    set columns [lmap box $inside { format "%.3f-%.3f" [um [lindex $box 0]] [um [lindex $box 2]] }]
+    set listing [llength $inside]
+    if {[llength $inside]} { append listing ", [join $widths { }] um wide, y [join $spans {, }], x [join $columns { }]" }
+    puts "LEF: $net pin shapes on $finger_layer in the keep-out: $listing"
+    if {$found ne $wanted} {
+      set missing [lmap box $wanted { expr {$box in $found ? [continue] : "([box_text $box])"} }]
+      set extra [lmap box $found { expr {$box in $wanted ? [continue] : "([box_text $box])"} }]
+      set detail [list "[llength $found] on $finger_layer, [llength $wanted] fingers in the database"]
+      if {[llength $missing]} { lappend detail "missing [join $missing { }]" }
+      if {[llength $extra]} { lappend detail "extra [join $extra { }]" }
+      lappend lef_faults "$net pin shapes: [join $detail {, }]"
+    }
   }
-  set free [lmap layer $obstructions { expr {$layer in $used ? [continue] : $layer} }]
-  puts "LEF keep-out [um $x0] [um $y0] to [um $x1] [um $y1]: free on [join $free { }], crossed by the block on [join $used { }]"
+  foreach finger $fingers {
+    if {[union_area [dict get $obstructed $finger_layer] [lrange $finger 1 4]] > 0} {
+      lappend lef_faults "an obstruction on $finger_layer covers the [lindex $finger 0] finger ([box_text [lrange $finger 1 4]])"
+    }
+  }
+
   puts [format "LEF: %s, %.3f x %.3f um, %d pins with %d signal shapes, obstructions on %s" \
-    [$master getName] [um [$master getWidth]] [um [$master getHeight]] [llength [$master getMTerms]] $shapes [join $obstructions " "]]
+    [$master getName] [um [$master getWidth]] [um [$master getHeight]] [llength [$master getMTerms]] $shapes [join $obstruction_layers " "]]
   foreach fault $lef_faults { puts "LEF fault: $fault" }
   set lef_file [open $out/lef.txt w]
   puts $lef_file [llength $lef_faults]
   close $lef_file
 }
+if {$part eq "lef"} { exit [expr {[llength $lef_faults] > 0}] }
 
 # constraints at zero port delays
 # The timing model is made without driving cells and derates and counts every port from its clock pin,
@@ -116,6 +250,7 @@ foreach {name text} [list flat $flat model $model] {
 }
 
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  if {![file exists $::env(SPEF)]} { error "$::env(SPEF) does not exist" }
   read_spef $::env(SPEF)
   puts "parasitics from $::env(SPEF)"
 } else {

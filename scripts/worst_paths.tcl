@@ -23,10 +23,14 @@ proc registers_of {pattern {clock ""}} {
   lsearch -all -inline -glob [lmap cell $found { get_full_name $cell }] $pattern
 }
 set flops [all_registers -cells]
+set srams [get_cells -filter "ref_name =~ fakeram_*" *]
 set groups [list \
   "recursion loop" [list -from [get_cells {g_engine*u_forward.metric* g_engine*u_backward.metric*}] \
                          -to [get_cells {g_engine*u_forward.metric* g_engine*u_backward.metric*}]] \
   "sram read capture" [list -from [get_cells *u_macro]] \
+  "sram write data" [list -to [get_pins -of_objects $srams -filter "name =~ wd_in*"]] \
+  "sram address" [list -to [get_pins -of_objects $srams -filter "name =~ addr_in*"]] \
+  "boundary capture" [list -to [get_cells [registers_of g_engine*boundary_raw*]]] \
   "prior adders" [list -from $flops -to [get_cells [registers_of u_prior.*]]] \
   "llr adders" [list -from $flops -to [get_cells [registers_of g_engine*u_llr_lane.*]]] \
   "input ports" [list -from [lsearch -all -inline -not -regexp [get_ports -quiet *] {^(clk|clk_reg)$}]] \
