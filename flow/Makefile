@@ -33,10 +33,11 @@ final: $(BUILD)/10_final.odb
 ci: gpl sdc floorplan-check
 
 # $(1).built keeps the hashes that its output was made from; when they equal the current ones the stamp
-# takes the output's date, and otherwise a newer one, so dates alone never decide
+# takes the output's date, and otherwise a newer one, so dates alone never decide. The build folder is
+# written as BUILD, so that the same build reached by another path rebuilds nothing.
 define stamp
 @mkdir -p $(LOGS)
-@{ sha256sum $(filter-out FORCE,$^); echo "RTL $(RTL)"; } > $@.new
+@{ sha256sum $(filter-out FORCE,$^) | sed 's|  $(BUILD)/|  BUILD/|'; echo "RTL $(RTL)"; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 @if [ -e $(1) ] && cmp -s $@ $(1).built; then touch -r $(1) $@; else touch $@; fi
 endef
@@ -116,6 +117,16 @@ $(BUILD)/10_final.inputs: $(BUILD)/10_eco.odb flow/final.tcl flow/layout_image.p
 $(BUILD)/10_final.odb: $(BUILD)/10_final.inputs
 	$(call run,$(OPENROAD) flow/final.tcl,10_final)
 $(BUILD)/10_final.def: $(BUILD)/10_final.odb ;
+
+# a picture of the monitor's keep-out and the foot of its corridor on M5 to M9, from the final DEF
+KEEPOUT_BOX ?= 82 96 104 126
+.PHONY: keepout-image
+# it reads the DEF as it lies and never builds it, so it can look at another tree's build
+keepout-image:
+	@test -e $(BUILD)/10_final.def || { echo "no $(BUILD)/10_final.def"; exit 1; }
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/keepout_image.py -rd def_file=$(BUILD)/10_final.def \
+	  -rd image=$(BUILD)/reports/10_final_keepout.png -rd box='$(KEEPOUT_BOX)' \
+	  -rd lefs='$(KIT_LEFS)'
 
 # both modes, read strictly on the scan netlist
 $(BUILD)/sdc.inputs: $(BUILD)/4_scan.odb flow/check_sdc.tcl constraints/func.sdc constraints/shift.sdc $(COMMON) FORCE
