@@ -34,10 +34,11 @@ ci: gpl sdc floorplan-check
 
 # $(1).built keeps the hashes that its output was made from; when they equal the current ones the stamp
 # takes the output's date, and otherwise a newer one, so dates alone never decide. The build folder is
-# written as BUILD, so that the same build reached by another path rebuilds nothing.
+# written as BUILD, so that the same build reached by another path rebuilds nothing (make drops a
+# leading ./ from the prerequisites, so that spelling is taken off too).
 define stamp
 @mkdir -p $(LOGS)
-@{ sha256sum $(filter-out FORCE,$^) | sed 's|  $(BUILD)/|  BUILD/|'; echo "RTL $(RTL)"; } > $@.new
+@{ sha256sum $(filter-out FORCE,$^) | sed -e 's|  $(BUILD)/|  BUILD/|' -e 's|  $(patsubst ./%,%,$(BUILD))/|  BUILD/|'; echo "RTL $(RTL)"; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 @if [ -e $(1) ] && cmp -s $@ $(1).built; then touch -r $(1) $@; else touch $@; fi
 endef
