@@ -3,7 +3,7 @@ Integration notes
 
 ``dsd_slice`` is delivered as a flat hard macro of 232.774 x 179.040 um in ASAP7, clocked at 800 MHz, and the DSP places 60 of them. Each slice takes metric words from carrier recovery on its west edge, trades LLRs with the LDPC decoder on its east edge, and is controlled through a register port and tested through eight scan chains on its north edge. What the slice does at its ports and registers is specified in Interface. These notes give what the chip needs to place, supply, clock, constrain and test the macro.
 
-Each table and figure names its run. Run r14 (commit 885c9dd, routed layout of run r13 at commit fdb7eca) is the run whose sign-off ended SIGNOFF PASS; figures still of run r10 (commit 4f88ee9) say so. Run r15, release 1.0 at the same commit from a clean checkout, gave the same figures.
+Each table and figure names its run. Run r16 (commit aafc8a8, the monitor access) is the run of this version, whose sign-off ended SIGNOFF PASS; figures still of run r10 (commit 4f88ee9) say so. Release 1.0 (commit 885c9dd) has the figures of run r15 (runs/r15_release_1_0.rst).
 
 Outline and placement
 ---------------------
@@ -12,32 +12,106 @@ The macro's origin is its lower left corner and its outline is the die, 232.774 
 
 The slice is characterized and analysed for IR drop in orientation R0. MY and the other orientations are legal for the layout, because every shape lies inside the outline, but MY swaps the metric and LDPC edges and puts the VDD bump columns where the IR analysis had VSS (section Supplies). Any orientation other than R0 therefore needs the IR analysis to be run again with the chip's bump positions, and the pin table below is given for R0.
 
-The LEF abstract obstructs M1 to M9 and the implant layers over the whole outline except the monitor's keep-out, so the chip routes no wire across the slice. Signals of the slice use M2 to M7, and its supplies use M8 and M9.
+The LEF abstract obstructs M1 to M9 and the implant layers over the whole outline except the monitor's keep-out and its corridor (section Keep-out of the thermal and process monitor), so the chip routes no wire across the slice other than the monitor's. Signals of the slice use M2 to M7, and its supplies use M8 and M9, with M7 fingers in the keep-out.
 
 Keep-out of the thermal and process monitor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The chip's thermal and process monitor sits in a 14 x 14 um keep-out inside the slice, centered at 40% of the width from the west edge and 60% of the height up. The keep-out is set by ``keepout_size``, ``keepout_center`` and ``keepout_layers`` in the flow's settings.
+The chip's thermal and process monitor sits in a 14 x 14 um keep-out inside the slice, centered at 40% of the width from the west edge and 60% of the height up. The chip supplies it from supply fingers of the slice inside the keep-out and brings its signals out through a corridor on M5 and M7 to the slice's north edge. The keep-out and the corridor are set by ``keepout_size``, ``keepout_center``, ``keepout_layers``, ``corridor_width`` and ``corridor_layers`` in the flow's settings, and the fingers by the ``finger_*`` settings. The specification derives both (section Monitor access).
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - value (run r14)
-   * - area
+     - value (run r16)
+   * - keep-out
      - x 86.110 to 100.110 um, y 100.424 to 114.424 um
    * - cells
      - none (hard placement blockage, and the rows are cut at its edges)
-   * - M1 to M4
-     - blocked, so the slice's followpin rails stop at its edges
-   * - M5 to M7
-     - free for the slice's signal routing (signal wires on M5 and M6 cross it, none on M7)
+   * - M1 to M7
+     - free of the slice except ten M7 supply fingers, and open in the abstract
    * - M8 and M9
-     - the slice's supply grid (one VDD rail on M8 and three straps of each net on M9 cross it)
+     - the slice's supply (three straps of each net on M9, the M8 bars that join them to the fingers, and the end of one M8 rail along the north side), obstructed in the abstract
+   * - corridor
+     - x 92.110 to 94.110 um, from the keep-out's north side (y = 114.424 um) to the north edge, on M5 and M7
+   * - corridor tracks
+     - 40 on M5 (x = 92.172 to 94.044 um) and 30 on M7 (x = 92.176 to 94.032 um) for a minimum-width wire spaced from the obstruction on both sides
+   * - other layers over the corridor
+     - M1 to M4, M6, M8 and M9 stay the slice's and stay obstructed
 
-The LEF abstract leaves the keep-out open on every layer that the slice does not use there, and keeps it obstructed on every layer that the slice's wires or supply straps cross. ``flow/view_lef.tcl`` finds those layers on the final database when it writes the abstract, so the opening follows the routing of each run. In run r14 the keep-out is open on M1 to M4, M7 and the six implant layers, and obstructed on M5, M6, M8 and M9. The chip can therefore place the monitor's cells and its wiring on M1 to M4 inside the keep-out.
+The abstract is written from these settings and not from the routing of a run. It obstructs every layer over the outline, opens M1 to M7 and the implant layers over the keep-out, and opens M5 and M7 over the corridor. The floorplan check (``make floorplan-check``) holds the blockages and the supply in both regions on the placed database in CI, and under ``make signoff`` it also counts signal wires, vias, supply shapes and fill in both regions on the final database and compares the abstract with it. ``make -f flow/Makefile views-check`` lists from the abstract alone which layers are open over each region and which pin shapes lie in the keep-out.
 
-Note that the opening is enclosed. Every layer that is open over the keep-out is obstructed over the rest of the outline, and M5 and M6 are obstructed over the whole keep-out, so the abstract gives the chip no route from the monitor to the slice's edge and no via from the M9 straps down to it. The monitor's signal and supply connections need a channel that the slice's routing leaves free, which the flow does not yet provide.
+The fingers are the second port of the ``VDD`` and ``VSS`` pins in the abstract. Each M9 strap that crosses the keep-out lands on them through M8 bars every 1 um, with V8 cuts to the strap and V7 cuts to the fingers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - M7 fingers, x (um)
+     - y (um)
+     - width
+   * - ``VDD``
+     - 86.272 to 86.816, 91.072 to 91.616, 91.712 to 92.256, 96.512 to 97.056, 97.152 to 97.696
+     - 101.440 to 113.408
+     - 0.544 um
+   * - ``VSS``
+     - 88.384 to 88.928, 89.024 to 89.568, 93.760 to 94.304, 94.400 to 94.944, 99.200 to 99.744
+     - 101.440 to 113.408
+     - 0.544 um
+
+The chip connects the monitor as follows:
+
+- Supply. The monitor's grid lies on M1 to M6 inside the keep-out, and the chip's stacks from M7 to that grid land on the fingers. Every finger of a net is tied to its net's straps in the slice, so the monitor can use any of them.
+- Signals. A monitor line leaves the keep-out on M5 or M7 inside x = 92.110 to 94.110 um and runs north in the corridor to the north edge, where the chip's routing continues it outside the slice. Inside the keep-out it can change layers between M1 and M7. The fingers end 1.016 um from the keep-out's north side and 1.016 um from its south side, so a line on M7 above x = 93.760 um, where a VSS finger lies under the corridor, jogs on M6 in that band. Shields beside an analog line fit in the corridor's tracks.
+- Nothing else of the monitor may cross the slice. M6, M8 and M9 over the corridor, and every layer outside the two regions, belong to the slice.
+
+Supply drop at the fingers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The monitor's supply starts at the slice's drop at the fingers, and its own current adds to that drop. The IR analysis of run r16 (section Supplies) leaves the monitor's current out, because the slice does not know it. Its voltage map holds the supply pins of the cells and no node of the fingers. The fingers carry none of the slice's current, so each sits at the voltage of its strap, which lies between the bumps and the pins of the cells that the strap feeds. The least drop of the cell pins within 2 um of the keep-out beside a finger therefore bounds the drop at that finger from above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - finger, x (um)
+     - drop of the cell pins beside it
+   * - ``VDD``
+     - 86.272 to 86.816
+     - 0.94 to 2.49 mV
+   * - ``VDD``
+     - 91.072 to 91.616
+     - 0.70 to 2.42 mV
+   * - ``VDD``
+     - 91.712 to 92.256
+     - 0.67 to 2.13 mV
+   * - ``VDD``
+     - 96.512 to 97.056
+     - 0.43 to 1.17 mV
+   * - ``VDD``
+     - 97.152 to 97.696
+     - 0.42 to 1.03 mV
+   * - ``VSS``
+     - 88.384 to 88.928
+     - 0.53 to 2.63 mV
+   * - ``VSS``
+     - 89.024 to 89.568
+     - 0.54 to 2.83 mV
+   * - ``VSS``
+     - 93.760 to 94.304
+     - 0.60 to 2.96 mV
+   * - ``VSS``
+     - 94.400 to 94.944
+     - 0.60 to 2.75 mV
+   * - ``VSS``
+     - 99.200 to 99.744
+     - 0.63 to 2.47 mV
+
+The drop at the fingers is therefore at most 0.4 to 0.9 mV on ``VDD`` and 0.5 to 0.6 mV on ``VSS``, against 14.0 mV and 12.9 mV at the worst cells of the slice. The ``VDD`` strap at x 96.454 to 98.054 um lies under a bump of the analysis's grid over the keep-out, so its two fingers are the best fed. The nearest ``VSS`` bumps are 15 to 25 um from the keep-out, to its south-west and north-west.
+
+The monitor's own current adds to that drop. The following is an estimate by hand, not an analysis. A monitor of 1 mW draws 1.43 mA at the typical 0.7 V. Its ``VDD`` current reaches the bump through a finger, its bars and cuts and the strap above, about 0.4 ohm when it enters a finger at one point, which adds about 0.6 mV. Its ``VSS`` current runs along the three ``VSS`` straps over the keep-out, 1.6 um wide at 0.401 ohm per square, north and south to the rows under the nearest bumps and then along their M8 rails to the bumps' straps, about 1 ohm in all, which adds about 1.5 mV. With the slice's own drop the monitor's supply therefore starts within about 1.5 mV of ``VDD`` and about 2 mV of ``VSS`` at 1 mW, and proportionally at less.
+
+The chip must keep the monitor's own stack and grid within what its budget leaves above the drop at the fingers with the monitor's share added, because the drops add from the bump to the monitor's cells.
 
 Macros
 ~~~~~~
@@ -114,13 +188,13 @@ The IR analysis feeds each net at the chip's bumps. It models a bump grid of 50 
    * - source points
      - 480
      - 480
-   * - static drop, run r14, sustained workload at TT
+   * - static drop, run r16, sustained workload at TT
      - 2.00% (14.0 mV)
      - 1.85% (12.9 mV)
 
-The analysis counts the standard cells at the power of the sustained workload (66.4 mW in all, run r14). The specification's 1.6 mW for each 256x128 SRAM and 0.9 mW for the 256x64 SRAM are added to the power of each SRAM's typical view, which brings them to 3.9 mW and 3.2 mW (26.6 mW for the seven).
+The analysis counts the standard cells at the power of the sustained workload (66.5 mW in all, run r16). The specification's 1.6 mW for each 256x128 SRAM and 0.9 mW for the 256x64 SRAM are added to the power of each SRAM's typical view, which brings them to 3.9 mW and 3.2 mW (26.6 mW for the seven).
 
-Static drops of the levels add up from the bump to the cell. The slice's limit is 3% of the supply on each net. If the chip allots 5% in total from its bumps to the cells, the slice takes 60% of it and leaves 2% (14 mV at the typical 0.7 V) for the chip's grid, package and bumps above the M9 straps. At the drop measured in run r14 the slice uses 40% of such a budget. The chip's own grid must be analysed with its drop added to the slice's limit, not to the measured figure, because the slice's figure will move with the closure run.
+Static drops of the levels add up from the bump to the cell. The slice's limit is 3% of the supply on each net. If the chip allots 5% in total from its bumps to the cells, the slice takes 60% of it and leaves 2% (14 mV at the typical 0.7 V) for the chip's grid, package and bumps above the M9 straps. At the drop measured in run r16 the slice uses 40% of such a budget. The chip's own grid must be analysed with its drop added to the slice's limit, not to the measured figure, because the slice's figure will move with the closure run.
 
 Clocks
 ------
@@ -132,7 +206,7 @@ The port budgets count from the mean clock arrival at the slice's registers (sec
 .. list-table::
    :header-rows: 1
 
-   * - figure (run r14 unless named, extracted)
+   * - figure (run r16 unless named, extracted)
      - SS
      - TT
      - FF
@@ -154,18 +228,18 @@ The registers at the ports arrive within 30 ps of their clock's mean arrival, as
 .. list-table::
    :header-rows: 1
 
-   * - check (run r14, extracted)
+   * - check (run r16, extracted)
      - port registers
      - largest offset from the mean
    * - ``make port-skew``, func, SS
-     - 792 (``clk`` mean 425.7 ps, ``clk_reg`` mean 70.0 ps)
-     - 22.4 ps
+     - 792 (``clk`` mean 425.8 ps, ``clk_reg`` mean 69.8 ps)
+     - 25.7 ps
    * - ``make port-skew SDC=constraints/shift.sdc``, shift, SS
      - 792 (means as in func)
-     - 22.4 ps
+     - 25.7 ps
    * - sign-off clocks check, both modes, every corner
      - as above
-     - 23.2 ps
+     - 27.6 ps (FF)
 
 Resets
 ------
@@ -245,7 +319,7 @@ Every flop of the slice is an ``SDFHx1`` in one of eight chains, stitched by pla
 .. list-table::
    :header-rows: 1
 
-   * - chains (run r14)
+   * - chains (run r16)
      - flops
      - lockup latches
    * - 0 to 6
@@ -275,7 +349,7 @@ The views are written from the final database by ``make -f flow/Makefile final v
      - the SRAMs are empty cells, since the kit's SRAMs have no layout
    * - abstract
      - ``dsd_slice.lef``
-     - pins, and obstructions on every layer over the outline, open over the keep-out where the slice leaves a layer free
+     - pins, the supply fingers as VDD and VSS pin shapes, and obstructions on every layer over the outline, open on M1 to M7 and the implants over the keep-out and on M5 and M7 over the corridor
    * - timing models
      - ``dsd_slice_SS.lib``, ``dsd_slice_TT.lib``, ``dsd_slice_FF.lib``
      - one OpenROAD session per corner with that corner's libraries alone, the functional mode, extracted parasitics
@@ -298,23 +372,23 @@ Three inputs are left out of the comparison, and the check prints each with its 
 .. list-table::
    :header-rows: 1
 
-   * - read-back (run r14, inside ``make signoff``)
+   * - read-back (run r16, inside ``make signoff``)
      - tool
      - result
    * - LEF against the database
      - OpenROAD
-     - 232.774 x 179.040 um, 302 signal pins on the layers and rectangles of the database, VDD and VSS on M9, the keep-out open on M1 to M4, M7 and the implant layers and closed on M5, M6, M8 and M9
+     - 232.774 x 179.040 um, 302 signal pins on the layers and rectangles of the database, VDD and VSS on M9 and on their M7 fingers, the keep-out open on M1 to M7 and the implant layers, the corridor open on M5 and M7
    * - timing models against the flat database
      - OpenSTA
-     - every port in all three models (304 ports, none missing or extra). At SS, 948 port figures, the largest difference 4.80 ps (``post_ready``, falling clock to output), within the 5 ps tolerance
+     - every port in all three models (304 ports, none missing or extra). At SS, 948 port figures, the largest difference 4.70 ps (``post_ready``, falling clock to output), within the 5 ps tolerance
    * - netlist, SPEF and SDC per mode
      - OpenSTA
-     - every endpoint constrained in both modes. At SS func gives setup +14.5 ps and hold +41.7 ps, and shift +674.2 ps and +41.7 ps, the figures of the sign-off run in each mode
+     - every endpoint constrained in both modes. At SS func gives setup +25.8 ps and hold +44.4 ps, and shift +677.1 ps and +44.4 ps, the figures of the sign-off run in each mode
    * - GDS against the LEF outline
      - KLayout
      - one top cell of the LEF outline, 200 cells, the two SRAM masters empty, 42 layers with shapes
 
-In run r10 the model was 5.0 to 13.8 ps optimistic on five ``scan_out`` ports, whose buffers stood at each chain's last flop and drove up to 35 fF of wire to the pin. The scan stitching now puts a buffer that no repair may touch at each ``scan_in``, ``scan_out`` and ``scan_en`` pin, so the long nets lie inside the slice, where the model times them exactly, and in run r14 every port agrees within 4.8 ps.
+In run r10 the model was 5.0 to 13.8 ps optimistic on five ``scan_out`` ports, whose buffers stood at each chain's last flop and drove up to 35 fF of wire to the pin. The scan stitching now puts a buffer that no repair may touch at each ``scan_in``, ``scan_out`` and ``scan_en`` pin, so the long nets lie inside the slice, where the model times them exactly, and in run r16 every port agrees within 4.7 ps.
 
 The shift SDC holds ``scan_en`` at 1 on the SE pins of the scan flops and not on the port. The kit's ICG has a falling clock arc whose condition is (ENA) + (!ENA * SE) beside its unconditioned arc. Once case analysis makes that condition true, OpenSTA drops the unconditioned arc, and the gate passes no rising edge. With ``scan_en`` itself held at 1, every register behind a clock gate is left without a clock (20,520 unconstrained SI and D pins on run r10), and the mean arrival of the port budgets is taken over the free registers alone. The written SDC therefore times ``scan_en`` at the clock gates' test enables against the mean ``clk`` arrival, as the flow's repair does, and the chip's shift timing must do the same or use a library view of the ICG without that condition. Read back this way, the shift mode gives the slack of the sign-off run.
 
@@ -324,6 +398,7 @@ Known limits
 - The SRAMs are the kit's ``fakeram`` macros, which have a typical view only. That view stands in at every corner, with a 10% derate, so every figure that involves an SRAM is an estimate, and the GDS holds the SRAMs as empty cells.
 - LVS traces metal and vias to the cells' pins. The kit has no device extraction, so the devices themselves are not compared.
 - The DRC deck of the sign-off run judged 87 of the die's 432 windows, as it draws them, and markers of the 17 rules that stock blocks also break are not judged.
-- ``signoff/pending`` is empty. Release 1.0 (commit 885c9dd) was signed off by run r15, a clean-checkout ``make signoff`` and ``signoff run --release`` (runs/r15_release_1_0.rst).
-- Hold at FF is +2.1 ps on an SRAM's write data in runs r14 and r15, after the ECO stage swapped five buffers for delay cells; the flow keeps no margin for the hold that detailed routing takes from those pins.
+- ``signoff/pending`` is empty. Release 1.0 (commit 885c9dd) was signed off by run r15, a clean-checkout ``make signoff`` and ``signoff run --release`` (runs/r15_release_1_0.rst). The monitor access of this version passed sign-off in run r16, whose build was disturbed during the run, so release 1.1 is not yet made (runs/r16_monitor_access.rst).
+- Hold at FF is +8.9 ps on ``met_data[13]`` in run r16, with no delay cell from the ECO stage. The SRAMs' write data stand at +25.2 ps before the ECO, since the flow repairs their hold with 20 ps of extra margin.
+- The worst slew is 316.2 ps at SS against 320 ps on a branch of the ``scan_en`` tree (runs/r16_monitor_access.rst, section Worst slew).
 - The cell count is about 85,000 logic cells against the 52,000 of the statement of work (specification, section Function).

@@ -132,6 +132,15 @@ One row per run that decided something. Slack is at SS with ideal clocks until t
      - 0
      - 0 router violations; no judged deck marker
      - 13,177
+   * - r16 monitor access from a clean checkout, build disturbed
+     - aafc8a8
+     - GDS and views; whole sign-off run (SIGNOFF PASS) and --release
+     - +25.8
+     - 0.0
+     - +8.9
+     - 0
+     - 0 router violations; no judged deck marker
+     - 13,209
 
 Records of the runs that changed the design:
 
@@ -150,3 +159,4 @@ Records of the runs that changed the design:
 - r13: closure run from a clean checkout with the ECO's Vt swaps that keep the wires; one hold miss of 0.36 ps at FF
 - r14: r13 resumed at the ECO stage with the hold swaps; SIGNOFF PASS
 - r15: release 1.0, make signoff from a clean checkout of 885c9dd and the --release run
+- r16: monitor access, make signoff from a clean checkout of aafc8a8, stopped at its floorplan step after a make run from another tree re-ran stages in its build; not release 1.1
