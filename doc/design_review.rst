@@ -120,7 +120,7 @@ The slice architecture was reviewed against the statement of work before any des
      - serious
      - Each strap lands on M7 fingers of 0.544 um on M7 tracks, two under a whole strap and one under each strap that crosses the keep-out only in part, and the fingers are the abstract's pin shapes.
      - the sign-off run's drc and routing checks on the final database, with the deck windows over the keep-out named in the run record
-     - run r16 (commit aafc8a8): routing and drc pass, and the floorplan check finds ten 0.544 um fingers. The sign-off deck's report does not say which of its 87 windows were drawn, so the flow's deck was run on a clip of the final GDS over the keep-out and corridor (not ended when this table was written)
+     - run r16 (commit aafc8a8): routing and drc pass, and the floorplan check finds ten 0.544 um fingers. The sign-off deck's report does not say which of its 87 windows were drawn, so the flow's deck was run on a clip of the final GDS over the keep-out and corridor (no marker of a judged rule inside the keep-out or the corridor)
    * - MR2
      - The corridor was to free M6 as well. Slice wires kept on M6 under an abstract that opens M6 let a chip jog on M6 short a monitor line, and blocking M6 over the 64.6 um of the corridor takes about 1,000 horizontal tracks across x = 93 um. A horizontal layer gives a vertical corridor no tracks along its length.
      - serious
