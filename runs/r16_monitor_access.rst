@@ -28,7 +28,7 @@ views-check passed 8 of 8 parts and listed from the abstract alone::
    LEF: VDD pin shapes on M7 in the keep-out: 5, 0.544 um wide, y 101.440 to 113.408, x 86.272-86.816 91.072-91.616 91.712-92.256 96.512-97.056 97.152-97.696
    LEF: VSS pin shapes on M7 in the keep-out: 5, 0.544 um wide, y 101.440 to 113.408, x 88.384-88.928 89.024-89.568 93.760-94.304 94.400-94.944 99.200-99.744
 
-The grid stage reported the 120 VDD and 119 VSS rail stacks of the two straps over the corridor as obstructed, north of the keep-out. The sign-off run's routing, grid, LVS and IR checks passed, and its deck passed on the 87 of 432 windows that it drew. Which windows those were is not in a form this record could read, so the flow's KLayout deck was also run on a clip of the final GDS over the keep-out and the corridor (x 80 to 107 um, y 96 um to the north edge): it ran in 21 minutes and put no marker of a judged rule inside the keep-out or the corridor. Inside them it marked only rules that stock blocks also break: M8.S.6 and M8.S.8 on the M8 rails and bars (279), and M1.S.2, M1.S.6 and V1.S.4 of the cells under the corridor (29). Its markers of judged rules all lie outside both regions, on the clip's edges, where the clip cuts cells and wires, or in the coordinates of a cell near its origin. The router's own check (``drt::check_drc``) over the keep-out of a trial build at global route, with the fingers in place, found no marker.
+The grid stage reported the 120 VDD and 119 VSS rail stacks of the two straps over the corridor as obstructed, north of the keep-out. The sign-off run's routing, grid, LVS and IR checks passed, and its deck passed on the 87 of 432 windows that it drew. Which windows those were is not in a form this record could read, so the flow's KLayout deck was also run on a clip of the final GDS over the keep-out and the corridor (x 80 to 107 um, y 96 um to the north edge): it ran in 21 minutes and put no marker of a judged rule inside the keep-out or the corridor. Inside them it marked only rules that stock blocks also break: M8.S.6 and M8.S.8 on the M8 rails and bars (514), and M1.S.2, M1.S.6 and V1.S.4 of the cells under the corridor (29). Its markers of judged rules all lie outside both regions, on the clip's edges, where the clip cuts cells and wires, or in the coordinates of a cell near its origin. The router's own check (``drt::check_drc``) over the keep-out of a trial build at global route, with the fingers in place, found no marker.
 
 The picture shows the keep-out and the foot of the corridor on M5 to M9 in the final DEF (``make -f flow/Makefile keepout-image``): the ten fingers with their bars under the six straps, and no signal wire in either region.
 
