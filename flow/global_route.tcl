@@ -8,6 +8,61 @@ backend_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
 
+# The scan_en tree is static in both modes, so no timing repair speeds its branches up, and the 15%
+# slew margin of the repair below is all that keeps them from the limit. In run r16 the branch of 42
+# loads that place14886 drives stood at 259.9 ps at SS with the global-route estimate and ended at
+# 316.2 ps against 320 ps at sign-off, a rise of 22%. Every net of the tree is repaired again with a
+# margin of 25%, so that a branch at its bound of 240 ps that rises by as much ends near 292 ps.
+set static_slew_margin 25
+proc port_tree_nets {port} {
+  set block [ord::get_db_block]
+  set nets {}
+  set queue [list [[$block findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal]} { lappend queue [$out getNet] }
+      }
+    }
+  }
+  return $nets
+}
+proc tree_slews {nets} {
+  set result {}
+  foreach net $nets {
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins [odb_name [$iterm getInst]]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    lappend result [odb_name $net] $worst
+  }
+  return $result
+}
+proc report_tree_slews {title nets} {
+  set slews [tree_slews $nets]
+  set sorted [lsort -real -decreasing -stride 2 -index 1 $slews]
+  puts "$title: [llength $nets] nets, worst [join [lmap {n s} [lrange $sorted 0 11] {format "%s %.1f" $n $s}] {, }]"
+}
+proc repair_static_slew {} {
+  global scan_enable_port static_slew_margin
+  set nets [port_tree_nets $scan_enable_port]
+  report_tree_slews "$scan_enable_port tree before" $nets
+  with_port_buffers_free {
+    foreach net $nets {
+      rsz::repair_net_cmd [sta::find_net [odb_name $net]] 0 $static_slew_margin 0
+    }
+  }
+  set nets [port_tree_nets $scan_enable_port]
+  report_tree_slews "$scan_enable_port tree after" $nets
+}
+
 # no -allow_congestion, so any overflow stops the stage
 global_route -congestion_report_file $reports/9_grt.congestion -verbose
 estimate_parasitics -global_routing
@@ -18,6 +73,7 @@ report_worst_slack -min
 global_route -start_incremental
 # extraction of run r09 read up to 8% more slew than this estimate on a dozen long nets
 with_port_buffers_free { repair_design -slew_margin 15 }
+repair_static_slew
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent -repair_tns 100
 repair_hold
 detailed_placement
