@@ -25,6 +25,11 @@ gated-share:
 slvt-share:
 	DESIGN=$(FINAL_DB) $(OPENROAD) scripts/slvt_share.tcl
 
+# report of the scan_en tree's load slews on the final database; it judges nothing
+.PHONY: tree-slews
+tree-slews:
+	DESIGN=$(FINAL_DB) SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/tree_slews.tcl
+
 # signoff's power check once per workload, each its own run, so that make -j runs them side by side;
 # it reports an open item, and no figures, until the final database exists
 power-runs: $(addprefix power-run-,$(WORKLOADS))
