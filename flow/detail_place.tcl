@@ -8,6 +8,43 @@ source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
+# Every port's buffer is moved beside its pin before the repair, so that the wire between them is short
+# and the long nets lie inside the slice, where the timing models time them exactly. Global placement
+# is free to put a port buffer anywhere between its pin and its logic: in run r17 it put 79 of the 288
+# port nets over 10 um, post_ready's buffer stood 89 um from its pin, and the slow timing model read
+# that port 5.5 ps optimistic against the flat netlist. The scan ports' buffers are moved as well.
+proc port_buffers_to_pins {} {
+  global port_buffer
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set master [[ord::get_db] findMaster [lindex $port_buffer 0]]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set moved 0
+  set before 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getMaster] ne $master || ![$inst isDoNotTouch]} continue
+      lassign [$inst getLocation] x y
+      set before [expr {max($before, abs($x - $px) + abs($y - $py))}]
+      set x [expr {min(max($px - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+      set y [expr {min(max($py - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  set kept [llength [lmap inst [$block getInsts] { expr {[$inst getMaster] eq $master && [$inst isDoNotTouch] ? $inst : [continue]} }]]
+  if {$moved != $kept} { error "$moved port buffers moved, $kept kept as port buffers" }
+  puts [format "port buffers: %d moved to their pins, the farthest had stood %.1f um away" $moved [um $before]]
+}
+port_buffers_to_pins
+
 # repair runs in a session of its own, because the resizer crashed (SIGSEGV in repair_design) in the
 # session that placed by timing and stitched the chains
 estimate_parasitics -placement
