@@ -141,6 +141,15 @@ One row per run that decided something. Slack is at SS with ideal clocks until t
      - 0
      - 0 router violations; no judged deck marker
      - 13,209
+   * - r17 release attempt with the scan_en slew margin
+     - d07b580
+     - GDS and views; whole sign-off run (SIGNOFF PASS) and --release; views-check failed
+     - +16.1
+     - 0.0
+     - +8.9
+     - 0
+     - 0 router violations; no judged deck marker
+     - 13,211
 
 Records of the runs that changed the design:
 
@@ -160,3 +169,4 @@ Records of the runs that changed the design:
 - r14: r13 resumed at the ECO stage with the hold swaps; SIGNOFF PASS
 - r15: release 1.0, make signoff from a clean checkout of 885c9dd and the --release run
 - r16: monitor access, make signoff from a clean checkout of aafc8a8, stopped at its floorplan step after a make run from another tree re-ran stages in its build; not release 1.1
+- r17: make signoff from a clean checkout of d07b580, undisturbed; SIGNOFF PASS and --release PASS, views-check failed on post_ready's model figure; not release 1.1
