@@ -30,6 +30,12 @@ slvt-share:
 tree-slews:
 	DESIGN=$(FINAL_DB) SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/tree_slews.tcl
 
+# report of the drop beside the monitor's fingers from the sign-off run's voltage maps; it judges nothing
+IR_MAPS ?= build/signoff/dsd_slice/ir
+.PHONY: finger-drop
+finger-drop:
+	DESIGN=$(FINAL_DB) IR=$(IR_MAPS) $(OPENROAD) scripts/finger_drop.tcl
+
 # signoff's power check once per workload, each its own run, so that make -j runs them side by side;
 # it reports an open item, and no figures, until the final database exists
 power-runs: $(addprefix power-run-,$(WORKLOADS))
