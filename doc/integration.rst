@@ -398,7 +398,7 @@ Known limits
 - The SRAMs are the kit's ``fakeram`` macros, which have a typical view only. That view stands in at every corner, with a 10% derate, so every figure that involves an SRAM is an estimate, and the GDS holds the SRAMs as empty cells.
 - LVS traces metal and vias to the cells' pins. The kit has no device extraction, so the devices themselves are not compared.
 - The DRC deck of the sign-off run judged 87 of the die's 432 windows, as it draws them, and markers of the 17 rules that stock blocks also break are not judged.
-- ``signoff/pending`` is empty. Release 1.0 (commit 885c9dd) was signed off by run r15, a clean-checkout ``make signoff`` and ``signoff run --release`` (runs/r15_release_1_0.rst). The monitor access of this version passed sign-off in run r16, whose build was disturbed during the run, so release 1.1 is not yet made (runs/r16_monitor_access.rst).
+- ``signoff/pending`` is empty. Release 1.0 (commit 885c9dd) was signed off by run r15, a clean-checkout ``make signoff`` and ``signoff run --release`` (runs/r15_release_1_0.rst). The monitor access of this version passed sign-off in run r16, whose build was disturbed during the run, and in run r17, whose views-check failed on ``post_ready``; run r18 failed sign-off on the slew of one net. Release 1.1 is not yet made (runs/r16_monitor_access.rst, runs/r17_release_attempt.rst, runs/r18_release_attempt.rst).
 - Hold at FF is +8.9 ps on ``met_data[13]`` in run r16, with no delay cell from the ECO stage. The SRAMs' write data stand at +25.2 ps before the ECO, since the flow repairs their hold with 20 ps of extra margin.
-- The worst slew is 316.2 ps at SS against 320 ps on a branch of the ``scan_en`` tree (runs/r16_monitor_access.rst, section Worst slew).
+- The worst slew is 316.2 ps at SS against 320 ps on a branch of the ``scan_en`` tree in run r16 (runs/r16_monitor_access.rst, section Worst slew). Since commit d07b580 the flow repairs that tree with a 25% margin (233.9 ps at worst in run r17), and since commit 2a459ca every port buffer stands beside its pin (the slow model within 0.19 ps of the flat netlist in run r18).
 - The cell count is about 85,000 logic cells against the 52,000 of the statement of work (specification, section Function).

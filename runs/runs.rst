@@ -150,6 +150,15 @@ One row per run that decided something. Slack is at SS with ideal clocks until t
      - 0
      - 0 router violations; no judged deck marker
      - 13,211
+   * - r18 release attempt with the port buffers at their pins
+     - 2a459ca
+     - GDS and views; whole sign-off run (SIGNOFF FAIL, slew at SS on one net)
+     - +10.1
+     - 0.0
+     - +3.3
+     - 0
+     - 0 router violations; no judged deck marker
+     - 13,211
 
 Records of the runs that changed the design:
 
@@ -170,3 +179,4 @@ Records of the runs that changed the design:
 - r15: release 1.0, make signoff from a clean checkout of 885c9dd and the --release run
 - r16: monitor access, make signoff from a clean checkout of aafc8a8, stopped at its floorplan step after a make run from another tree re-ran stages in its build; not release 1.1
 - r17: make signoff from a clean checkout of d07b580, undisturbed; SIGNOFF PASS and --release PASS, views-check failed on post_ready's model figure; not release 1.1
+- r18: make signoff from a clean checkout of 2a459ca, undisturbed; views-check passed, SIGNOFF FAIL on the slew of g_engine[2].lane_gamma[2] (336.5 ps against 320 ps at SS); not release 1.1

@@ -8,7 +8,7 @@ The picture is the final database of run r16 (commit aafc8a8), before fill. The 
 
 **Release 1.0 is commit 885c9dd, signed off.** Run r15 is `make signoff` as one command on a clean checkout of that commit with an empty build folder, and `signoff run signoff/dsd_slice.toml --release` on the same build; both ended SIGNOFF PASS (runs/r15_release_1_0.rst). Release 1.0 builds from its own commit: `git worktree add ../dsd-1.0 885c9dd`, link `build/` in that folder to an empty folder, and run `make signoff` there. Its abstract gives the chip no access to the monitor.
 
-**Release 1.1, the monitor access, is not made yet.** Commit aafc8a8 gives the monitor its supply fingers and corridor and repairs the SRAMs' hold with a margin. Run r16 built it with `make signoff` from a clean checkout and its sign-off run ended SIGNOFF PASS with 29 checks passed, the lock among them, and `signoff run --release` on the same build ended SIGNOFF PASS with 30. A make run from the working tree re-ran stages inside that build while the sign-off run was going on, so `make signoff` was stopped at its floorplan step and the remaining steps ran one by one (runs/r16_monitor_access.rst). Release 1.1 needs a `make signoff` that runs undisturbed from one clean checkout. Run r17 was that run for commit d07b580, which adds a tighter slew margin on the `scan_en` tree: SIGNOFF PASS (29) and `--release` PASS (30), but the project's views-check failed, the slow timing model reading `post_ready` 5.51 ps optimistic against the flat netlist (tolerance 5 ps), because that port's buffer stood 89 um from its pin (runs/r17_release_attempt.rst). Commit 2a459ca moves every port buffer beside its pin.
+**Release 1.1, the monitor access, is not made yet.** Commit aafc8a8 gives the monitor its supply fingers and corridor and repairs the SRAMs' hold with a margin. Run r16 built it with `make signoff` from a clean checkout and its sign-off run ended SIGNOFF PASS with 29 checks passed, the lock among them, and `signoff run --release` on the same build ended SIGNOFF PASS with 30. A make run from the working tree re-ran stages inside that build while the sign-off run was going on, so `make signoff` was stopped at its floorplan step and the remaining steps ran one by one (runs/r16_monitor_access.rst). Release 1.1 needs a `make signoff` that runs undisturbed from one clean checkout. Run r17 was that run for commit d07b580, which adds a tighter slew margin on the `scan_en` tree: SIGNOFF PASS (29) and `--release` PASS (30), but the project's views-check failed, the slow timing model reading `post_ready` 5.51 ps optimistic against the flat netlist (tolerance 5 ps), because that port's buffer stood 89 um from its pin (runs/r17_release_attempt.rst). Commit 2a459ca moves every port buffer beside its pin. Run r18 built it the same way: views-check passed (the slow model within 0.19 ps of the flat netlist at every port), and the sign-off run ended SIGNOFF FAIL on the slew at SS, 336.5 ps against 320 ps on the five loads of `g_engine[2].lane_gamma[2]`, a net that the global-route stage's incremental route made long after its last repair (runs/r18_release_attempt.rst).
 
 ## Targets and results
 
@@ -43,7 +43,7 @@ Closed in commit aafc8a8 (run r16): the monitor's access through the slice (spec
 
 Open:
 
-- Release 1.1 is not made: run r16 was disturbed, and run r17 failed views-check (above).
+- Release 1.1 is not made: run r16 was disturbed, run r17 failed views-check, and run r18 failed sign-off on one net's slew (above). The fix of that class, a repair after the global-route stage's incremental route with a setup repair in the same pass, is not made.
 - The worst slew of r16, 316.2 ps at SS against 320 ps, lay on a branch of the `scan_en` tree, which nothing but the repair's slew margin keeps from the limit. Commit d07b580 repairs the tree again with a 25% margin; in run r17 its worst net is 233.9 ps, and the block's worst slew is 311.8 ps on a data net (runs/r17_release_attempt.rst). The figures in the table below are still r16's.
 - The drop at the monitor's fingers is bounded from the voltage map's cell pins beside the keep-out, and the monitor's own share is a hand estimate (integration notes, section Supply drop at the fingers).
 
