@@ -78,6 +78,25 @@ repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer
 repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_grt_incremental.congestion
+
+# The repair above sees the routes of the first global route, and the incremental route then routes
+# again what the repairs touched. In run r18 it left g_engine[2].lane_gamma[2], an INVx1 over 24 fF of
+# wire, at 409 ps at SS at the end of this stage (336.5 ps routed, limit 320 ps), and no later stage
+# may change a footprint. So the design is repaired again against the routes that the incremental
+# route drew, with a setup and hold repair in the same pass, until no slew or capacitance violation is
+# left or three passes have run.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -global_routing
+  set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "global route pass $pass: $violations slew and capacitance violations"
+  if {!$violations} break
+  global_route -start_incremental
+  with_port_buffers_free { repair_design -slew_margin 15 }
+  repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent -repair_tns 100
+  repair_hold
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/9_grt_incremental_$pass.congestion
+}
 check_placement -verbose
 check_supplies
 
