@@ -10,7 +10,9 @@ The slew miss
 
 The net is ``g_engine[2].lane_gamma[2]``. Its driver ``_122390_`` (``INVx1``) stands at (55.9, 51.8) um and its five loads 30 to 50 um to the east (``_122658_/A2``, ``_122669_/B``, ``_122943_/B``, ``_123031_/C`` and ``gamma_beta[2]``'s D pin), with 24.1 fF of wire. The net had the same cells and positions on the tree stage's database, unbuffered. At the end of the global-route stage the estimate read 409.2 ps at SS on it. The ECO's slew step took the driver down to ``INVx1_ASAP7_75t_SL`` (4 swaps in all) and left 336.5 ps; the ECO keeps every footprint, so it could not upsize the driver or buffer the net. Run r17's global route had listed the same pins at 329 ps and its routed wires ended under 311.8 ps, so r17 passed on that net by the luck of its wires.
 
-Trials on this run's repair database, in a development folder, give the mechanism as far as it is known. The global-route stage repairs the design between ``global_route -start_incremental`` and ``-end_incremental``, against the parasitics of the routes that the first global route drew. A second ``repair_design`` placed after the timing repairs, still inside that window, found no violation at all, and the stage again ended at 409 ps on the net. Read at the end of the stage, after the incremental route had routed again what the repairs touched, the net is long. A further ``repair_design`` after a fresh global route of the stage's result found 23 slew violations and fixed them with 37 buffers and 4 resizes, at a cost in setup: the estimate went from -26.6 ps (TNS -476.6 ps) to -45.6 ps (TNS -919.0 ps). The cause is therefore a class: nets whose routes change when the incremental route ends, after the last repair has looked at them. Its fix is a repair after the incremental route, with a setup repair in the same pass, and it was not tried at global route in this session. The second ``repair_design`` inside the window did nothing and was not committed.
+Trials on this run's repair database, in a development folder, give the mechanism as far as it is known. The global-route stage repairs the design between ``global_route -start_incremental`` and ``-end_incremental``, against the parasitics of the routes that the first global route drew. A second ``repair_design`` placed after the timing repairs, still inside that window, found no violation at all, and the stage again ended at 409 ps on the net. Read at the end of the stage, after the incremental route had routed again what the repairs touched, the net is long. A further ``repair_design`` after a fresh global route of the stage's result found 23 slew violations and fixed them with 37 buffers and 4 resizes, at a cost in setup: the estimate went from -26.6 ps (TNS -476.6 ps) to -45.6 ps (TNS -919.0 ps). The cause is therefore a class: nets whose routes change when the incremental route ends, after the last repair has looked at them. Its fix is a repair after the incremental route, with a setup repair in the same pass. The second ``repair_design`` inside the window did nothing and was not committed.
+
+Commit 2e82ac4 adds that pass to the global-route stage: once the incremental route has ended, the stage reads the routes it drew, and while any slew or capacitance violation is left (three passes at most) it opens a new incremental route, repairs the design, setup and hold, legalizes and routes again. On this run's repair database, to the end of global route in a development folder, the first pass found 15 violations and repaired 9 nets with 13 buffers and 15 hold buffers, and the second found none. The stage ended at +15.0 ps of setup with no negative slack (this run: -26.6 ps, TNS -476.6 ps) and +20.2 ps of hold, with no slew or capacitance violation left. It was not routed.
 
 The port buffers
 ----------------
@@ -51,4 +53,4 @@ Not run or not checked
 
 - ``signoff run --release`` was started by the run's driver when the sign-off run ended and was stopped after 96 seconds, because the sign-off run had failed; it gave no verdict.
 - The project's own checks after the sign-off step ran inside ``make signoff``; their results are listed above.
-- The repair after the incremental route was tried on one database in a development folder only, to the end of global route, and not routed.
+- The repair pass after the incremental route was tried on this run's repair database in a development folder only, to the end of global route, and not routed.
