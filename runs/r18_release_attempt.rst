@@ -48,9 +48,13 @@ the flow to the views      150 min                              105 min         
 
 The worst hold moved to ``post_valid`` into ``u_prior.queue_write[0]``, +3.3 ps at FF with the sign-off run's 5% derates. The ECO's hold step, which times without derates, read the design's worst hold at +6.25 ps and found no endpoint under its 5 ps. Moving the port buffers to their pins put the long wire of ``post_valid`` (90 um) after its buffer instead of before it, and the hold repair of the tree stage saw that path anew; why it ends thinner than before was not traced in this run.
 
+Own checks
+----------
+
+Inside ``make signoff`` every step but the sign-off run passed (15 of 16): views-check 8 of 8, the scan shift simulation on the final netlist (8 chains of 1,516 flops), latency 41 cycles over 24,576 symbols (limit 42), four-state, the floorplan check (FLOORPLAN CHECK PASS), the clock tree, port registers 25.3 ps from the mean in both modes (limit 30 ps), 97.0% gated flops, 0.5% SLVT cells, idle 5.4% and half load 53.6% of the 39.895 mW of standard cells at full load, power by unit, worst paths and the IR source points. ``make worst-paths`` read hold at FF at +23.2 ps on the SRAM write data, +38.3 ps on the SRAM address and +3.3 ps on the input ports (``post_valid``).
+
 Not run or not checked
 ----------------------
 
 - ``signoff run --release`` was started by the run's driver when the sign-off run ended and was stopped after 96 seconds, because the sign-off run had failed; it gave no verdict.
-- The project's own checks after the sign-off step ran inside ``make signoff``; their results are listed above.
 - The repair pass after the incremental route was tried on this run's repair database in a development folder only, to the end of global route, and not routed.
