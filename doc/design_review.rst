@@ -138,7 +138,7 @@ The slice architecture was reviewed against the statement of work before any des
      - serious
      - Integration gives the drop at the fingers from the IR voltage map and an estimate for a monitor of up to 1 mW, and the chip keeps the monitor's stack and grid within what its budget leaves above it.
      - the sign-off IR check, and the drop at the fingers read from its voltage map
-     - run r16: the voltage map holds no node of the fingers, so integration bounds their drop by the cell pins beside the keep-out (at most 0.4 to 0.9 mV on VDD and 0.5 to 0.6 mV on VSS) and estimates a 1 mW monitor's share by hand (about 0.6 and 1.5 mV)
+     - run r16: the voltage map holds no node of the fingers, so integration bounds their drop by the cell pins beside the keep-out (at most 0.43 to 0.98 mV on VDD and 0.55 to 0.63 mV on VSS, from make finger-drop) and estimates a 1 mW monitor's share by hand (about 0.6 and 1.5 mV)
    * - MR5
      - CI stops at global placement, before routing, fill and the abstract exist, so a region check of the final database either fails every landing or passes whatever routing does.
      - minor

@@ -68,7 +68,7 @@ The chip connects the monitor as follows:
 Supply drop at the fingers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The monitor's supply starts at the slice's drop at the fingers, and its own current adds to that drop. The IR analysis of run r16 (section Supplies) leaves the monitor's current out, because the slice does not know it. Its voltage map holds the supply pins of the cells and no node of the fingers. The fingers carry none of the slice's current, so each sits at the voltage of its strap, which lies between the bumps and the pins of the cells that the strap feeds. The least drop of the cell pins within 2 um of the keep-out beside a finger therefore bounds the drop at that finger from above.
+The monitor's supply starts at the slice's drop at the fingers, and its own current adds to that drop. The IR analysis of run r16 (section Supplies) leaves the monitor's current out, because the slice does not know it. Its voltage map holds the supply pins of the cells and no node of the fingers. The fingers carry none of the slice's current, so each sits at the voltage of its strap, which lies between the bumps and the pins of the cells that the strap feeds. The least drop of the cell pins under a finger's strap and within 2 um of the keep-out's north or south side therefore bounds the drop at that finger from above. ``make finger-drop`` (scripts/finger_drop.tcl) reads these pins from the sign-off run's voltage maps; the table is its output for run r16's final database.
 
 .. list-table::
    :header-rows: 1
@@ -78,38 +78,38 @@ The monitor's supply starts at the slice's drop at the fingers, and its own curr
      - drop of the cell pins beside it
    * - ``VDD``
      - 86.272 to 86.816
-     - 0.94 to 2.49 mV
+     - 0.98 to 2.39 mV
    * - ``VDD``
      - 91.072 to 91.616
-     - 0.70 to 2.42 mV
+     - 0.70 to 2.13 mV
    * - ``VDD``
      - 91.712 to 92.256
-     - 0.67 to 2.13 mV
+     - 0.70 to 2.13 mV
    * - ``VDD``
      - 96.512 to 97.056
-     - 0.43 to 1.17 mV
+     - 0.43 to 1.00 mV
    * - ``VDD``
      - 97.152 to 97.696
-     - 0.42 to 1.03 mV
+     - 0.43 to 1.00 mV
    * - ``VSS``
      - 88.384 to 88.928
-     - 0.53 to 2.63 mV
+     - 0.55 to 2.55 mV
    * - ``VSS``
      - 89.024 to 89.568
-     - 0.54 to 2.83 mV
+     - 0.55 to 2.55 mV
    * - ``VSS``
      - 93.760 to 94.304
-     - 0.60 to 2.96 mV
+     - 0.60 to 2.68 mV
    * - ``VSS``
      - 94.400 to 94.944
-     - 0.60 to 2.75 mV
+     - 0.60 to 2.68 mV
    * - ``VSS``
      - 99.200 to 99.744
-     - 0.63 to 2.47 mV
+     - 0.63 to 2.24 mV
 
-The drop at the fingers is therefore at most 0.4 to 0.9 mV on ``VDD`` and 0.5 to 0.6 mV on ``VSS``, against 14.0 mV and 12.9 mV at the worst cells of the slice. The ``VDD`` strap at x 96.454 to 98.054 um lies under a bump of the analysis's grid over the keep-out, so its two fingers are the best fed. The nearest ``VSS`` bumps are 15 to 25 um from the keep-out, to its south-west and north-west.
+The drop at the fingers is therefore at most 0.43 to 0.98 mV on ``VDD`` and 0.55 to 0.63 mV on ``VSS``, against 14.0 mV and 12.9 mV at the worst cells of the slice. The ``VDD`` strap at x 96.454 to 98.054 um lies under a bump of the analysis's grid over the keep-out, so its two fingers are the best fed. The nearest ``VSS`` bumps are 15 to 25 um from the keep-out, to its south-west and north-west.
 
-The monitor's own current adds to that drop. The following is an estimate by hand, not an analysis. A monitor of 1 mW draws 1.43 mA at the typical 0.7 V. Its ``VDD`` current reaches the bump through a finger, its bars and cuts and the strap above, about 0.4 ohm when it enters a finger at one point, which adds about 0.6 mV. Its ``VSS`` current runs along the three ``VSS`` straps over the keep-out, 1.6 um wide at 0.401 ohm per square, north and south to the rows under the nearest bumps and then along their M8 rails to the bumps' straps, about 1 ohm in all, which adds about 1.5 mV. With the slice's own drop the monitor's supply therefore starts within about 1.5 mV of ``VDD`` and about 2 mV of ``VSS`` at 1 mW, and proportionally at less.
+The monitor's own current adds to that drop. The following is an estimate by hand, not an analysis. A monitor of 1 mW draws 1.43 mA at the typical 0.7 V. Its ``VDD`` current reaches the bump through a finger, its bars and cuts and the strap above, about 0.4 ohm when it enters a finger at one point, which adds about 0.6 mV. Its ``VSS`` current runs along the three ``VSS`` straps over the keep-out, 1.6 um wide at 0.401 ohm per square, north and south to the rows under the nearest bumps and then along their M8 rails to the bumps' straps, about 1 ohm in all, which adds about 1.5 mV. With the slice's own drop the monitor's supply therefore starts within about 1.6 mV of ``VDD`` and about 2 mV of ``VSS`` at 1 mW, and proportionally at less.
 
 The chip must keep the monitor's own stack and grid within what its budget leaves above the drop at the fingers with the monitor's share added, because the drops add from the bump to the monitor's cells.
 
