@@ -43,7 +43,7 @@ Closed in commit aafc8a8 (run r16): the monitor's access through the slice (spec
 
 Open:
 
-- Release 1.1 is not made: run r16 was disturbed, run r17 failed views-check, and run r18 failed sign-off on one net's slew (above). Commit 2e82ac4 fixes that class with a repair pass after the global-route stage's incremental route, which on r18's repair database left no slew or capacitance violation and +15.0 ps of setup at the end of global route; it has not been routed yet. Run r19, `make signoff` from a clean checkout of commit 729b53a, was started at 01:42 on 22 December. Its flow, views-check (8 of 8, the slow model within 0.20 ps) and sign-off run had passed when these notes were written: SIGNOFF PASS with 29 checks passed, the lock among them, setup +12.4 ps at SS and hold +3.2 ps at FF (`post_valid`), no slew over the limit. Its last own checks and its `signoff run --release` were still running, so release 1.1 is not claimed, and its record is not written yet.
+- Release 1.1 is not made: run r16 was disturbed, run r17 failed views-check, and run r18 failed sign-off on one net's slew (above). Commit 2e82ac4 fixes that class with a repair pass after the global-route stage's incremental route, which on r18's repair database left no slew or capacitance violation and +15.0 ps of setup at the end of global route; it has not been routed yet. Run r19, `make signoff` from a clean checkout of commit 729b53a, was started at 01:42 on 22 December. Its flow, views-check (8 of 8, the slow model within 0.20 ps) and sign-off run had passed when these notes were written: SIGNOFF PASS with 29 checks passed, the lock among them, setup +12.4 ps at SS and hold +3.2 ps at FF (`post_valid`), no slew over the limit. It then ended with every step passed (16 of 16, 04:03), and `signoff run signoff/dsd_slice.toml --release` on the same build ended SIGNOFF PASS with 30 checks passed (04:10). Release 1.1 is therefore commit 729b53a, built by run r19; its record, the targets table below and the regenerated figures of the notes are not written yet, and the table still gives run r16.
 - The worst slew of r16, 316.2 ps at SS against 320 ps, lay on a branch of the `scan_en` tree, which nothing but the repair's slew margin keeps from the limit. Commit d07b580 repairs the tree again with a 25% margin; in run r17 its worst net is 233.9 ps, and the block's worst slew is 311.8 ps on a data net (runs/r17_release_attempt.rst). The figures in the table below are still r16's.
 - The drop at the monitor's fingers is bounded from the voltage map's cell pins beside the keep-out, and the monitor's own share is a hand estimate (integration notes, section Supply drop at the fingers).
 
