@@ -120,28 +120,28 @@ The slice architecture was reviewed against the statement of work before any des
      - serious
      - Each strap lands on M7 fingers of 0.544 um on M7 tracks, two under a whole strap and one under each strap that crosses the keep-out only in part, and the fingers are the abstract's pin shapes.
      - the sign-off run's drc and routing checks on the final database, with the deck windows over the keep-out named in the run record
-     - run r16 (commit aafc8a8): routing and drc pass, and the floorplan check finds ten 0.544 um fingers. The sign-off deck's report does not say which of its 87 windows were drawn, so the flow's deck was run on a clip of the final GDS over the keep-out and corridor (no marker of a judged rule inside the keep-out or the corridor)
+     - run r16 (commit aafc8a8): routing and drc pass, and the floorplan check finds ten 0.544 um fingers. The sign-off deck's report does not say which of its 87 windows were drawn, so the flow's deck was run on a clip of the final GDS over the keep-out and corridor (no marker of a judged rule inside the keep-out or the corridor). Run r19 (release 1.1, commit 729b53a): routing and drc pass again and the floorplan check finds the same ten fingers; the clip was not run again
    * - MR2
      - The corridor was to free M6 as well. Slice wires kept on M6 under an abstract that opens M6 let a chip jog on M6 short a monitor line, and blocking M6 over the 64.6 um of the corridor takes about 1,000 horizontal tracks across x = 93 um. A horizontal layer gives a vertical corridor no tracks along its length.
      - serious
      - The corridor is on M5 and M7 only. M6 stays the slice's and stays obstructed in the abstract, and the chip changes layers over the keep-out.
      - floorplan check on the final database and the abstract
-     - run r16: no signal wire or via on M5 and M7 in the corridor (129 M6 wire shapes of the slice cross it), and the abstract obstructs M6, M8 and M9 over it
+     - run r16: no signal wire or via on M5 and M7 in the corridor (129 M6 wire shapes of the slice cross it), and the abstract obstructs M6, M8 and M9 over it. Run r19 (release 1.1): the same, with 130 M6 wire shapes crossing it
    * - MR3
      - The grid was to be built before the routing blockages. A 2 um corridor cannot fall between straps 2.7 um apart, so up to about 120 stacks from M8 to the M2 rails would leave M5 to M7 metal in it, each a short to a monitor line on M5.
      - serious
      - The blockages are drawn at the floorplan stage and the grid is built around them, so the straps that overlap the corridor get no rail stack north of the keep-out and the rows under it are fed along M2. The region check counts supply shapes.
      - floorplan check (supply shapes in both regions), the grid stage's own check, and the sign-off grid and IR checks
-     - run r16: the grid stage reports the 239 stacks as obstructed, the floorplan check finds no supply shape on M5 to M7 in the corridor, and the sign-off grid and IR checks pass (2.00% and 1.85%)
+     - run r16: the grid stage reports the 239 stacks as obstructed, the floorplan check finds no supply shape on M5 to M7 in the corridor, and the sign-off grid and IR checks pass (2.00% and 1.85%). Run r19 (release 1.1): the floorplan check finds no supply shape on M5 to M7 in the corridor, and the grid and IR checks pass at 2.00% and 1.85%
    * - MR4
      - The monitor is supplied through the slice's straps and fingers, so its supply starts at the slice's drop there and its current adds to that drop, and the integration notes gave the chip no figure for it.
      - serious
      - Integration gives the drop at the fingers from the IR voltage map and an estimate for a monitor of up to 1 mW, and the chip keeps the monitor's stack and grid within what its budget leaves above it.
      - the sign-off IR check, and the drop at the fingers read from its voltage map
-     - run r16: the voltage map holds no node of the fingers, so integration bounds their drop by the cell pins beside the keep-out (at most 0.43 to 0.98 mV on VDD and 0.55 to 0.63 mV on VSS, from make finger-drop) and estimates a 1 mW monitor's share by hand (about 0.6 and 1.5 mV)
+     - run r16: the voltage map holds no node of the fingers, so integration bounds their drop by the cell pins beside the keep-out (at most 0.43 to 0.98 mV on VDD and 0.55 to 0.63 mV on VSS, from make finger-drop) and estimates a 1 mW monitor's share by hand (about 0.6 and 1.5 mV). Run r19 (release 1.1): make finger-drop gives the same least drops
    * - MR5
      - CI stops at global placement, before routing, fill and the abstract exist, so a region check of the final database either fails every landing or passes whatever routing does.
      - minor
      - CI checks the settings and the placed database (blockages at the queried positions, no supply shape on M5 to M7 in the regions), and ``make signoff`` also checks the final database and the abstract.
      - the floorplan check in CI and under ``make signoff``, each part seen to fail on a bad input
-     - run: CI passes on the placed database and its eight new bad inputs fail on exactly their items (commit aafc8a8); the final database and the abstract pass in run r16
+     - run: CI passes on the placed database and its eight new bad inputs fail on exactly their items (commit aafc8a8); the final database and the abstract pass in run r16 and in run r19 (release 1.1, commit 729b53a), whose make signoff ran the check as one of its steps

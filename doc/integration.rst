@@ -3,7 +3,7 @@ Integration notes
 
 ``dsd_slice`` is delivered as a flat hard macro of 232.774 x 179.040 um in ASAP7, clocked at 800 MHz, and the DSP places 60 of them. Each slice takes metric words from carrier recovery on its west edge, trades LLRs with the LDPC decoder on its east edge, and is controlled through a register port and tested through eight scan chains on its north edge. What the slice does at its ports and registers is specified in Interface. These notes give what the chip needs to place, supply, clock, constrain and test the macro.
 
-Each table and figure names its run. Run r16 (commit aafc8a8, the monitor access) is the run of this version, whose sign-off ended SIGNOFF PASS; figures still of run r10 (commit 4f88ee9) say so. Release 1.0 (commit 885c9dd) has the figures of run r15 (runs/r15_release_1_0.rst).
+Each table and figure names its run. These notes are those of release 1.1, commit 729b53a, built by run r19 (runs/r19_release_1_1.rst): a clean-checkout ``make signoff`` in which every step passed and a ``signoff run --release`` that ended SIGNOFF PASS. Figures that another run gave say so. Release 1.0 (commit 885c9dd) has the figures of run r15 (runs/r15_release_1_0.rst); it gives the chip no access to the monitor.
 
 Outline and placement
 ---------------------
@@ -23,7 +23,7 @@ The chip's thermal and process monitor sits in a 14 x 14 um keep-out inside the 
    :header-rows: 1
 
    * - item
-     - value (run r16)
+     - value (run r19)
    * - keep-out
      - x 86.110 to 100.110 um, y 100.424 to 114.424 um
    * - cells
@@ -68,7 +68,7 @@ The chip connects the monitor as follows:
 Supply drop at the fingers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The monitor's supply starts at the slice's drop at the fingers, and its own current adds to that drop. The IR analysis of run r16 (section Supplies) leaves the monitor's current out, because the slice does not know it. Its voltage map holds the supply pins of the cells and no node of the fingers. The fingers carry none of the slice's current, so each sits at the voltage of its strap, which lies between the bumps and the pins of the cells that the strap feeds. The least drop of the cell pins under a finger's strap and within 2 um of the keep-out's north or south side therefore bounds the drop at that finger from above. ``make finger-drop`` (scripts/finger_drop.tcl) reads these pins from the sign-off run's voltage maps; the table is its output for run r16's final database.
+The monitor's supply starts at the slice's drop at the fingers, and its own current adds to that drop. The IR analysis of run r19 (section Supplies) leaves the monitor's current out, because the slice does not know it. Its voltage map holds the supply pins of the cells and no node of the fingers. The fingers carry none of the slice's current, so each sits at the voltage of its strap, which lies between the bumps and the pins of the cells that the strap feeds. The least drop of the cell pins under a finger's strap and within 2 um of the keep-out's north or south side therefore bounds the drop at that finger from above. ``make finger-drop`` (scripts/finger_drop.tcl) reads these pins from the sign-off run's voltage maps; the table is its output for run r19's final database. On run r16's maps it gave the same least drops.
 
 .. list-table::
    :header-rows: 1
@@ -99,13 +99,13 @@ The monitor's supply starts at the slice's drop at the fingers, and its own curr
      - 0.55 to 2.55 mV
    * - ``VSS``
      - 93.760 to 94.304
-     - 0.60 to 2.68 mV
+     - 0.60 to 2.67 mV
    * - ``VSS``
      - 94.400 to 94.944
-     - 0.60 to 2.68 mV
+     - 0.60 to 2.67 mV
    * - ``VSS``
      - 99.200 to 99.744
-     - 0.63 to 2.24 mV
+     - 0.63 to 2.23 mV
 
 The drop at the fingers is therefore at most 0.43 to 0.98 mV on ``VDD`` and 0.55 to 0.63 mV on ``VSS``, against 14.0 mV and 12.9 mV at the worst cells of the slice. The ``VDD`` strap at x 96.454 to 98.054 um lies under a bump of the analysis's grid over the keep-out, so its two fingers are the best fed. The nearest ``VSS`` bumps are 15 to 25 um from the keep-out, to its south-west and north-west.
 
@@ -188,13 +188,13 @@ The IR analysis feeds each net at the chip's bumps. It models a bump grid of 50 
    * - source points
      - 480
      - 480
-   * - static drop, run r16, sustained workload at TT
+   * - static drop, run r19, sustained workload at TT
      - 2.00% (14.0 mV)
      - 1.85% (12.9 mV)
 
-The analysis counts the standard cells at the power of the sustained workload (66.5 mW in all, run r16). The specification's 1.6 mW for each 256x128 SRAM and 0.9 mW for the 256x64 SRAM are added to the power of each SRAM's typical view, which brings them to 3.9 mW and 3.2 mW (26.6 mW for the seven).
+The analysis counts the standard cells at the power of the sustained workload (66.5 mW in all, run r19). The specification's 1.6 mW for each 256x128 SRAM and 0.9 mW for the 256x64 SRAM are added to the power of each SRAM's typical view, which brings them to 3.9 mW and 3.2 mW (26.6 mW for the seven).
 
-Static drops of the levels add up from the bump to the cell. The slice's limit is 3% of the supply on each net. If the chip allots 5% in total from its bumps to the cells, the slice takes 60% of it and leaves 2% (14 mV at the typical 0.7 V) for the chip's grid, package and bumps above the M9 straps. At the drop measured in run r16 the slice uses 40% of such a budget. The chip's own grid must be analysed with its drop added to the slice's limit, not to the measured figure, because the slice's figure will move with the closure run.
+Static drops of the levels add up from the bump to the cell. The slice's limit is 3% of the supply on each net. If the chip allots 5% in total from its bumps to the cells, the slice takes 60% of it and leaves 2% (14 mV at the typical 0.7 V) for the chip's grid, package and bumps above the M9 straps. At the drop measured in run r19 the slice uses 40% of such a budget. The chip's own grid must be analysed with its drop added to the slice's limit, not to the measured figure, because the slice's figure moves with any rebuild of the block.
 
 Clocks
 ------
@@ -206,40 +206,44 @@ The port budgets count from the mean clock arrival at the slice's registers (sec
 .. list-table::
    :header-rows: 1
 
-   * - figure (run r16 unless named, extracted)
+   * - figure (run r19, extracted)
      - SS
      - TT
      - FF
-   * - ``clk``, mean arrival at the registers after the pin
-     - 426 ps
+   * - ``clk``, mean arrival at the port registers after the pin (sign-off clocks check)
+     - 425 ps
      - 313 ps
      - 252 ps
-   * - ``clk_reg``, mean arrival at the registers after the pin
-     - 70 ps
+   * - ``clk_reg``, mean arrival at the port registers after the pin (sign-off clocks check)
+     - 69 ps
      - 52 ps
      - 43 ps
-   * - ``clk``, earliest and latest rising edge at a register (clock tree path of the timing model, run r10)
-     - 334 to 469 ps
-     - 254 to 354 ps
-     - 208 to 292 ps
+   * - ``clk``, earliest and latest rising edge at a register (clock tree path of the timing model)
+     - 339 to 461 ps
+     - 252 to 350 ps
+     - 203 to 290 ps
+   * - ``clk_reg``, earliest and latest rising edge at a register (clock tree path of the timing model)
+     - 48 to 58 ps
+     - 37 to 46 ps
+     - 31 to 39 ps
 
 The registers at the ports arrive within 30 ps of their clock's mean arrival, as the specification requires, so the chip can time the links against one arrival per clock. ``scripts/port_skew.tcl`` (``make port-skew``) measures the largest offset of a port register from the mean. Both modes give the same figures, because the clock tree is the same and every clock gate passes the clock in the shift mode. In the shift mode the script holds the scan flops' SE pins at 1 rather than ``scan_en`` itself, for the reason given in section Hand-off views.
 
 .. list-table::
    :header-rows: 1
 
-   * - check (run r16, extracted)
+   * - check (run r19, extracted)
      - port registers
      - largest offset from the mean
    * - ``make port-skew``, func, SS
-     - 792 (``clk`` mean 425.8 ps, ``clk_reg`` mean 69.8 ps)
-     - 25.7 ps
+     - 792 (``clk`` mean 425.2 ps over 12,094 registers, ``clk_reg`` mean 69.3 ps over 35)
+     - 25.2 ps
    * - ``make port-skew SDC=constraints/shift.sdc``, shift, SS
      - 792 (means as in func)
-     - 25.7 ps
+     - 25.2 ps
    * - sign-off clocks check, both modes, every corner
-     - as above
-     - 27.6 ps (FF)
+     - 767 of ``clk`` and 24 of ``clk_reg`` (25 in shift)
+     - 25.2 ps (SS), 21.1 ps (TT), 18.5 ps (FF)
 
 Resets
 ------
@@ -319,7 +323,7 @@ Every flop of the slice is an ``SDFHx1`` in one of eight chains, stitched by pla
 .. list-table::
    :header-rows: 1
 
-   * - chains (run r16)
+   * - chains (run r19)
      - flops
      - lockup latches
    * - 0 to 6
@@ -367,12 +371,12 @@ The SS corner is 0.63 V and 100 C. Each timing model gives setup and hold constr
 
 The models carry no OCV derate. The chip's timing must derate the model's arcs as it derates any cell, with the 5% early and late derates of the slice's own sign-off, which then cover the slice's clock tree path and port paths as they do in the flat timing. ``make -f flow/Makefile views-check`` compares the slow model with the flat database timed with the same constraints without derates, at every port with a budget, with a tolerance of 5 ps. Both come from the same timer on the same parasitics, so only the model's tables and its reduction of each port net separate them, and 5 ps is a sixth of the setup uncertainty.
 
-Three inputs are left out of the comparison, and the check prints each with its reason. ``rst_n`` and ``rst_reg_n`` are bounded by a ``set_max_delay -ignore_clock_latency`` to their synchronizers, and ``scan_in[7]`` (runs r10 to r14) starts chain 7 on the SI pin of the first stage of the ``clk_reg`` reset synchronizer, so its functional budget against ``clk`` ends on the crossing's bound of the same kind. Liberty has no equivalent of such a bound. The model folds the capture clock's latency into its setup constraint (47 ps of ``clk_reg`` on ``scan_in[7]``), which the chip's bound cannot take out again. The chip must keep the bounds of section Port budgets and take no timing of these ports from the model.
+Three inputs are left out of the comparison, and the check prints each with its reason. ``rst_n`` and ``rst_reg_n`` are bounded by a ``set_max_delay -ignore_clock_latency`` to their synchronizers, and ``scan_in[7]`` (every run since r10, r19 included) starts chain 7 on the SI pin of the first stage of the ``clk_reg`` reset synchronizer, so its functional budget against ``clk`` ends on the crossing's bound of the same kind. Liberty has no equivalent of such a bound. The model folds the capture clock's latency into its setup constraint (47 ps of ``clk_reg`` on ``scan_in[7]`` in run r10), which the chip's bound cannot take out again. The chip must keep the bounds of section Port budgets and take no timing of these ports from the model.
 
 .. list-table::
    :header-rows: 1
 
-   * - read-back (run r16, inside ``make signoff``)
+   * - read-back (run r19, inside ``make signoff``)
      - tool
      - result
    * - LEF against the database
@@ -380,15 +384,15 @@ Three inputs are left out of the comparison, and the check prints each with its 
      - 232.774 x 179.040 um, 302 signal pins on the layers and rectangles of the database, VDD and VSS on M9 and on their M7 fingers, the keep-out open on M1 to M7 and the implant layers, the corridor open on M5 and M7
    * - timing models against the flat database
      - OpenSTA
-     - every port in all three models (304 ports, none missing or extra). At SS, 948 port figures, the largest difference 4.70 ps (``post_ready``, falling clock to output), within the 5 ps tolerance
+     - every port in all three models (304 ports, none missing or extra). At SS, 948 port figures, the largest difference 0.20 ps (``reg_rdata[5]``, rising clock to output), within the 5 ps tolerance
    * - netlist, SPEF and SDC per mode
      - OpenSTA
-     - every endpoint constrained in both modes. At SS func gives setup +25.8 ps and hold +44.4 ps, and shift +677.1 ps and +44.4 ps, the figures of the sign-off run in each mode
+     - every endpoint constrained in both modes. At SS func gives setup +12.4 ps and hold +26.7 ps, and shift +676.6 ps and +26.7 ps, the figures of the sign-off run in each mode
    * - GDS against the LEF outline
      - KLayout
-     - one top cell of the LEF outline, 200 cells, the two SRAM masters empty, 42 layers with shapes
+     - one top cell of the LEF outline, 194 cells, the two SRAM masters empty, 42 layers with shapes
 
-In run r10 the model was 5.0 to 13.8 ps optimistic on five ``scan_out`` ports, whose buffers stood at each chain's last flop and drove up to 35 fF of wire to the pin. The scan stitching now puts a buffer that no repair may touch at each ``scan_in``, ``scan_out`` and ``scan_en`` pin, so the long nets lie inside the slice, where the model times them exactly, and in run r16 every port agrees within 4.7 ps.
+In run r10 the model was 5.0 to 13.8 ps optimistic on five ``scan_out`` ports, whose buffers stood at each chain's last flop and drove up to 35 fF of wire to the pin. The scan stitching now puts a buffer that no repair may touch at each ``scan_in``, ``scan_out`` and ``scan_en`` pin, so the long nets lie inside the slice, where the model times them exactly. In run r16 every port agreed within 4.7 ps, and in run r17 ``post_ready`` read 5.51 ps optimistic, because its buffer stood 89 um from its pin. Since commit 2a459ca the detailed-placement stage moves every port buffer beside its pin, and in run r19 every port agrees within 0.20 ps.
 
 The shift SDC holds ``scan_en`` at 1 on the SE pins of the scan flops and not on the port. The kit's ICG has a falling clock arc whose condition is (ENA) + (!ENA * SE) beside its unconditioned arc. Once case analysis makes that condition true, OpenSTA drops the unconditioned arc, and the gate passes no rising edge. With ``scan_en`` itself held at 1, every register behind a clock gate is left without a clock (20,520 unconstrained SI and D pins on run r10), and the mean arrival of the port budgets is taken over the free registers alone. The written SDC therefore times ``scan_en`` at the clock gates' test enables against the mean ``clk`` arrival, as the flow's repair does, and the chip's shift timing must do the same or use a library view of the ICG without that condition. Read back this way, the shift mode gives the slack of the sign-off run.
 
@@ -397,8 +401,8 @@ Known limits
 
 - The SRAMs are the kit's ``fakeram`` macros, which have a typical view only. That view stands in at every corner, with a 10% derate, so every figure that involves an SRAM is an estimate, and the GDS holds the SRAMs as empty cells.
 - LVS traces metal and vias to the cells' pins. The kit has no device extraction, so the devices themselves are not compared.
-- The DRC deck of the sign-off run judged 87 of the die's 432 windows, as it draws them, and markers of the 17 rules that stock blocks also break are not judged.
-- ``signoff/pending`` is empty. Release 1.0 (commit 885c9dd) was signed off by run r15, a clean-checkout ``make signoff`` and ``signoff run --release`` (runs/r15_release_1_0.rst). The monitor access of this version passed sign-off in run r16, whose build was disturbed during the run, and in run r17, whose views-check failed on ``post_ready``; run r18 failed sign-off on the slew of one net. Release 1.1 is not yet made (runs/r16_monitor_access.rst, runs/r17_release_attempt.rst, runs/r18_release_attempt.rst).
-- Hold at FF is +8.9 ps on ``met_data[13]`` in run r16, with no delay cell from the ECO stage. The SRAMs' write data stand at +25.2 ps before the ECO, since the flow repairs their hold with 20 ps of extra margin.
-- The worst slew is 316.2 ps at SS against 320 ps on a branch of the ``scan_en`` tree in run r16 (runs/r16_monitor_access.rst, section Worst slew). Since commit d07b580 the flow repairs that tree with a 25% margin (233.9 ps at worst in run r17), and since commit 2a459ca every port buffer stands beside its pin (the slow model within 0.19 ps of the flat netlist in run r18).
+- The DRC deck of the sign-off run judged 87 of the die's 432 windows, as it draws them, and markers of the 18 rules that stock blocks also break (43,598 markers in run r19) are not judged.
+- ``signoff/pending`` is empty. Release 1.0 (commit 885c9dd) was signed off by run r15 and release 1.1 (commit 729b53a) by run r19, each a clean-checkout ``make signoff`` and ``signoff run --release`` on its build (runs/r15_release_1_0.rst, runs/r19_release_1_1.rst).
+- Hold at FF is +3.2 ps in run r19, from ``post_valid`` into ``u_prior.queue_write[0]``, with 5% derates and no delay cell from the ECO stage. The path has 62.8 ps of data delay against the 49.4 ps by which its capture register's clock arrives after the reference register of the port budget (runs/r19_release_1_1.rst, section Hold). The chip's timing of ``post_valid`` at its minimum budget of 0 ps therefore has little to spare on that port. The SRAMs' write data stand at +21.8 ps, since the flow repairs their hold with 20 ps of extra margin.
+- The worst slew is 267.8 ps at SS against 320 ps in run r19. The flow repairs the ``scan_en`` tree with a 25% margin (worst net 260.7 ps) and repairs slew and capacitance again after the global-route stage's incremental route, which in run r18 had left one net at 336.5 ps.
 - The cell count is about 85,000 logic cells against the 52,000 of the statement of work (specification, section Function).

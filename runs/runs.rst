@@ -159,6 +159,15 @@ One row per run that decided something. Slack is at SS with ideal clocks until t
      - 0
      - 0 router violations; no judged deck marker
      - 13,211
+   * - r19 release 1.1 from a clean checkout
+     - 729b53a
+     - GDS and views; whole sign-off run (SIGNOFF PASS) and --release; every step of make signoff passed
+     - +12.4
+     - 0.0
+     - +3.2
+     - 0
+     - 0 router violations; no judged deck marker
+     - 13,214
 
 Records of the runs that changed the design:
 
@@ -180,3 +189,4 @@ Records of the runs that changed the design:
 - r16: monitor access, make signoff from a clean checkout of aafc8a8, stopped at its floorplan step after a make run from another tree re-ran stages in its build; not release 1.1
 - r17: make signoff from a clean checkout of d07b580, undisturbed; SIGNOFF PASS and --release PASS, views-check failed on post_ready's model figure; not release 1.1
 - r18: make signoff from a clean checkout of 2a459ca, undisturbed; views-check passed, SIGNOFF FAIL on the slew of g_engine[2].lane_gamma[2] (336.5 ps against 320 ps at SS); not release 1.1
+- r19: release 1.1, make signoff from a clean checkout of 729b53a, undisturbed, every step passed, and the --release run
