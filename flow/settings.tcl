@@ -17,9 +17,14 @@ proc kit_libs {corner flavors} {
   foreach flavor $flavors {
     set vt [dict get {R RVT L LVT SL SLVT} $flavor]
     foreach family {AO INVBUF OA SIMPLE SEQ} {
-      set files [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib*]
-      if {[llength $files] != 1} { error "expected one $family $vt $corner library, found [llength $files]" }
-      lappend found {*}$files
+      # the kit ships the SIMPLE RVT FF library twice under two dates with equal contents; the older is
+      # taken, as in corner_libs of the flow
+      set files [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib*]]
+      if {![llength $files]} { error "no $family $vt $corner library" }
+      if {[llength $files] > 2 || ([llength $files] == 2 && "$family $vt $corner" ne "SIMPLE RVT FF")} {
+        error "expected one $family $vt $corner library, found [llength $files]"
+      }
+      lappend found [lindex $files 0]
     }
   }
   return $found

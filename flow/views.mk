@@ -93,8 +93,10 @@ $(VIEWS)/dsd_slice_%.sdc: $(VIEWS)/sdc_%.inputs
 
 # read-back
 # Each view is read by the tool that consumes it: the LEF and the flat timing in OpenROAD, the timing
-# models and the written SDC on the netlist and SPEF in OpenSTA, the GDS in KLayout. The slow model must
-# give the flat database's slack at every port within the tolerance in scripts/views_model.tcl.
+# models and the written SDC on the netlist and SPEF in OpenSTA, the GDS in KLayout. Each corner's model
+# must give the flat database's slack at that corner at every port within the tolerance in
+# scripts/views_model.tcl; the flat figures of each corner come from a session of their own, so that a
+# model written with another corner's delays fails.
 STA ?= sta -no_init -exit
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEWS_CHECK = $(BUILD)/views_check
@@ -102,14 +104,19 @@ VIEWS_CHECK = $(BUILD)/views_check
 .PHONY: views-check views-check-bad views-check-lef-bad
 # Every part runs, and the last line counts the failed ones. The model comparisons read the flat
 # figures of this run only, so the folder is emptied first and a failed flat session fails them too.
-VIEWS_PARTS = 8
+VIEWS_PARTS = 10
 views-check:
-	@rm -rf $(VIEWS_CHECK) && mkdir -p $(VIEWS_CHECK) $(LOGS)
+	@rm -rf $(VIEWS_CHECK) && mkdir -p $(VIEWS_CHECK)/FF $(VIEWS_CHECK)/TT $(LOGS)
 	@failed=0; \
 	if DESIGN=$(BUILD)/10_final.odb SPEF=$(BUILD)/10_final.spef LEF=$(VIEWS)/dsd_slice.lef OUT=$(VIEWS_CHECK) \
 	  $(OPENROAD) scripts/views_check.tcl > $(LOGS)/views_check_flat.log 2>&1; then \
 	  grep "^LEF\|^flat\|^not compared" $(LOGS)/views_check_flat.log; \
 	else tail -20 $(LOGS)/views_check_flat.log; echo "views part FAIL: flat timing and LEF read-back"; failed=$$((failed + 1)); fi; \
+	for corner in FF TT; do \
+	  if CORNER=$$corner DESIGN=$(BUILD)/10_final.odb SPEF=$(BUILD)/10_final.spef OUT=$(VIEWS_CHECK)/$$corner \
+	    $(OPENROAD) scripts/views_check.tcl > $(LOGS)/views_check_flat_$$corner.log 2>&1; then \
+	    grep "^flat" $(LOGS)/views_check_flat_$$corner.log; \
+	  else tail -20 $(LOGS)/views_check_flat_$$corner.log; echo "views part FAIL: flat timing at $$corner"; failed=$$((failed + 1)); fi; done; \
 	if [ "$$(cat $(VIEWS_CHECK)/lef.txt 2>/dev/null)" != 0 ]; then \
 	  echo "views part FAIL: LEF"; failed=$$((failed + 1)); fi; \
 	for mode in $(MODES); do \
@@ -120,7 +127,7 @@ views-check:
 	$(KLAYOUT_PYTHON) scripts/views_gds.py $(VIEWS)/dsd_slice.gds $(VIEWS)/dsd_slice.lef '$(call settings,$$macro_masters)' \
 	  || { echo "views part FAIL: GDS"; failed=$$((failed + 1)); }; \
 	for corner in FF TT SS; do \
-	  if OUT=$(VIEWS_CHECK) MODEL=$(VIEWS)/dsd_slice_$$corner.lib COMPARE=$$([ $$corner = SS ] && echo 1 || echo 0) \
+	  if OUT=$(VIEWS_CHECK)$$([ $$corner = SS ] || echo /$$corner) MODEL=$(VIEWS)/dsd_slice_$$corner.lib COMPARE=1 \
 	    $(STA) scripts/views_model.tcl > $(LOGS)/views_check_model_$$corner.log 2>&1; then \
 	    grep "^Liberty\|^views check" $(LOGS)/views_check_model_$$corner.log; \
 	  else grep "^MISMATCH\|^Liberty\|^views check\|^Error" $(LOGS)/views_check_model_$$corner.log | head -20; \
@@ -139,6 +146,15 @@ views-check-bad:
 	@grep "^MISMATCH\|^views check" $(LOGS)/views_check_bad.log
 	@grep -q "^MISMATCH d rise setup" $(LOGS)/views_check_bad.log
 	@test "$$(grep -c '^MISMATCH' $(LOGS)/views_check_bad.log)" -eq 1 || { echo "a port besides d failed"; exit 1; }
+	@# a fast view that holds the slow corner's delays, as a session with several corners loaded writes it:
+	@# the slow model of the case against the case's flat figures at FF must fail on the clock to output
+	@mkdir -p $(LOGS)/views_check_bad/FF
+	@CORNER=FF DESIGN=tests/cases/clocking/unbalanced.v SDC=tests/cases/clocking/unbalanced.sdc OUT=$(LOGS)/views_check_bad/FF \
+	  $(OPENROAD) scripts/views_check.tcl > $(LOGS)/views_check_bad_FF.log 2>&1 || { tail -20 $(LOGS)/views_check_bad_FF.log; exit 1; }
+	@if OUT=$(LOGS)/views_check_bad/FF MODEL=tests/cases/views/unbalanced_SS.lib COMPARE=1 $(STA) scripts/views_model.tcl \
+	  >> $(LOGS)/views_check_bad_FF.log 2>&1; then echo "the slow model passed as the fast view"; exit 1; fi
+	@grep "^MISMATCH q\|^views check" $(LOGS)/views_check_bad_FF.log
+	@grep -q "^MISMATCH q rise clock to output" $(LOGS)/views_check_bad_FF.log
 
 # The LEF part must pass an abstract of the grid stage's database and reject it with the corridor closed
 # on M7 and the last VSS finger dropped, on those two alone. Closing the corridor also changes the M7 area.
