@@ -369,7 +369,7 @@ The views are written from the final database by ``make -f flow/Makefile final v
 
 The SS corner is 0.63 V and 100 C. Each timing model gives setup and hold constraints of the inputs, a clock-to-output table of each output against its load, and the earliest and latest clock arrival at the registers as its clock tree path. It is made in the functional mode from a copy of ``constraints/func.sdc`` without the input drivers, the output load and the derates. Without a driver its constraints are scalars, and without the load its tables start at the chip's load, because ``write_timing_model`` would otherwise add the SDC's 4 fF to every load of its tables. The chip's timing must propagate its clocks into the model, because with an ideal clock OpenSTA moves the hold constraints and the clock-to-output times by the model's clock tree path. The clock-to-output table is the late one, so a hold check at a partner's register that uses it is optimistic by the spread of the slice's launch registers.
 
-The models carry no OCV derate. The chip's timing must derate the model's arcs as it derates any cell, with the 5% early and late derates of the slice's own sign-off, which then cover the slice's clock tree path and port paths as they do in the flat timing. ``make -f flow/Makefile views-check`` compares the slow model with the flat database timed with the same constraints without derates, at every port with a budget, with a tolerance of 5 ps. Both come from the same timer on the same parasitics, so only the model's tables and its reduction of each port net separate them, and 5 ps is a sixth of the setup uncertainty.
+The models carry no OCV derate. The chip's timing must derate the model's arcs as it derates any cell, with the 5% early and late derates of the slice's own sign-off, which then cover the slice's clock tree path and port paths as they do in the flat timing. ``make -f flow/Makefile views-check`` compares each corner's model with the flat database timed at that corner, in a session of its own, with the same constraints without derates, at every port with a budget, with a tolerance of 5 ps. A model written in a session with several corners loaded would carry the slow corner's clock-to-output into the fast view and hide hold misses at the chip; the check's bad input is such a view (the slow model of a small case read as its fast view), which fails on its clock to output by 31 ps. Both come from the same timer on the same parasitics, so only the model's tables and its reduction of each port net separate them, and 5 ps is a sixth of the setup uncertainty.
 
 Three inputs are left out of the comparison, and the check prints each with its reason. ``rst_n`` and ``rst_reg_n`` are bounded by a ``set_max_delay -ignore_clock_latency`` to their synchronizers, and ``scan_in[7]`` (every run since r10, r19 included) starts chain 7 on the SI pin of the first stage of the ``clk_reg`` reset synchronizer, so its functional budget against ``clk`` ends on the crossing's bound of the same kind. Liberty has no equivalent of such a bound. The model folds the capture clock's latency into its setup constraint (47 ps of ``clk_reg`` on ``scan_in[7]`` in run r10), which the chip's bound cannot take out again. The chip must keep the bounds of section Port budgets and take no timing of these ports from the model.
 
@@ -384,7 +384,7 @@ Three inputs are left out of the comparison, and the check prints each with its 
      - 232.774 x 179.040 um, 302 signal pins on the layers and rectangles of the database, VDD and VSS on M9 and on their M7 fingers, the keep-out open on M1 to M7 and the implant layers, the corridor open on M5 and M7
    * - timing models against the flat database
      - OpenSTA
-     - every port in all three models (304 ports, none missing or extra). At SS, 948 port figures, the largest difference 0.20 ps (``reg_rdata[5]``, rising clock to output), within the 5 ps tolerance
+     - every port in all three models (304 ports, none missing or extra). At SS, 948 port figures, the largest difference 0.20 ps (``reg_rdata[5]``, rising clock to output), within the 5 ps tolerance. The views-check of commit cd85974, run on run r19's views after the release, compares the other two corners too: 0.21 ps at FF and 0.20 ps at TT, and the slow model read as the fast view fails on 816 of the 948 figures (up to 388 ps)
    * - netlist, SPEF and SDC per mode
      - OpenSTA
      - every endpoint constrained in both modes. At SS func gives setup +12.4 ps and hold +26.7 ps, and shift +676.6 ps and +26.7 ps, the figures of the sign-off run in each mode

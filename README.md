@@ -37,7 +37,7 @@ Figures come from run r19 (commit 729b53a, release 1.1), a clean checkout with a
 | port registers | within 30 ps of the mean clock arrival | 25.2 ps in both modes (own check at SS, and signoff's clocks check) | `make port-skew`, r19 |
 | keep-out, pins, macros, layers | as the plan | every item passes on the final database and the abstract | floorplan check, r19 |
 | idle and half-load power | at most 15% and 58% of full load | idle 5.4%, half load 53.6% of 39.9 mW of standard cells at TT, over each run's steady-state window (SRAMs' 26.6 mW left out) | `make power-ratios`, r19 |
-| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, read back | every view read back by its consumer, views-check passes 8 of 8 parts; the slow model within 0.20 ps of the flat netlist at all 948 port figures | `make -f flow/Makefile views-check`, r19 |
+| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, read back | every view read back by its consumer, views-check passes 8 of 8 parts inside r19's `make signoff`; the slow model within 0.20 ps of the flat netlist at all 948 port figures. On r19's views, views-check of commit cd85974 passes 10 of 10 parts, the fast and typical models within 0.21 and 0.20 ps of the flat netlist at their corners | `make -f flow/Makefile views-check`, r19 |
 
 ## Closed and open
 
@@ -52,7 +52,7 @@ Open, and limits of the delivered block:
 - A release counts only the design's bench for mutants, which catches 28 of 30 and 19 of 20; the SRAM access monitor that catches the other two stands in a second bench (r04).
 - SRAM timing and power rest on the kit's typical-only fakeram views, so the figures that involve the SRAMs are estimates.
 - `scan_en` paths into the SE pins are not judged by signoff, which holds `scan_en` by case analysis in both modes.
-- views-check compares the slow timing model with the flat netlist; the typical and fast models are read back for their ports only.
+- views-check in release 1.1's own commit compares only the slow timing model with the flat netlist. Commit cd85974 compares every corner's model at its corner, and was run on r19's views after the release (above), not inside a `make signoff`.
 
 The runs that led from release 1.0 to release 1.1 are r16 (build disturbed), r17 (views-check failed on `post_ready`), r18 (SIGNOFF FAIL on one net's slew) and r19, each with its record in runs/.
 
