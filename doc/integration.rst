@@ -116,7 +116,7 @@ The chip must keep the monitor's own stack and grid within what its budget leave
 Macros
 ~~~~~~
 
-The seven SRAMs are placed by ``flow/floorplan.tcl`` from the keep-out and the die edges. Their positions are inside the slice and are given for the chip's floorplan checks and thermal model.
+The seven SRAMs are placed by ``flow/floorplan.tcl`` from the keep-out and the die edges. Their positions are inside the slice and are given for the chip's floorplan checks and thermal model. The table gives them as read from run r19's final database.
 
 .. list-table::
    :header-rows: 1
