@@ -403,6 +403,6 @@ Known limits
 - LVS traces metal and vias to the cells' pins. The kit has no device extraction, so the devices themselves are not compared.
 - The DRC deck of the sign-off run judged 87 of the die's 432 windows, as it draws them, and markers of the 18 rules that stock blocks also break (43,598 markers in run r19) are not judged.
 - ``signoff/pending`` is empty. Release 1.0 (commit 885c9dd) was signed off by run r15 and release 1.1 (commit 729b53a) by run r19, each a clean-checkout ``make signoff`` and ``signoff run --release`` on its build (runs/r15_release_1_0.rst, runs/r19_release_1_1.rst).
-- Hold at FF is +3.2 ps in run r19, from ``post_valid`` into ``u_prior.queue_write[0]``, with 5% derates and no delay cell from the ECO stage. The path has 62.8 ps of data delay against the 49.4 ps by which its capture register's clock arrives after the reference register of the port budget (runs/r19_release_1_1.rst, section Hold). The chip's timing of ``post_valid`` at its minimum budget of 0 ps therefore has little to spare on that port. The SRAMs' write data stand at +21.8 ps, since the flow repairs their hold with 20 ps of extra margin.
+- Hold at FF is +3.2 ps in run r19, from ``post_valid`` into ``u_prior.queue_write[0]``, with 5% derates and no delay cell from the ECO stage. The path has 62.8 ps of data delay against the 49.4 ps by which its capture register's clock arrives after the reference register of the port budget (runs/r19_release_1_1.rst, section Hold). Without derates the path has +32.0 ps; the 5% derates on the two clock branches, which part at the ``clk`` port, take 25.6 ps of it. The chip's timing of ``post_valid`` at its minimum budget of 0 ps therefore has little to spare on that port. The SRAMs' write data stand at +21.8 ps, since the flow repairs their hold with 20 ps of extra margin.
 - The worst slew is 267.8 ps at SS against 320 ps in run r19. The flow repairs the ``scan_en`` tree with a 25% margin (worst net 260.7 ps) and repairs slew and capacitance again after the global-route stage's incremental route, which in run r18 had left one net at 336.5 ps.
 - The cell count is about 85,000 logic cells against the 52,000 of the statement of work (specification, section Function).

@@ -20,7 +20,7 @@ No pin is over the slew limit. The worst is 267.8 ps at SS on the SI pin of ``g_
 Hold
 ----
 
-The worst hold of the sign-off run is +3.2 ps at FF with 5% derates, from the input port ``post_valid`` into ``u_prior.queue_write[0]``. The path was read in ``make worst-paths`` (build/checks/worst_paths_FF.txt). Its data path is short: the port's buffer beside its pin (``input179``, ``BUFx2_ASAP7_75t_R``, 19.5 ps over its 11.6 fF of wire) and two gates, 62.8 ps in all after the minimum input delay of 0 ps. The input delay is taken from the clock pin of ``g_engine[0].u_engine.entry[202]``, reached at 230.9 ps on the early side, and the capture register's clock pin at 280.3 ps on the late side, so the 49.4 ps between the two clock arrivals, 8 ps of uncertainty and 2.2 ps of library hold time leave 3.2 ps. Until run r17 the port's buffer stood far from its pin, and the port's wire of about 90 um lay ahead of it, driven by the SDC's driving cell, which added delay to this path; since run r18 that wire lies after the buffer. How much of the 49.4 ps comes from the derates and how much from the two tree branches was not separated.
+The worst hold of the sign-off run is +3.2 ps at FF with 5% derates, from the input port ``post_valid`` into ``u_prior.queue_write[0]``. The path was read in ``make worst-paths`` (build/checks/worst_paths_FF.txt). Its data path is short: the port's buffer beside its pin (``input179``, ``BUFx2_ASAP7_75t_R``, 19.5 ps over its 11.6 fF of wire) and two gates, 62.8 ps in all after the minimum input delay of 0 ps. The input delay is taken from the clock pin of ``g_engine[0].u_engine.entry[202]``, reached at 230.9 ps on the early side, and the capture register's clock pin at 280.3 ps on the late side, so the 49.4 ps between the two clock arrivals, 8 ps of uncertainty and 2.2 ps of library hold time leave 3.2 ps. Until run r17 the port's buffer stood far from its pin, and the port's wire of about 90 um lay ahead of it, driven by the SDC's driving cell, which added delay to this path; since run r18 that wire lies after the buffer. Timed again without derates on a copy of the final database and SPEF (the same report with ``set_timing_derate`` of 1.0 early and late), the path has +32.0 ps: the reference register's clock arrives at 243.1 ps and the capture register's at 266.9 ps, 23.8 ps apart, and the data path takes 66.0 ps. The two clock paths part at the ``clk`` port (the capture register's branch runs through twelve delay buffers, ``delaybuf_85_clk`` to ``delaybuf_96_clk``, that the tree builder put ahead of ``clkbuf_regs_0_clk``), so no clock reconvergence pessimism is credited, and the 5% derates on about 250 ps of each branch take 25.6 ps of the 49.4 ps between the arrivals and 3.2 ps of the data path. The hold is thin because of the derates on two long, separate branches, not because of the branches' own skew.
 
 Against releases 1.0 and runs r16 and r18
 -----------------------------------------
@@ -84,4 +84,3 @@ Not run or not checked
 
 - The deck ran on the 87 of the die's 432 windows that signoff drew. The flow's deck was not run again on a clip over the keep-out and corridor, as it was for run r16.
 - views-check of the release commit compares only the slow model with the flat netlist, and reads the fast and typical models back for their ports only. After the release, commit cd85974 compares each corner's model with the flat database at its corner, each corner's flat figures from a session of their own. Run on a copy of this run's final database, SPEF and views (``make -f flow/Makefile views-check`` with ``BUILD`` at the copy, 4 min 21 s), it passed 10 of 10 parts: the fast model within 0.21 ps and the typical model within 0.20 ps at all 948 port figures (``reg_rdata[5]``, rising clock to output), the slow model within 0.20 ps as before. The slow model compared with the flat figures at FF, as a fast view written with the slow corner loaded would be, fails on 816 of the 948 figures, by up to 388 ps (``scan_out[1]``, rising clock to output). This was not part of the run's ``make signoff``.
-- The split of the 49.4 ps between the clock arrivals on the ``post_valid`` hold path into derate and tree branches (above).

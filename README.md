@@ -45,7 +45,7 @@ Closed in release 1.1 (commit 729b53a, run r19): the monitor's access through th
 
 Open, and limits of the delivered block:
 
-- Hold at FF is thin on one input port: +3.2 ps from `post_valid`, whose data path (62.8 ps) is short against the 49.4 ps by which its capture register is clocked after the reference register of the port budget, with derates (runs/r19_release_1_1.rst, section Hold). The split into derate and tree branches was not made.
+- Hold at FF is thin on one input port: +3.2 ps from `post_valid`, whose data path (62.8 ps) is short against the 49.4 ps by which its capture register is clocked after the reference register of the port budget with 5% derates. Without derates the path has +32.0 ps: the two clock branches part at the port, and the derates on them take 25.6 ps (runs/r19_release_1_1.rst, section Hold).
 - The drop at the monitor's fingers is bounded from the voltage map's cell pins beside the keep-out, and the monitor's own share is a hand estimate (integration notes, section Supply drop at the fingers).
 - The routed layout has about 85,000 logic cells against the statement of work's about 52,000, which assumed about 7,000 um2 of cells. Four engines are the fewest that meet the throughput at three passes with seven SRAMs, and the specification plans the size measured at four engines (87,783 cells after synthesis in run r01).
 - The deck judged the windows that signoff draws; markers of the 18 rules that stock blocks also break are not judged. The flow's deck was run on a clip of the final GDS over the keep-out and corridor for run r16 (runs/r16_monitor_access.rst), and not again for run r19.
