@@ -10,7 +10,7 @@ The picture is the final database of run r19 (release 1.1, commit 729b53a), befo
 
 **Release 1.0 is commit 885c9dd**, signed off the same way by run r15 (runs/r15_release_1_0.rst). Its abstract gives the chip no access to the monitor.
 
-Each release builds from its own commit: `git worktree add ../dsd-1.1 729b53a` (or `885c9dd` for release 1.0), link `build/` in that folder to an empty folder or leave it absent, and run `make signoff` there (about 2 h 20 min on 15 cores and 48 GB, of which detailed routing needs up to 37 GB), then `signoff run signoff/dsd_slice.toml --release --out build/signoff/release -j 8`.
+Each release builds from its own commit: `git worktree add ../dsd-1.1 729b53a` (or `885c9dd` for release 1.0), link `build/` in that folder to an empty folder or leave it absent, and run `make signoff` there (release 1.1 took 2 h 20 min on 15 cores and 48 GB in run r19, with detailed routing at up to 37 GB; release 1.0 took about 3 h 30 min in run r15), then `signoff run signoff/dsd_slice.toml --release --out build/signoff/release -j 8`.
 
 ## Targets and results
 
