@@ -83,4 +83,4 @@ Not run or not checked
 ----------------------
 
 - The deck ran on the 87 of the die's 432 windows that signoff drew. The flow's deck was not run again on a clip over the keep-out and corridor, as it was for run r16.
-- views-check of the release commit compares only the slow model with the flat netlist, and reads the fast and typical models back for their ports only. After the release, commit cd85974 compares each corner's model with the flat database at its corner, each corner's flat figures from a session of their own. Run on a copy of this run's final database, SPEF and views (``make -f flow/Makefile views-check`` with ``BUILD`` at the copy, 4 min 21 s), it passed 10 of 10 parts: the fast model within 0.21 ps and the typical model within 0.20 ps at all 948 port figures (``reg_rdata[5]``, rising clock to output), the slow model within 0.20 ps as before. The slow model compared with the flat figures at FF, as a fast view written with the slow corner loaded would be, fails on 816 of the 948 figures, by up to 388 ps (``scan_out[1]``, rising clock to output). This was not part of the run's ``make signoff``.
+- views-check of the release commit compares only the slow model with the flat netlist, and reads the fast and typical models back for their ports only. After the release, commit cd85974 compares each corner's model with the flat database at its corner, each corner's flat figures from a session of their own. Run on a copy of this run's final database, SPEF and views (``make -f flow/Makefile views-check`` with ``BUILD`` at the copy, 4 min 21 s), it passed 10 of 10 parts: the fast model within 0.21 ps and the typical model within 0.20 ps at all 948 port figures (``reg_rdata[5]``, rising clock to output), the slow model within 0.20 ps as before. The slow model compared with the flat figures at FF, as a fast view written with the slow corner loaded would be, fails on 816 of the 948 figures, by up to 388 ps (``scan_out[1]``, rising clock to output). This was not part of the run's ``make signoff``; run r20 ran it inside ``make signoff`` on a rebuild that is byte-identical to this run (runs/r20_rebuild_of_main.rst).

@@ -168,6 +168,15 @@ One row per run that decided something. Slack is at SS with ideal clocks until t
      - 0
      - 0 router violations; no judged deck marker
      - 13,214
+   * - r20 rebuild of release 1.1 from a later commit
+     - 5bd2ee1
+     - GDS and views; whole sign-off run (SIGNOFF PASS) and --release; every step of make signoff passed, databases equal to r19's
+     - +12.4
+     - 0.0
+     - +3.2
+     - 0
+     - 0 router violations; no judged deck marker
+     - 13,214
 
 Records of the runs that changed the design:
 
@@ -190,3 +199,4 @@ Records of the runs that changed the design:
 - r17: make signoff from a clean checkout of d07b580, undisturbed; SIGNOFF PASS and --release PASS, views-check failed on post_ready's model figure; not release 1.1
 - r18: make signoff from a clean checkout of 2a459ca, undisturbed; views-check passed, SIGNOFF FAIL on the slew of g_engine[2].lane_gamma[2] (336.5 ps against 320 ps at SS); not release 1.1
 - r19: release 1.1, make signoff from a clean checkout of 729b53a, undisturbed, every step passed, and the --release run
+- r20: make signoff from a clean checkout of 5bd2ee1 (release 1.1 with views-check at every corner), every step passed, --release PASS, every database byte-identical to r19's

@@ -52,9 +52,9 @@ Open, and limits of the delivered block:
 - A release counts only the design's bench for mutants, which catches 28 of 30 and 19 of 20; the SRAM access monitor that catches the other two stands in a second bench (r04).
 - SRAM timing and power rest on the kit's typical-only fakeram views, so the figures that involve the SRAMs are estimates.
 - `scan_en` paths into the SE pins are not judged by signoff, which holds `scan_en` by case analysis in both modes.
-- views-check in release 1.1's own commit compares only the slow timing model with the flat netlist. Commit cd85974 compares every corner's model at its corner, and was run on r19's views after the release (above), not inside a `make signoff`.
+- views-check in release 1.1's own commit compares only the slow timing model with the flat netlist. Commit cd85974 compares every corner's model at its corner; run r20, `make signoff` from a clean checkout of 5bd2ee1, ran it inside `make signoff` and passed 10 of 10 parts (runs/r20_rebuild_of_main.rst).
 
-The runs that led from release 1.0 to release 1.1 are r16 (build disturbed), r17 (views-check failed on `post_ready`), r18 (SIGNOFF FAIL on one net's slew) and r19, each with its record in runs/.
+The runs that led from release 1.0 to release 1.1 are r16 (build disturbed), r17 (views-check failed on `post_ready`), r18 (SIGNOFF FAIL on one net's slew) and r19, each with its record in runs/. Run r20 rebuilt release 1.1 from the later commit 5bd2ee1: every step of `make signoff` passed, `--release` ended SIGNOFF PASS with 30, and every database from synthesis to the final one, the GDS, LEF, netlist and timing models are byte-identical to r19's, so every figure above holds for main as of that commit.
 
 ## Hand-off views
 
