@@ -384,7 +384,7 @@ Three inputs are left out of the comparison, and the check prints each with its 
      - 232.774 x 179.040 um, 302 signal pins on the layers and rectangles of the database, VDD and VSS on M9 and on their M7 fingers, the keep-out open on M1 to M7 and the implant layers, the corridor open on M5 and M7
    * - timing models against the flat database
      - OpenSTA
-     - every port in all three models (304 ports, none missing or extra). At SS, 948 port figures, the largest difference 0.20 ps (``reg_rdata[5]``, rising clock to output), within the 5 ps tolerance. The views-check of commit cd85974, run on run r19's views after the release, compares the other two corners too: 0.21 ps at FF and 0.20 ps at TT, and the slow model read as the fast view fails on 816 of the 948 figures (up to 388 ps)
+     - every port in all three models (304 ports, none missing or extra). At SS, 948 port figures, the largest difference 0.20 ps (``reg_rdata[5]``, rising clock to output), within the 5 ps tolerance. The views-check of commit cd85974, run on run r19's views after the release and inside ``make signoff`` in run r20, whose views are byte-identical to r19's, compares the other two corners too: 0.21 ps at FF and 0.20 ps at TT, and the slow model read as the fast view fails on 816 of the 948 figures (up to 388 ps)
    * - netlist, SPEF and SDC per mode
      - OpenSTA
      - every endpoint constrained in both modes. At SS func gives setup +12.4 ps and hold +26.7 ps, and shift +676.6 ps and +26.7 ps, the figures of the sign-off run in each mode
