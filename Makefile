@@ -3,11 +3,12 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
-CONFIG := signoff/dsd_slice.toml
+CONFIG := signoff/dsd_slice_900.toml
+CONFIG_800 := signoff/dsd_slice.toml
 KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
 RTL := rtl/dsd_pkg.sv $(filter-out rtl/dsd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: lint model-test vectors vectors-check bench verify latency fourstate flow-ci floorplan-check early ci signoff clean
+.PHONY: lint model-test vectors vectors-check bench bench-800 verify latency fourstate flow-ci floorplan-check early ci signoff clean
 
 lint:
 	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-SPECIFYIGN -Irtl $(RTL) sim/asap7_icg.v \
@@ -24,6 +25,9 @@ vectors-check:
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+bench-800:
+	$(SIGNOFF) run $(CONFIG_800) --only lock,design,bench --out build/signoff/bench-800
 
 verify:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants,faults -j 8 --out build/signoff/verify

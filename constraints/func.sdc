@@ -2,7 +2,9 @@ set_units -time ps -capacitance fF
 source /opt/signoff/sdc.tcl
 
 # clocks
-create_clock -name clk -period 1250 [get_ports clk]
+# the core period in ps; the 800 MHz grade reads these constraints with clk_period set to 1250
+if {![info exists ::clk_period]} { set ::clk_period 1111 }
+create_clock -name clk -period $::clk_period [get_ports clk]
 create_clock -name clk_reg -period 10000 [get_ports clk_reg]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -66,14 +68,14 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$register 0 [get_ports rst_reg_n]
 # each reset is asynchronous to its clock and enters a two-flop synchronizer, so only its delay is bounded
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}]
+set_max_delay $::clk_period -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}]
 # no hold relation exists at the synchronizer's first stage
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
 
 # clock crossings
 # clk and clk_reg are asynchronous and every crossing ends on a synchronizer or on data that a synchronized request qualifies, so only the delay is bounded
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
+set_max_delay $::clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
+set_max_delay $::clk_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
 # no hold relation exists between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]

@@ -2,6 +2,7 @@ set_units -time ps -capacitance fF
 source /opt/signoff/sdc.tcl
 
 # clocks
+if {![info exists ::clk_period]} { set ::clk_period 1111 }
 # the tester drives clk and clk_reg from one 100 MHz source, so paths between them are timed as synchronous
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name clk_reg -period 10000 [get_ports clk_reg]
@@ -61,7 +62,7 @@ set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata[*]}]
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$register 0 [get_ports rst_reg_n]
 # each reset is asynchronous to its clock and enters a two-flop synchronizer, so only its delay is bounded
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}]
+set_max_delay $::clk_period -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}]
 # no hold relation exists at the synchronizer's first stage
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
 

@@ -1,7 +1,6 @@
 source flow/backend.tcl
 
 read_libraries
-foreach lib [kit_libs $slow_corner {L}] { read_liberty $lib }
 read_db $build/6_dpl.odb
 read_flow_constraints
 keep_flop_sizes

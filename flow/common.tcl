@@ -17,6 +17,11 @@ proc keep_flop_sizes {} {
   set_dont_use [get_lib_cells [lmap pattern $kept_sequential { expr {"*/$pattern"} }]]
 }
 
+# the placement stages' repair keeps every cell that it adds or sizes on RVT
+proc keep_placement_vt {} {
+  set_dont_use [get_lib_cells {*/*_ASAP7_75t_L */*_ASAP7_75t_SL}]
+}
+
 # a warning while reading means a name that matched nothing
 proc read_constraints {file} {
   if {[catch { tee -variable messages -quiet [list read_sdc $file] } failure]} {

@@ -4,6 +4,7 @@ read_libraries
 read_db $build/5_gpl.odb
 read_flow_constraints
 keep_flop_sizes
+keep_placement_vt
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
@@ -49,6 +50,10 @@ port_buffers_to_pins
 # session that placed by timing and stitched the chains
 estimate_parasitics -placement
 with_port_buffers_free { repair_design }
+
+# The slew repair buffers a wide select as a chain, which put 630 ps of buffers on the reversal buffer's
+# read select at 1.111 ns, so setup is repaired here too, by sizing and buffering on RVT.
+repair_timing -setup -setup_margin 0 -max_buffer_percent 10
 
 # synthesis gives every constant one tie cell, whose net then crossed the die to 132 pins (2 ns of slew)
 foreach tie [list $tie_low $tie_high] {

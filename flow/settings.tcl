@@ -5,9 +5,9 @@ set design dsd_slice
 set thread_count 8
 
 # libraries
-# placement sees RVT only, LVT and SLVT wait for timing repair after the tree
+# placement adds RVT cells only, the recursion loops aside, and LVT and SLVT wait for timing repair after the tree
 set vt_flavors {R L SL}
-set liberty_flavors {R}
+set liberty_flavors {R L SL}
 set slow_corner SS
 set macro_masters {fakeram_256x128 fakeram_256x64}
 
@@ -40,7 +40,7 @@ proc kit_lefs {flavors} {
 
 # synthesis
 set synth_flavors {R}
-set clock_period 1250
+set clock_period 1111
 set flop_cell DFFHQNx1_ASAP7_75t_R
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set abc_script $::env(FLOW_HOME)/scripts/abc_area.script
@@ -97,6 +97,13 @@ set finger_margin 1.0
 set finger_bar_pitch 1.0
 
 # placement
+# The recursion loops cannot be split, so their registers take the strongest scan flop on LVT and the
+# cells of every loop path under loop_margin at placement step down to LVT, then SLVT. Every other cell
+# starts on RVT.
+set loop_registers {g_engine*.u_forward.* g_engine*.u_backward.*}
+set loop_register_cell SDFHx4_ASAP7_75t_L
+set loop_margin 30
+set loop_rounds 8
 set path_groups {
   recursion {g_engine*.u_forward.* g_engine*.u_backward.*} {g_engine*.u_forward.* g_engine*.u_backward.*}
   llr_lane {g_engine*.u_llr_lane.*} {g_engine*.u_llr_lane.*}

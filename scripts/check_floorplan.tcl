@@ -907,11 +907,12 @@ if {$final && [llength $corridor]} {
 }
 
 # scan chains
-# timing repair may give a scan flop another threshold voltage, which leaves it the same flop
+# timing repair may give a scan flop another threshold voltage, and the recursion loops' registers
+# are the strongest scan flop, which leaves each the same flop
 proc is_latch {master} { string match {D[HL]L*} $master }
 proc is_scan_flop {master} {
   global scan_master
-  expr {[regsub {_(R|L|SL)$} $master {}] eq [regsub {_(R|L|SL)$} $scan_master {}]}
+  expr {[regsub {x[1-4]_ASAP7_75t_(R|L|SL)$} $master {}] eq [regsub {x[1-4]_ASAP7_75t_(R|L|SL)$} $scan_master {}]}
 }
 set chains [dict get $description chains]
 set chain_count [dict get $targets scan_chains]

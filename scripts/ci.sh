@@ -19,6 +19,7 @@ mkdir -p build/ci
 step model-test make model-test
 step vectors-check make vectors-check
 step verification signoff_step build/ci/verify.log make verify
+step bench-800 signoff_step build/ci/bench-800.log make bench-800
 step latency make latency
 step four-state make fourstate
 step flow-to-placement make flow-ci

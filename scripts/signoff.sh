@@ -8,15 +8,17 @@ source scripts/steps.sh
 
 # a whole run passes only with SIGNOFF PASS; OPEN means that every miss is on the pending list
 signoff_run() {
-  local log=build/signoff/run.log
+  local name=$1
+  local log=build/signoff/$name.log
   mkdir -p build/signoff
-  signoff run signoff/dsd_slice.toml --out build/signoff/dsd_slice -j 8 --record "$@" 2>&1 | tee "$log"
+  signoff run signoff/$name.toml --out build/signoff/$name -j 8 --record 2>&1 | tee "$log"
   grep -q '^SIGNOFF PASS' "$log"
 }
 
 step flow make -f flow/Makefile final views
 step views-check make -f flow/Makefile views-check
-step signoff signoff_run
+step signoff-900 signoff_run dsd_slice_900
+step signoff-800 signoff_run dsd_slice
 step scan make scan
 step latency make latency
 step four-state make fourstate

@@ -31,7 +31,7 @@ tree-slews:
 	DESIGN=$(FINAL_DB) SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/tree_slews.tcl
 
 # report of the drop beside the monitor's fingers from the sign-off run's voltage maps; it judges nothing
-IR_MAPS ?= build/signoff/dsd_slice/ir
+IR_MAPS ?= build/signoff/dsd_slice_900/ir
 .PHONY: finger-drop
 finger-drop:
 	DESIGN=$(FINAL_DB) IR=$(IR_MAPS) $(OPENROAD) scripts/finger_drop.tcl
@@ -44,7 +44,7 @@ $(addprefix power-run-,$(WORKLOADS)): power-run-%:
 	$(SIGNOFF) run $(CONFIG) --only power -D workload=$* --out $(POWER_RUNS)/$*
 
 power-ratios: power-runs
-	$(PYTHON) scripts/power_ratios.py $(POWER_RUNS)
+	$(PYTHON) scripts/power_ratios.py --design design_900.json $(POWER_RUNS)
 
 # per-unit breakdown of the three power runs, from their instance tables and the final netlist
 FINAL_NETLIST ?= build/flow/views/dsd_slice.v

@@ -27,7 +27,7 @@ if [ $? -ne 0 ]; then
   exit 1
 fi
 
-"$out/obj/latency_monitor" +test=latency +period_ns=1.25 > "$out/run.log" 2>&1
+"$out/obj/latency_monitor" +test=latency +period_ns=1.111 > "$out/run.log" 2>&1
 status=$?
 if [ $status -ne 0 ] || grep -q 'BENCH FAIL' "$out/run.log" || ! grep -q '^BENCH PASS' "$out/run.log"; then
   grep -m 3 'BENCH FAIL\|%Error' "$out/run.log"
