@@ -8,7 +8,7 @@ The slice exchanges data with carrier recovery on its west edge and with the LDP
 Ports
 -----
 
-Every output is driven directly by a flip-flop and every input is first captured by a flip-flop, so no combinational path runs from an input port to an output port.
+Every output is driven directly by a flip-flop, and no combinational path runs from an input port to an output port. The valid and data inputs of the metric and posterior links go only to the first register behind the port, to its data input or to the enable of its clock gate. ``ext_ready`` is the one link input that acts in the cycle in which it is sampled (section Link timing).
 
 .. list-table::
    :header-rows: 1
@@ -186,6 +186,46 @@ The LDPC decoder must never make ``ext_ready`` depend on ``post_ready`` or on th
 
 With less room the two blocks can deadlock. The first passes of groups A and B fill a decoder with room for two frames, and the slice starts the first pass of group C, whose beats the decoder refuses. The output queue fills and every engine stalls. The decoder offers A's posterior frame, but the slice takes only the beats that its posterior queue can hold, because the second pass of A can start only after the pass of C ends, and that pass waits for ``ext_ready``.
 
+Link timing
+~~~~~~~~~~~
+
+At the edge of a metric or posterior transfer the data is written straight into an entry of the queue behind the port, and a flag records the transfer. The rest of the slice sees the transfer from that flag, one edge later. ``met_ready`` and ``post_ready`` come from registers, and each is set at an edge without the valid of that edge, so the slice counts every edge at which ready was high as a transfer. Where valid was low at such an edge, ready can be low for one cycle in which it would otherwise be high. This happens when only the last word of a group is missing, when only the last beat of the last posterior frame that the slice awaits is missing, and when the queue behind the port is nearly full. No beat is lost, and in the first two cases ready is high again in the next cycle.
+
+At an edge at which ``ext_valid`` and ``ext_ready`` are both high, the output register loads the next beat, or ``ext_valid`` falls if no beat is waiting. ``ext_ready`` drives only the load enable of the output register and the read pointer of the two-entry stage behind it. The rest of the slice sees the transfer one edge later, from the output register and the read pointer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - register at the port
+     - timing
+   * - ``met_valid``
+     - transfer flag
+     - the loader counts the word from the next edge
+   * - ``met_data``
+     - one of two queue entries, loaded at the transfer
+     - the word can be stored in the metric memory from the next cycle
+   * - ``met_ready``
+     - ready register
+     - set at each edge from the transfers up to the previous edge
+   * - ``post_valid``
+     - transfer flag
+     - the sequencer counts the beat from the next edge
+   * - ``post_llr``
+     - one of eight queue entries, loaded at the transfer
+     - the beat can be read by the prior subtraction from the next cycle
+   * - ``post_ready``
+     - ready register
+     - set at each edge from the transfers up to the previous edge
+   * - ``ext_ready``
+     - none
+     - acts at the edge of the transfer
+   * - ``ext_valid``, ``ext_llr``, ``ext_slot``, ``ext_pos``, ``ext_pass``
+     - output register
+     - takes the next beat at the edge of a transfer, or as soon as one waits while ``ext_valid`` is low
+
+A pass ends when the slice has seen its last extrinsic beat leave and has written its extrinsic words. If that beat is transferred at edge T and the slice awaits no other posterior frame, ``post_ready`` rises at edge T + 3 at the earliest, so the first beat of the pass's posterior frame can be transferred at edge T + 4. After a third pass the group's slot is free from edge T + 3 at the earliest.
+
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -249,7 +289,7 @@ Registers are 16 bits wide. Bits that are not listed read as 0 and ignore writes
      - ``N``
      - bits [3:0] the engine count ``N``, bits [7:4] the slot count (4)
 
-The state of a slot is a 4-bit code. Bits [1:0] give the phase: 0 free, 1 loading (from the first accepted word of the group until its last word is stored), 2 waiting for its next pass, 3 running a pass (from the choice of the pass until its last beat has been transferred and its extrinsic words are written). Bits [3:2] give the number of passes that the group has completed (0 to 2). A slot whose group is waiting after one or two passes is waiting for its posterior frame. A slot returns to code 0 after the last beat of its third pass.
+The state of a slot is a 4-bit code. Bits [1:0] give the phase: 0 free, 1 loading (from the edge after the transfer of the group's first word until its last word is stored), 2 waiting for its next pass, 3 running a pass (from the choice of the pass until its last beat has been transferred and its extrinsic words are written). Bits [3:2] give the number of passes that the group has completed (0 to 2). A slot whose group is waiting after one or two passes is waiting for its posterior frame. A slot returns to code 0 after the last beat of its third pass.
 
 Concurrent events
 ~~~~~~~~~~~~~~~~~

@@ -28,26 +28,29 @@ module dsd_metric_loader
   // group boundary: start only with run set and the next slot free
   logic active;
   logic [8:0] accepted;
-  logic accept;
+  logic arrived;
   logic activate;
 
-  assign accept = met_valid & met_ready;
   assign activate = ~active & run & (group_state[load_slot] == 4'd0);
-  assign load_start = accept & (accepted == 9'd0);
+  assign load_start = arrived & (accepted == 9'd0);
 
   // input queue, clocked by the handshake
   logic [DEPTH-1:0][127:0] queue;
   logic queue_write;
   logic queue_read;
+  logic write_entry;
   logic [1:0] queue_count;
+  logic [1:0] held;
   logic [1:0] count_next;
   logic store;
   logic [DEPTH-1:0] entry_clk;
 
+  assign write_entry = queue_write ^ arrived;
+
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_queue
     dsd_clock_gate u_gate (
       .clk        (clk),
-      .enable     ((accept & (queue_write == entry)) | rst),
+      .enable     ((met_valid & met_ready & (write_entry == entry)) | rst),
       .test_enable(test_enable),
       .gated_clk  (entry_clk[entry])
     );
@@ -67,17 +70,21 @@ module dsd_metric_loader
   logic last_store;
   logic [8:0] accepted_next;
 
-  assign accepted_next = activate ? 9'd0 : accepted + {8'd0, accept};
+  assign accepted_next = activate ? 9'd0 : accepted + {8'd0, arrived};
 
-  assign store = (queue_count != 2'd0) & ~engine_read;
+  assign held = queue_count + {1'b0, arrived};
+  assign store = (held != 2'd0) & ~engine_read;
   assign last_store = store & (word == 6'd63) & (engine == 3'(NUM_ENGINES - 1));
-  assign count_next = queue_count + {1'b0, accept} - {1'b0, store};
+  assign count_next = held - {1'b0, store};
   assign load_done = last_store;
 
+  // met_ready is decided before met_valid is seen, so the beat that the present met_ready
+  // may bring is counted as taken
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
       accepted <= '0;
+      arrived <= 1'b0;
       queue_write <= 1'b0;
       queue_read <= 1'b0;
       queue_count <= '0;
@@ -93,9 +100,8 @@ module dsd_metric_loader
         load_slot <= load_slot + 2'd1;
       end
       accepted <= accepted_next;
-      if (accept) begin
-        queue_write <= ~queue_write;
-      end
+      arrived <= met_valid & met_ready;
+      queue_write <= write_entry;
       if (store) begin
         queue_read <= ~queue_read;
         word <= word + 6'd1;
@@ -104,7 +110,7 @@ module dsd_metric_loader
         end
       end
       queue_count <= count_next;
-      met_ready <= (active | activate) & ~last_store & (accepted_next < 9'(GROUP_WORDS)) & (count_next < 2'(DEPTH));
+      met_ready <= (active | activate) & ~last_store & (accepted_next + {8'd0, met_ready} < 9'(GROUP_WORDS)) & (count_next + {1'b0, met_ready} < 2'(DEPTH));
     end
   end
 

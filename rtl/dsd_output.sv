@@ -29,15 +29,13 @@ module dsd_output
   output logic [1:0]                    done_pass
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 2;
   localparam int BEAT_WIDTH = LLR_BUS_WIDTH + 12;
 
   logic unit_clk;
   logic take;
-  logic transfer;
 
   assign take = advance & lane_tag.valid;
-  assign transfer = ext_valid & ext_ready;
 
   dsd_clock_gate u_unit_gate (
     .clk        (clk),
@@ -51,28 +49,27 @@ module dsd_output
 
   assign beat = {extrinsic, lane_tag.slot, lane_tag.pass, lane_tag.pos};
 
-  // output queue behind the edge register
-  logic [DEPTH-1:0][BEAT_WIDTH-1:0] queue;
-  logic [1:0] queue_write;
-  logic [1:0] queue_read;
-  logic [2:0] queue_count;
+  // two-entry stage behind the edge register
+  // every beat is written into the stage, even one that goes straight on to the edge register, so
+  // that ext_ready moves only the edge register and the read pointer
+  logic [DEPTH-1:0][BEAT_WIDTH-1:0] stage;
+  logic [1:0] stage_write;
+  logic [1:0] stage_read;
+  logic from_stage;
   logic edge_load;
-  logic from_queue;
-  logic queue_push;
-  logic queue_pop;
+  logic edge_fill;
   logic [DEPTH-1:0] entry_clk;
   logic edge_clk;
 
-  assign edge_load = ~ext_valid | transfer;
-  assign from_queue = queue_count != 3'd0;
-  assign queue_pop = edge_load & from_queue;
-  assign queue_push = take & ~(edge_load & ~from_queue);
-  assign room = ({2'b00, ext_valid} + queue_count) <= 3'(DEPTH);
+  assign from_stage = stage_write != stage_read;
+  assign room = (stage_write - stage_read) != 2'(DEPTH);
+  assign edge_load = ~ext_valid | ext_ready;
+  assign edge_fill = edge_load & (from_stage | take);
 
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_queue
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_stage
     dsd_clock_gate u_gate (
       .clk        (unit_clk),
-      .enable     ((queue_push & (queue_write == entry)) | rst),
+      .enable     ((take & (stage_write[0] == entry)) | rst),
       .test_enable(test_enable),
       .gated_clk  (entry_clk[entry])
     );
@@ -83,38 +80,36 @@ module dsd_output
       value <= beat;
     end
 
-    assign queue[entry] = value;
+    assign stage[entry] = value;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_write <= '0;
-      queue_read <= '0;
-      queue_count <= '0;
+      stage_write <= '0;
+      stage_read <= '0;
       ext_valid <= 1'b0;
     end else begin
-      if (queue_push) begin
-        queue_write <= queue_write + 2'd1;
+      if (take) begin
+        stage_write <= stage_write + 2'd1;
       end
-      if (queue_pop) begin
-        queue_read <= queue_read + 2'd1;
+      if (edge_fill) begin
+        stage_read <= stage_read + 2'd1;
       end
-      queue_count <= queue_count + {2'b00, queue_push} - {2'b00, queue_pop};
       if (edge_load) begin
-        ext_valid <= from_queue | take;
+        ext_valid <= from_stage | take;
       end
     end
   end
 
   dsd_clock_gate u_edge_gate (
     .clk        (unit_clk),
-    .enable     ((edge_load & (from_queue | take)) | rst),
+    .enable     (edge_fill | rst),
     .test_enable(test_enable),
     .gated_clk  (edge_clk)
   );
 
   always_ff @(posedge edge_clk) begin
-    {ext_llr, ext_slot, ext_pass, ext_pos} <= from_queue ? queue[queue_read] : beat;
+    {ext_llr, ext_slot, ext_pass, ext_pos} <= from_stage ? stage[stage_read[0]] : beat;
   end
 
   // pairs of positions for the extrinsic banks; the third pass writes nothing
@@ -158,17 +153,24 @@ module dsd_output
   end
 
   // a pass is done when its last beat has left and its words are written
+  // the departure is seen a cycle late, from the read pointer or the fall of ext_valid, to keep
+  // ext_ready off this logic
+  logic last_shown;
+  logic last_held;
+  logic [1:0] read_before;
+  logic last_transfer;
   logic done_pending;
 
-  logic last_transfer;
-
-  assign last_transfer = transfer & (ext_pos == 8'd240);
+  assign last_shown = ext_valid & (ext_pos == 8'd240);
+  assign last_transfer = last_held & (~ext_valid | (stage_read != read_before));
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      last_held <= 1'b0;
       done_pending <= 1'b0;
       pass_done <= 1'b0;
     end else begin
+      last_held <= last_shown;
       pass_done <= done_pending & ~last_transfer & write_idle;
       if (last_transfer) begin
         done_pending <= 1'b1;
@@ -179,7 +181,8 @@ module dsd_output
   end
 
   always_ff @(posedge clk) begin
-    if (last_transfer) begin
+    read_before <= stage_read;
+    if (last_shown) begin
       done_slot <= ext_slot;
       done_pass <= ext_pass;
     end

@@ -11,7 +11,7 @@ module dsd_prior
   output logic                          post_ready,
   input  logic [LLR_BUS_WIDTH-1:0]      post_llr,
   output logic [3:0]                    post_count,
-  output logic                          post_accept,
+  output logic                          post_arrived,
   input  logic                          post_open_next,
 
   input  tag_t                          subtract_tag,
@@ -31,7 +31,7 @@ module dsd_prior
 
   dsd_clock_gate u_unit_gate (
     .clk        (clk),
-    .enable     (busy | post_accept | rst),
+    .enable     (busy | (post_valid & post_ready) | rst),
     .test_enable(test_enable),
     .gated_clk  (unit_clk)
   );
@@ -40,18 +40,21 @@ module dsd_prior
   logic [DEPTH-1:0][LLR_BUS_WIDTH-1:0] queue;
   logic [2:0] queue_write;
   logic [2:0] queue_read;
+  logic [2:0] write_entry;
+  logic [3:0] queue_count;
   logic pop;
   logic [3:0] count_next;
   logic [DEPTH-1:0] entry_clk;
 
-  assign post_accept = post_valid & post_ready;
+  assign write_entry = queue_write + {2'b00, post_arrived};
+  assign post_count = queue_count + {3'b000, post_arrived};
   assign pop = advance & subtract_tag.valid & (subtract_tag.pass != 2'd0);
-  assign count_next = post_count + {3'b000, post_accept} - {3'b000, pop};
+  assign count_next = post_count - {3'b000, pop};
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_queue
     dsd_clock_gate u_gate (
       .clk        (unit_clk),
-      .enable     ((post_accept & (queue_write == entry)) | rst),
+      .enable     ((post_valid & post_ready & (write_entry == entry)) | rst),
       .test_enable(test_enable),
       .gated_clk  (entry_clk[entry])
     );
@@ -65,21 +68,23 @@ module dsd_prior
     assign queue[entry] = value;
   end
 
+  // post_ready is decided before post_valid is seen, so the beat that the present post_ready
+  // may bring is counted as taken
   always_ff @(posedge clk) begin
     if (rst) begin
+      post_arrived <= 1'b0;
       queue_write <= '0;
       queue_read <= '0;
-      post_count <= '0;
+      queue_count <= '0;
       post_ready <= 1'b0;
     end else begin
-      if (post_accept) begin
-        queue_write <= queue_write + 3'd1;
-      end
+      post_arrived <= post_valid & post_ready;
+      queue_write <= write_entry;
       if (pop) begin
         queue_read <= queue_read + 3'd1;
       end
-      post_count <= count_next;
-      post_ready <= post_open_next & (count_next < 4'(DEPTH));
+      queue_count <= count_next;
+      post_ready <= post_open_next & (count_next + {3'b000, post_ready} < 4'(DEPTH));
     end
   end
 

@@ -12,7 +12,8 @@ module dsd_sequencer
   input  logic [1:0]  done_pass,
 
   input  logic [3:0]  post_count,
-  input  logic        post_accept,
+  input  logic        post_arrived,
+  input  logic        post_ready,
   output logic        post_open_next,
   input  logic        output_room,
 
@@ -66,12 +67,18 @@ module dsd_sequencer
   logic [1:0] expect_head;
   logic [2:0] expect_write_next;
   logic [2:0] accept_pointer_next;
+  logic [7:0] accept_count_next;
+  logic frame_closing;
 
   assign expect_push = pass_done & (done_pass != 2'd2);
   assign expect_head = expect_slot[expect_read[1:0]];
   assign expect_write_next = expect_write + {2'b00, expect_push};
-  assign accept_pointer_next = accept_pointer + {2'b00, post_accept & (accept_count == 8'd255)};
-  assign post_open_next = (accept_pointer_next != expect_write_next);
+  assign accept_pointer_next = accept_pointer + {2'b00, post_arrived & (accept_count == 8'd255)};
+  assign accept_count_next = accept_count + {7'd0, post_arrived};
+
+  // a beat that the present post_ready may bring is counted as taken, and it may close the frame
+  assign frame_closing = post_ready & (accept_count_next == 8'd255);
+  assign post_open_next = ((accept_pointer_next + {2'b00, frame_closing}) != expect_write_next);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -86,9 +93,7 @@ module dsd_sequencer
       expect_write <= expect_write_next;
       expect_read <= expect_read + {2'b00, expect_pop};
       accept_pointer <= accept_pointer_next;
-      if (post_accept) begin
-        accept_count <= accept_count + 8'd1;
-      end
+      accept_count <= accept_count_next;
     end
   end
 

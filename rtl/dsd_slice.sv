@@ -110,7 +110,7 @@ module dsd_slice
   logic [1:0] done_slot;
   logic [1:0] done_pass;
   logic [3:0] post_count;
-  logic post_accept;
+  logic post_arrived;
   logic post_open_next;
   logic output_room;
   tag_t issue_tag;
@@ -134,7 +134,8 @@ module dsd_slice
     .done_slot     (done_slot),
     .done_pass     (done_pass),
     .post_count    (post_count),
-    .post_accept   (post_accept),
+    .post_arrived  (post_arrived),
+    .post_ready    (post_ready),
     .post_open_next(post_open_next),
     .output_room   (output_room),
     .advance       (advance),
@@ -221,7 +222,7 @@ module dsd_slice
     .post_ready    (post_ready),
     .post_llr      (post_llr),
     .post_count    (post_count),
-    .post_accept   (post_accept),
+    .post_arrived  (post_arrived),
     .post_open_next(post_open_next),
     .subtract_tag  (subtract_tag),
     .bus_tag       (bus_tag),
