@@ -11,7 +11,9 @@ source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
-global_placement -timing_driven -density $placement_density
+# the timing-driven passes buffer nets as the repair does, and a flop that drives its port buffer and
+# the logic stops them at the kept buffer (RSZ-3006 on met_ready's net)
+with_port_buffers_free { global_placement -timing_driven -density $placement_density }
 source flow/scan_stitch.tcl
 estimate_parasitics -placement
 

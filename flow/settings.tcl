@@ -106,6 +106,7 @@ set loop_margin 30
 set loop_rounds 8
 set path_groups {
   recursion {g_engine*.u_forward.* g_engine*.u_backward.*} {g_engine*.u_forward.* g_engine*.u_backward.*}
+  boundary {g_engine*.u_engine.boundary_metric* g_engine*.u_engine.boundary_branch*} {g_engine*.u_engine.boundary_best*}
   llr_lane {g_engine*.u_llr_lane.*} {g_engine*.u_llr_lane.*}
 }
 set signal_layers {M2 M7}

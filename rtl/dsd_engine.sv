@@ -38,11 +38,13 @@ module dsd_engine (
   logic boundary_clk;
   logic [15:0] entry_clk;
   logic read_done;
+  logic boundary_loaded;
 
-  // open from the first branch metric of a pass to its last backward step, and no longer
+  // open from the first branch metric of a pass through the boundary step after its last backward
+  // step, and no longer
   dsd_clock_gate u_engine_gate (
     .clk        (clk),
-    .enable     ((advance & (gamma_valid | step_valid | backward_valid | beta_valid)) | rst),
+    .enable     ((advance & (gamma_valid | step_valid | backward_valid | beta_valid | boundary_loaded)) | rst),
     .test_enable(test_enable),
     .gated_clk  (engine_clk)
   );
@@ -140,8 +142,7 @@ module dsd_engine (
     .start_select(forward_start),
     .start_value ('0),
     .branch      (forward_branch),
-    .metric      (alpha),
-    .best        ()
+    .metric      (alpha)
   );
 
   // reversal buffer; the address direction alternates between windows
@@ -230,7 +231,6 @@ module dsd_engine (
 
   // backward recursion, restarted at every window
   logic [3:0][9:0] start_value;
-  logic [3:0][9:0] beta_best;
 
   always_comb begin
     start_value[0] = '0;
@@ -247,13 +247,18 @@ module dsd_engine (
     .start_select(backward_start),
     .start_value (start_value),
     .branch      (backward_branch),
-    .metric      (lane_beta),
-    .best        (beta_best)
+    .metric      (lane_beta)
   );
 
-  // boundary of the finished window, normalized to state 0
-  logic [3:0][9:0] boundary_raw;
-  logic [3:1][9:0] boundary_diff;
+  // boundary step outside the loop
+  // The loop's maximum in the last step of a window is never registered, because the loop loads the
+  // next start instead. Side registers keep that step's inputs, and the step is repeated one cycle later.
+  logic best_clk;
+  logic [3:0][9:0] boundary_metric;
+  logic [3:0][3:0][9:0] boundary_branch;
+  logic [3:0][9:0] boundary_max;
+  logic [3:0][7:0] boundary_best;
+  logic [3:1][7:0] boundary_diff;
 
   dsd_clock_gate u_boundary_gate (
     .clk        (engine_clk),
@@ -263,14 +268,40 @@ module dsd_engine (
   );
 
   always_ff @(posedge boundary_clk) begin
-    boundary_raw <= beta_best;
+    boundary_metric <= lane_beta;
+    boundary_branch <= backward_branch;
   end
 
+  always_ff @(posedge engine_clk) begin
+    boundary_loaded <= backward_start & boundary_capture;
+  end
+
+  dsd_clock_gate u_best_gate (
+    .clk        (engine_clk),
+    .enable     (boundary_loaded | rst),
+    .test_enable(test_enable),
+    .gated_clk  (best_clk)
+  );
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      boundary_max[s] = dsd_pkg::step_max(boundary_metric, boundary_branch[s]);
+    end
+  end
+
+  // the stored difference needs only the low byte of each metric
+  always_ff @(posedge best_clk) begin
+    for (int s = 0; s < 4; s++) begin
+      boundary_best[s] <= boundary_max[s][7:0];
+    end
+  end
+
+  // normalized to state 0
   always_comb begin
     for (int s = 1; s < 4; s++) begin
-      boundary_diff[s] = boundary_raw[s] - boundary_raw[0];
+      boundary_diff[s] = boundary_best[s] - boundary_best[0];
     end
-    boundary = {boundary_diff[3][7:0], boundary_diff[2][7:0], boundary_diff[1][7:0]};
+    boundary = {boundary_diff[3], boundary_diff[2], boundary_diff[1]};
   end
 
 endmodule

@@ -30,7 +30,7 @@ set groups [list \
   "sram read capture" [list -from [get_cells *u_macro]] \
   "sram write data" [list -to [get_pins -of_objects $srams -filter "name =~ wd_in*"]] \
   "sram address" [list -to [get_pins -of_objects $srams -filter "name =~ addr_in*"]] \
-  "boundary capture" [list -to [get_cells [registers_of g_engine*boundary_raw*]]] \
+  "boundary step" [list -to [get_cells [registers_of g_engine*boundary_best*]]] \
   "prior adders" [list -from $flops -to [get_cells [registers_of u_prior.*]]] \
   "llr adders" [list -from $flops -to [get_cells [registers_of g_engine*u_llr_lane.*]]] \
   "input ports" [list -from [lsearch -all -inline -not -regexp [get_ports -quiet *] {^(clk|clk_reg)$}]] \

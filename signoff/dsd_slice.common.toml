@@ -131,6 +131,10 @@ patch = "tests/faults/extrinsic_beat_survives_reset.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/faults/boundary_from_next_start.patch"
+fails = "bench"
+
+[[fault]]
 patch = "tests/faults/extra_output_stage.patch"
 command = "bash tests/latency/run.sh"
 says = "latency: FAIL"
