@@ -177,6 +177,15 @@ One row per run that decided something. Slack is at SS with ideal clocks until t
      - 0
      - 0 router violations; no judged deck marker
      - 13,214
+   * - r21 trial placement at 900 MHz
+     - 03b68d3
+     - detailed placement, 1.111 ns
+     - -4.5
+     - -10.1
+     - not run
+     - 0
+     - not run
+     - 12,468
 
 Records of the runs that changed the design:
 
@@ -200,3 +209,4 @@ Records of the runs that changed the design:
 - r18: make signoff from a clean checkout of 2a459ca, undisturbed; views-check passed, SIGNOFF FAIL on the slew of g_engine[2].lane_gamma[2] (336.5 ps against 320 ps at SS); not release 1.1
 - r19: release 1.1, make signoff from a clean checkout of 729b53a, undisturbed, every step passed, and the --release run
 - r20: make signoff from a clean checkout of 5bd2ee1 (release 1.1 with views-check at every corner), every step passed, --release PASS, every database byte-identical to r19's
+- r21: trial placement at 900 MHz; recursion loop +145.7 ps and boundary step +78.6 ps at detailed placement
