@@ -1,7 +1,7 @@
 Specification
 =============
 
-The slice ``dsd_slice`` is the iterative differential soft decoder of a 200G coherent DSP. It is built as one flat ASAP7 hard macro clocked at 800 MHz, with about 88,000 standard cells after synthesis and seven single-port SRAMs. What is seen at its ports and registers is specified in Interface. This document specifies what lies behind them and how the macro is built.
+The slice ``dsd_slice`` is the iterative differential soft decoder of a 200G coherent DSP. It is built as one flat ASAP7 hard macro clocked at 900 MHz, and the same layout also serves an 800 MHz grade (section Speed grade of 900 MHz). It has about 88,000 standard cells after synthesis and seven single-port SRAMs. What is seen at its ports and registers is specified in Interface. This document specifies what lies behind them and how the macro is built.
 
 Function
 --------
@@ -185,7 +185,7 @@ The engines run one schedule, kept by the sequencer as a tag of slot, pass and p
 
 The metric word register is captured at every read. Symbol 3 of a word is copied into a 32-bit hold register at the edge at which symbol 2 enters the forward branch metrics, because the next read may overwrite the word register before symbol 3 is used when a stall falls between them. The LLR lane forms the normalized metrics in stage 1, the sixteen sums and the first level of the maxima in stage 2, the four maxima in stage 3, the two LLRs in stage 4 and the extrinsic with saturation in stage 5.
 
-The backward recursion of window w runs while the forward recursion runs window w + 1, one cycle behind it. The reversal buffer is a single set of 16 entries. In window w the entry of offset j is (dir_w ? 15 - j : j), and dir toggles at every window, across pass boundaries too. In forward offset j of window w + 1 the buffer is read for symbol 16w + 15 - j, at the same entry that the forward recursion writes in that cycle, so every entry is read in the cycle in which it is overwritten. The output of a window therefore leaves in descending position order. At the last backward step of a window, beta_16w goes to the boundary capture register and the beta register loads the start vector of the next window.
+The backward recursion of window w runs while the forward recursion runs window w + 1, one cycle behind it. The reversal buffer is a single set of 16 entries. In window w the entry of offset j is (dir_w ? 15 - j : j), and dir toggles at every window, across pass boundaries too. In forward offset j of window w + 1 the buffer is read for symbol 16w + 15 - j, at the same entry that the forward recursion writes in that cycle, so every entry is read in the cycle in which it is overwritten. The output of a window therefore leaves in descending position order. At the last backward step of a window the beta register loads the start vector of the next window, so beta_16w, the output of that step's maximum, is never registered in the loop. At the same edge, side registers take the beta register and the step's backward branch metrics, and a separate add and maximum outside the loop (the boundary step) forms beta_16w from them, registered one edge later. The boundary store normalizes it to state 0 and writes it at forward offset 8 or 9 of the next window (Design review, finding SR1).
 
 A pass switch keeps the schedule unbroken. With E = e_f(255) of pass P:
 
@@ -208,8 +208,11 @@ A pass switch keeps the schedule unbroken. With E = e_f(255) of pass P:
      - beta register loads the zero start vector of window 15
      - alpha_1
    * - E + 17
-     - beta_240 captured for the boundary store
+     - side registers take the last backward step of window 15
      - beta register loads the start vector of window 0
+   * - E + 18
+     - beta_240 registered by the boundary step
+     -
    * - E + 23
      - last beat (position 240) transferred
      -
@@ -484,3 +487,44 @@ Hold at the SRAM inputs
 The flow repairs hold on the SRAMs' inputs with 20 ps more margin than elsewhere, as a hold uncertainty on the SRAMs' clock pins during repair. In run r13 the repair at global route left every endpoint at 17.4 ps or more with estimated wires, and detailed routing took the write data of engine 0's metric SRAM to -0.36 ps at FF, a loss of 17.8 ps. The margin covers that loss, so the routed layout meets hold without the ECO stage's buffer swaps. The scan inputs keep their own margin of 30 ps for the reason given in the flow.
 
 The clock enters at the north edge at 0.59 W (x = 137.1 um on this die, 116 um of the plan's 197), just east of metric SRAM 1 and near the center of the register mass. The tree is built with M5 wire parasitics, and the SRAM clock pins hang on the register tree rather than on a separate macro tree. The registers at the ports must receive the clock within 30 ps of their mean arrival. Cells are RVT first, with LVT and SLVT only where timing needs them, and SLVT at most 32% of cells.
+
+Speed grade of 900 MHz
+----------------------
+
+Release 2.0 closes the same slice with ``clk`` at 1.111 ns at SS, on the same outline, with the same macro and pin positions, keep-out, monitor access and function. One layout serves both grades. The configuration ``dsd_slice_900`` judges it at 1.111 ns and ``dsd_slice`` at 1.25 ns, both from the same constraints, whose period is the variable ``clk_period`` (1,111 ps unless the configuration sets it). The crossings between ``clk`` and ``clk_reg`` and the resets are bounded by one core period in each grade. Every other limit is as at 800 MHz. At 1.111 ns a slice decodes 1,024 symbols every 768 cycles, 1,200.1 M symbols/s, against a floor of 1,193 M symbols/s (52 slices for 62 G symbols/s), and the bench reads 1,199.0 M symbols/s because it rounds the half period to 1 ps.
+
+The budget at 1.111 ns starts from release 1.1's worst setup path of each group (run r19, SS, 5% derates) less the 139 ps by which the period shrinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - slack at 1.25 ns
+     - at 1.111 ns
+     - change
+   * - recursion loop
+     - +43.6 ps
+     - -95 ps
+     - registers SDFHx4 on LVT, maximum written as six differences of the candidate sums, loop cells stepped to LVT and SLVT where a loop path misses at placement
+   * - boundary capture
+     - +12.4 ps
+     - -127 ps
+     - boundary step outside the loop
+   * - input ports
+     - +63.1 ps
+     - -76 ps
+     - metric and posterior inputs written into their queues at the port edge with a transfer flag, ``ext_ready`` on the output register's load and a two-entry stage's read pointer only
+   * - LLR adders
+     - +121.8 ps
+     - -17 ps
+     - repair
+   * - SRAM write data, address
+     - +134.4, +136.3 ps
+     - -5, -3 ps
+     - repair, with the SRAM hold margin kept
+
+The recursion keeps its add, four-way maximum and wrap in one cycle. Its 320 state-metric registers are the strongest scan flop (SDFHx4) on LVT, because the SDFHx1 on RVT took 290 ps, with a 183 ps output slew and two buffers, before the first gate of the loop. After global placement the flow steps the cells of every loop path under 30 ps of slack from RVT to LVT and then to SLVT. Every other cell starts on RVT, and the repair after the tree may step any cell down, with SLVT at most 32% of cells.
+
+The link changes add no data cycle. A metric word or posterior beat is written into its queue entry at the transfer edge and counted by the rest of the slice one edge later, from a transfer flag, and each ready output comes from a register (Interface, section Link timing). The boundary is ready one edge later than before, still ahead of the boundary store's write phases (forward offsets 8 and 9), so the 256x64's reads and writes keep their slots. The latency stays at 41 cycles.
+
+Dynamic power grows with the clock by 12.5%, and the LVT registers add leakage, which also counts at idle. From release 1.1's figures the plan expects about 75 mW at full load, idle under 10% of full-load standard-cell power (release 1.1: 5.4%), and an IR drop of about 2.3% (release 1.1: 2.00%) with the SRAMs counted at 1.8 mW (256x128) and 1.02 mW (256x64), their 800 MHz figures scaled with the clock. The trial placement (run r21) has 12,468 um2 of cells at 52.0% utilization, against 52.5% for release 1.1 at the same stage.
