@@ -59,8 +59,12 @@ set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # scan ports
 # the chains are idle in functional mode, so the scan ports take the budget of the LDPC links
-set_input_delay {*}$core -max 450 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+# Chain 7 starts at the clk_reg flops, so its input counts from clk_reg. Counted from clk, the crossing
+# bound would take in the core tree's latency through the reference register (561 ps at 1.111 ns).
+set_input_delay {*}$core -max 450 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$register -max 450 [get_ports {scan_in[7]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$core -max 450 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 

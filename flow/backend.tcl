@@ -46,7 +46,9 @@ proc read_tree_constraints {} {
   global scan_in_hold_margin
   set ::clock_tree_built 1
   read_flow_constraints
-  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$scan_in_hold_margin}] [get_ports {scan_in[*]}]
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$scan_in_hold_margin}] \
+    [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+  set_input_delay {*}[at_mean_arrival clk_reg] -min [expr {-$scan_in_hold_margin}] [get_ports {scan_in[7]}]
 }
 
 # The flow repairs hold on the SRAMs' inputs against a margin sram_hold_margin larger than the other

@@ -161,6 +161,23 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   estimate_parasitics -placement
   if {!$moved} break
 }
+
+# a move leaves the delay buffers below the old tap driving nothing
+set removed 0
+set dead 1
+while {$dead} {
+  set dead 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(delaybuf|clkdelay)_} [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} { odb::dbNet_destroy $output }
+    incr removed
+    set dead 1
+  }
+}
+estimate_parasitics -placement
 set mean [mean_clock_arrival clk]
 foreach inst [macros] {
   puts [format "balance: %s clock %+.1f ps from the mean of %.1f ps" [odb_name $inst] \
@@ -169,4 +186,4 @@ foreach inst [macros] {
 set offsets [lmap inst $registers { expr {[pin_arrival [$inst findITerm CLK]] - $mean} }]
 puts [format "balance: %d port registers from %+.1f to %+.1f ps of the mean" [llength $registers] \
   [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
-puts "balance: $inserted delay cells"
+puts "balance: $inserted delay cells, $removed unloaded delay buffers removed"
