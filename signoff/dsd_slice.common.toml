@@ -71,12 +71,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
 
-# the same runs with probes bound into the SRAM macro models, which check the access schedule.
-# The design's bench must not reach inside the design, so the probes stand in a bench of their
-# own, which gatesim does not run and a release does not count
+# the same runs with probes bound into the SRAM macro models, which check the access schedule, and into
+# the boundary step's clock gates. The design's bench must not reach inside the design, so the probes stand
+# in a bench of their own, which gatesim does not run and a release does not count
 [[extra_bench]]
 top = "dsd_slice_tb"
-files = ["tb/dsd_sram_probe.sv", "tb/dsd_slice_tb.sv"]
+files = ["tb/dsd_sram_probe.sv", "tests/probes/dsd_gate_probe.sv", "tb/dsd_slice_tb.sv"]
 inc = ["tests/cases"]
 defines = ["SRAM_MONITOR"]
 timescale = "1ns/1ps"
