@@ -5,6 +5,8 @@ Integration notes
 
 Each table and figure names its run. These notes are those of release 1.1, commit 729b53a, built by run r19 (runs/r19_release_1_1.rst): a clean-checkout ``make signoff`` in which every step passed and a ``signoff run --release`` that ended SIGNOFF PASS. Figures that another run gave say so. Release 1.0 (commit 885c9dd) has the figures of run r15 (runs/r15_release_1_0.rst); it gives the chip no access to the monitor.
 
+Main now closes the slice at 900 MHz (``clk`` at 1.111 ns) for release 2.0, on the same outline, with the same pins, macros and keep-out, and the same layout is judged at 800 MHz as well. Release 2.0 is not made yet, and the tables below stay those of release 1.1 until its run. The constraints of both modes take the core period from the Tcl variable ``clk_period``, in ps, which is 1,111 unless it is set before they are read. A chip that runs the slice at 800 MHz sets it to 1250.
+
 Outline and placement
 ---------------------
 
