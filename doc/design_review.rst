@@ -150,7 +150,7 @@ The slice architecture was reviewed against the statement of work before any des
      - serious
      - Side registers take the beta register and the step's registered branch metrics at the edge that ends the last backward step. A separate add and maximum outside the loop forms the boundary from them, registered one edge later and normalized in the boundary store.
      - bit-exact bench runs over three passes with non-zero priors, and the fault ``boundary_from_next_start``, which stores the register's next value as the boundary
-     - run: every bench run passes and the fault is caught (commit 03b68d3, 8 of 8 faults). The boundary step has +78.6 ps at detailed placement at 1.111 ns (run r21)
+     - run: every bench run passes and the fault is caught (commit 03b68d3, 8 of 8 faults). The boundary step has +78.6 ps at detailed placement at 1.111 ns (run r21), +15.3 ps at global route in run r22, whose sign-off run at 900 MHz passed
    * - SR2
      - A registered ``ext_ready`` breaks the extrinsic link. With ready low in cycles 0 to 9 and high from 10, beat A is taken at the end of cycle 10, but an output register driven by the ready of cycle 9 shows A again, and the partner takes it twice. Advancing on a guess drops A when ready falls in cycle 10.
      - serious
@@ -168,4 +168,4 @@ The slice architecture was reviewed against the statement of work before any des
      - moderate
      - The recursion loop and the boundary step must have non-negative slack at placement after the loss from placement to routing that release 1.1 recorded on the loop. Every other group keeps the 5% rule. The delay chain is taken to help only the port paths.
      - the trial placement's worst-path report at 1.111 ns, recorded before the full flow
-     - run r21: release 1.1 gained 76.1 ps on the loop from detailed placement to routing, so no loss is credited. The loop has +145.7 ps and the boundary step +78.6 ps at detailed placement, and the worst other path -4.5 ps, with no loop cell off RVT
+     - run r21: release 1.1 gained 76.1 ps on the loop from detailed placement to routing, so no loss is credited. The loop has +145.7 ps and the boundary step +78.6 ps at detailed placement, and the worst other path -4.5 ps, with no loop cell off RVT. In the full run r22 the loop kept +23.9 ps at global route, and sign-off read +12.8 ps of setup at SS on the whole block

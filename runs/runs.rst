@@ -186,6 +186,15 @@ One row per run that decided something. Slack is at SS with ideal clocks until t
      - 0
      - not run
      - 12,468
+   * - r22 full run at 900 MHz
+     - 03b68d3
+     - sign-off of both grades
+     - +12.8
+     - 0.0
+     - +4.3
+     - 0
+     - 0 router violations; no judged deck marker
+     - 13,112
 
 Records of the runs that changed the design:
 
@@ -210,3 +219,4 @@ Records of the runs that changed the design:
 - r19: release 1.1, make signoff from a clean checkout of 729b53a, undisturbed, every step passed, and the --release run
 - r20: make signoff from a clean checkout of 5bd2ee1 (release 1.1 with views-check at every corner), every step passed, --release PASS, every database byte-identical to r19's
 - r21: trial placement at 900 MHz; recursion loop +145.7 ps and boundary step +78.6 ps at detailed placement
+- r22: make signoff from a clean checkout of 03b68d3 at 900 MHz; SIGNOFF PASS in both configurations, port-register skew (37.5 ps) and the cell growth after scan (12.004%) missed; not release 2.0

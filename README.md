@@ -1,12 +1,14 @@
 # Jalance-DSD slice
 
-`dsd_slice` is the iterative differential soft decoder slice of a 200G coherent DSP. It treats the differential quadrant encoding of DP-16QAM symbols as an inner rate-one code, decodes it with windowed max-log forward and backward recursions in four lockstep engines, and trades 6-bit soft bits with the LDPC decoder beside it over three passes per frame. The block is a flat ASAP7 hard macro of 232.774 x 179.040 um, clocked at 800 MHz, with seven single-port SRAMs, built from SystemVerilog by the project's own Yosys and OpenROAD scripts. The DSP places 60 of them.
+`dsd_slice` is the iterative differential soft decoder slice of a 200G coherent DSP. It treats the differential quadrant encoding of DP-16QAM symbols as an inner rate-one code, decodes it with windowed max-log forward and backward recursions in four lockstep engines, and trades 6-bit soft bits with the LDPC decoder beside it over three passes per frame. The block is a flat ASAP7 hard macro of 232.774 x 179.040 um with seven single-port SRAMs, built from SystemVerilog by the project's own Yosys and OpenROAD scripts. Main closes it at 900 MHz (`clk` at 1.111 ns, configuration `dsd_slice_900`), where the DSP places 52 of them, and the same layout is judged at 800 MHz (configuration `dsd_slice`), where it places 60.
 
 <img src="runs/images/final_layout.png" width="600" alt="final layout of run r19, release 1.1">
 
 The picture is the final database of run r19 (release 1.1, commit 729b53a), before fill. The metric SRAMs of engines 0 and 1 and extrinsic bank 0 hang from the north edge, the others stand on the south edge, and the hatched square is the keep-out of the thermal and process monitor, with its corridor running north to the edge. The keep-out itself is drawn in runs/images/r19_keepout.png: ten M7 supply fingers under the six M9 straps that cross it, and no signal wire in it or on M5 and M7 in the corridor.
 
-**Release 1.1 is commit 729b53a, signed off.** Run r19 is `make signoff` as one command on a clean checkout of that commit with an empty build folder, undisturbed: every one of its 16 steps passed, and its sign-off run ended SIGNOFF PASS with 29 checks passed, the specification's limits compared. `signoff run signoff/dsd_slice.toml --release` on the same build ended SIGNOFF PASS with 30 (runs/r19_release_1_1.rst). Release 1.1 gives the monitor its supply fingers and its corridor to the north edge, and its abstract opens both to the chip; the RTL, the outline, the macro and pin positions and the specification's limits are those of release 1.0.
+**The 900 MHz grade (release 2.0) is not released yet.** Run r22 is `make signoff` on a clean checkout of commit 03b68d3 with an empty build folder, undisturbed (runs/r22_release_2_0.rst). It built one layout at 1.111 ns, and both sign-off runs ended SIGNOFF PASS with 29 checks passed and the lock compared: `dsd_slice_900` at 900 MHz (setup +12.8 ps at SS, hold +4.3 ps at FF, IR 2.23%, 71.0 mW) and `dsd_slice` at 800 MHz on the same build. Two of the project's own checks missed, so `make signoff` did not pass every step and release 2.0 is not made: the port registers stand 37.5 ps from the mean clock arrival against the specification's 30 ps, and the cells grew 12.004% after scan against the outline's 12% sizing allowance. Both stand in signoff/pending with their figures. The trial placement before it is run r21 (runs/r21_trial_placement_900.rst).
+
+**Release 1.1 is commit 729b53a, signed off at 800 MHz.** Run r19 is `make signoff` as one command on a clean checkout of that commit with an empty build folder, undisturbed: every one of its 16 steps passed, and its sign-off run ended SIGNOFF PASS with 29 checks passed, the specification's limits compared. `signoff run signoff/dsd_slice.toml --release` on the same build ended SIGNOFF PASS with 30 (runs/r19_release_1_1.rst). Release 1.1 gives the monitor its supply fingers and its corridor to the north edge, and its abstract opens both to the chip; the RTL, the outline, the macro and pin positions and the specification's limits are those of release 1.0.
 
 **Release 1.0 is commit 885c9dd**, signed off the same way by run r15 (runs/r15_release_1_0.rst). Its abstract gives the chip no access to the monitor.
 
@@ -41,9 +43,26 @@ Figures come from run r19 (commit 729b53a, release 1.1), a clean checkout with a
 
 ## Closed and open
 
-Closed in release 1.1 (commit 729b53a, run r19): the monitor's access through the slice (specification, section Monitor access; integration notes, section Keep-out of the thermal and process monitor); the hold that detailed routing takes from the SRAMs' inputs (the flow repairs them with 20 ps more margin, and the routed design meets hold before the ECO stage, which swapped nothing against release 1.0's five buffers); the slew of the `scan_en` tree (repaired with a 25% margin); the port buffers beside their pins, so that the timing models agree with the flat netlist; a repair after the global-route stage's incremental route, which fixed the slew miss of run r18; and the worst-path groups of the SRAM write data, address and boundary capture. `signoff/pending` is empty.
+Closed in release 1.1 (commit 729b53a, run r19): the monitor's access through the slice (specification, section Monitor access; integration notes, section Keep-out of the thermal and process monitor); the hold that detailed routing takes from the SRAMs' inputs (the flow repairs them with 20 ps more margin, and the routed design meets hold before the ECO stage, which swapped nothing against release 1.0's five buffers); the slew of the `scan_en` tree (repaired with a 25% margin); the port buffers beside their pins, so that the timing models agree with the flat netlist; a repair after the global-route stage's incremental route, which fixed the slew miss of run r18; and the worst-path groups of the SRAM write data, address and boundary capture. `signoff/pending` was empty at release 1.1.
 
-Open, and limits of the delivered block:
+Open at 900 MHz on main, from run r22 (commit 03b68d3):
+
+- The port registers stand 37.5 ps from the mean clock arrival at SS in both modes, against the 30 ps of the specification (release 1.1: 25.2 ps). The worst is a scan chain's end register behind an LLR lane's stage gate. Commit b117750 puts the clock gates on ICGx2 LVT, which shortened the tree by 38.7 ps at SS on release 1.1's RTL and kept every group positive through global route on commit b28f0ff, but no full run has judged it.
+- The cells and taps grew 12.004% after scan against the 12% allowance with which the frozen outline was sized (54.0% utilization).
+- Chain 7's scan input counted from `clk` in r22's constraints. The flow, which frees `scan_en`, read -59.3 ps on it at global route, and sign-off passed it. Commit b117750 counts it from `clk_reg`.
+- The power note and the integration notes' tables are still release 1.1's.
+
+| figure, run r22 | 900 MHz (`dsd_slice_900`) | 800 MHz (`dsd_slice`), same build |
+|---|---|---|
+| verdict | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed |
+| setup, hold | +12.8 ps SS, +4.3 ps FF | +151.8 ps SS, +4.3 ps FF |
+| throughput | 1,199.0 M symbols/s (floor 1,193) | 1,066.7 M symbols/s (floor 1,040) |
+| IR drop | 2.23% VDD, 2.03% VSS | 1.99% |
+| power | 71.0 mW | 63.2 mW |
+| cells | 93,271 placed, 13,112 um2 | the same layout |
+| worst slew, clock-pin slew | 307.4 ps SS, 44.2 ps TT | 44.2 ps clock-pin slew |
+
+Open, and limits of the delivered block (release 1.1):
 
 - Hold at FF is thin on one input port: +3.2 ps from `post_valid`, whose data path (62.8 ps) is short against the 49.4 ps by which its capture register is clocked after the reference register of the port budget with 5% derates. Without derates the path has +32.0 ps: the two clock branches part at the port, and the derates on them take 25.6 ps (runs/r19_release_1_1.rst, section Hold).
 - The drop at the monitor's fingers is bounded from the voltage map's cell pins beside the keep-out, and the monitor's own share is a hand estimate (integration notes, section Supply drop at the fingers).
