@@ -189,3 +189,34 @@ Estimates
 ---------
 
 Figures that rest on the typical-only SRAM views are estimates. These are the SRAM power of every run and the total power (66.5, 28.6 and 47.9 mW in run r19), and with them the IR drop, which is computed at the full-load total. The standard-cell figures and the ratios use the SRAM views only for the pin capacitances and output transitions of the macros, which load the SRAM clock buffers in the clock tree above the gates, the address and data drivers and the read capture registers. That part is small, and those figures are not marked as estimates.
+
+At 900 MHz
+----------
+
+The layout closed at 1.111 ns was measured in run r22 (commit 03b68d3) with the same three workloads, each at ``+period_ns=1.111``, at TT in the functional mode, over each run's steady-state window. The tables above stay those of release 1.1 at 800 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - total (mW)
+     - SRAMs (mW)
+     - standard cells (mW)
+     - share of full load
+   * - sustained
+     - 70.982
+     - 29.798
+     - 41.184
+     - 100%
+   * - idle
+     - 32.296
+     - 29.656
+     - 2.640
+     - 6.4%
+   * - halfload
+     - 52.068
+     - 29.729
+     - 22.339
+     - 54.2%
+
+The standard cells draw 3.2% more at full load than release 1.1's 39.906 mW at 800 MHz, where the clock alone would add 12.5%. The netlist has 4.1% fewer cells after synthesis (85,507 against 89,177) and 5.9% less wire, and the shares of the two were not separated. Idle rose from 5.4% to 6.4% of full load, with the 320 LVT state-metric registers among the cells that leak at idle. The leakage of the whole block at the sustained workload is 0.94 mW. The gated share is 97.1% and SLVT cells are 1.0% of the count. The sign-off IR analysis counts the SRAMs at 1.8 mW (256x128) and 1.02 mW (256x64) and reads 2.23% on VDD and 2.03% on VSS.

@@ -3,7 +3,12 @@ Release 2.0 run at 900 MHz
 
 Run r22 is ``make signoff`` on a clean clone of commit 03b68d3 with an empty build folder, lying beside the specification's limits, started at 18:55 on 22 December and left undisturbed. The commit carries the RTL and flow of the trial placement r21 (the boundary step, the links at the port edge, the loop registers and Vt step, setup repair at detailed placement) and builds one layout with ``clk`` at 1.111 ns, which ``make signoff`` then judges in both configurations.
 
-OWN_CHECKS_SUMMARY
+The flow, views-check (10 of 10 parts) and both sign-off runs passed, and so did the scan shift simulation (8 chains, 12,782 scan flops, 25,628 shift cycles), latency (41 cycles over 24,576 symbols, limit 42), four-state, the clock tree, the gated share (97.1%), the SLVT share (1.0% of cells by count, 0.7% by area), the power ratios (idle 6.4%, half load 54.2% of 41.184 mW of standard cells) and power by unit. Two own checks failed, so ``make signoff`` did not pass every step and this run is not release 2.0:
+
+- port registers: 37.5 ps from the mean clock arrival at SS (limit 30 ps) in both modes, at ``g_engine[2].u_llr_lane.alpha_norm[29]``, a scan chain's end register behind an LLR stage gate. Release 1.1 had 25.2 ps. Signoff's own bar for this figure is 55.6 ps, and its clocks check passed.
+- floorplan: the cells and taps grew 12.004% after scan (13,284.3 against 11,860.6 um2) against the 12% allowance with which the outline was sized; every other of the check's items passed.
+
+Both stand in signoff/pending with these figures.
 
 The flow took 7,034 s (117 minutes), detailed routing 61 of them at a peak of 36.0 GB, and the router ended with 0 violations. Worst setup slack by group at SS, in ps, from each stage's report:
 

@@ -58,7 +58,7 @@ Open at 900 MHz on main, from run r22 (commit 03b68d3):
 | setup, hold | +12.8 ps SS, +4.3 ps FF | +151.8 ps SS, +4.3 ps FF |
 | throughput | 1,199.0 M symbols/s (floor 1,193) | 1,066.7 M symbols/s (floor 1,040) |
 | IR drop | 2.23% VDD, 2.03% VSS | 1.99% |
-| power | 71.0 mW | 63.2 mW |
+| power | 71.0 mW; idle 6.4%, half load 54.2% of 41.184 mW of standard cells | 63.2 mW |
 | cells | 93,271 placed, 13,112 um2 | the same layout |
 | worst slew, clock-pin slew | 307.4 ps SS, 44.2 ps TT | 44.2 ps clock-pin slew |
 
