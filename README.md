@@ -95,8 +95,9 @@ The project needs the EDA tools of this machine (Yosys with `read_slang`, OpenRO
 | command | what it does |
 |---|---|
 | `make ci` | the test command of CI: model tests, vector check, sign-off verification (bench, coverage, mutants, faults), latency and four-state checks, the flow through global placement, the floorplan and chain check, the bad inputs of the project's own checks, and the early sign-off run |
-| `make signoff` | hours: the flow to GDS and the hand-off views, the views' read-back, `signoff run --record` on both modes at every corner, the scan shift simulation, the latency, four-state and floorplan checks, and the project's checks of the targets that `signoff` does not measure |
-| `make verify` | `signoff run` on lock, design, bench, coverage, mutants and faults |
+| `make signoff` | hours: the flow to GDS and the hand-off views, the views' read-back, `signoff run --record` in both configurations (`dsd_slice_900` at 1.111 ns and `dsd_slice` at 1.25 ns), each on both modes at every corner, the scan shift simulation, the latency, four-state and floorplan checks, and the project's checks of the targets that `signoff` does not measure |
+| `make verify` | `signoff run` of `dsd_slice_900` on lock, design, bench, coverage, mutants and faults |
+| `make bench-800` | `signoff run` of `dsd_slice` on lock, design and bench, at 1.25 ns |
 | `make model-test`, `make vectors` | the reference model's unit tests, and the bench vectors from the model |
 | `make latency`, `make fourstate`, `make scan` | the latency check, the four-state reset check and the scan shift simulation of the final netlist |
 | `make clock-tree`, `port-skew`, `gated-share`, `slvt-share`, `power-ratios`, `ir-sources-check` | the project's own checks on the final database; `make own-checks-bad` shows each failing on its bad input |
