@@ -8,7 +8,22 @@ The flow, views-check (10 of 10 parts) and both sign-off runs passed, and so did
 - port registers: 37.5 ps from the mean clock arrival at SS (limit 30 ps) in both modes, at ``g_engine[2].u_llr_lane.alpha_norm[29]``, a scan chain's end register behind an LLR stage gate. Release 1.1 had 25.2 ps. Signoff's own bar for this figure is 55.6 ps, and its clocks check passed.
 - floorplan: the cells and taps grew 12.004% after scan (13,284.3 against 11,860.6 um2) against the 12% allowance with which the outline was sized; every other of the check's items passed.
 
-Both stand in signoff/pending with these figures.
+Both stand in signoff/pending with these figures. ``make signoff`` ended at 22:02, 3 h 7 min after its start, with 14 of its 17 steps passed (floorplan, port-skew and port-skew-shift failed).
+
+``make worst-paths`` on the final database, 5% derate, slack in ps, setup at SS and hold at FF, against release 1.1's at 1.25 ns:
+
+::
+
+   group                 r19 (1.25 ns)     r22 (1.111 ns)
+   recursion loop         43.6 / 20.7       53.8 / 19.6
+   boundary capture/step  12.4 / 22.3       34.1 / 21.3
+   sram read capture     860.0 / 113.2     683.7 / 103.2
+   sram write data       134.4 / 21.8       25.6 / 21.9
+   sram address          136.3 / 39.2      142.3 / 33.2
+   prior adders          140.5 / 20.2      145.6 / 19.6
+   llr adders            121.8 / 19.1       18.4 / 15.4
+   input ports            63.1 / 3.2        46.2 / 4.3     hold from met_data[42]
+   output ports          262.6 / 56.9       90.6 / 45.3
 
 The flow took 7,034 s (117 minutes), detailed routing 61 of them at a peak of 36.0 GB, and the router ended with 0 violations. Worst setup slack by group at SS, in ps, from each stage's report:
 
@@ -68,6 +83,6 @@ The picture is the global-route stage's placement of this run, with the flow's o
 .. image:: images/r22_global_route.png
    :width: 400
 
-RELEASE_SUMMARY
+``signoff run signoff/dsd_slice_900.toml --release --out build/signoff/release_900 -j 8`` on the same build, started when ``make signoff`` ended, ended SIGNOFF PASS with 30 checks passed at 22:26, the record among them (19 figures compared with runs/signoff.csv as the sign-off run wrote it). The same run of ``dsd_slice`` started at 22:26 and had given no verdict when this record was written. Because two own checks missed, these verdicts do not make the run a release.
 
 What was not run or stays open: the clock tree of this run is release 1.1's, with the latency balancer's delay chains. The change that shortens it (ICGx2 LVT clock gates, commit b117750) was judged after the post-tree repair on release 1.1's RTL and through global route on commit b28f0ff (every group positive, worst +14.7 ps), not in a full run. The gate probe of the second bench (commits 13a2709 and b28f0ff) came after this run, so its mutant figures are those of commit 03b68d3.

@@ -6,7 +6,7 @@
 
 The picture is the final database of run r19 (release 1.1, commit 729b53a), before fill. The metric SRAMs of engines 0 and 1 and extrinsic bank 0 hang from the north edge, the others stand on the south edge, and the hatched square is the keep-out of the thermal and process monitor, with its corridor running north to the edge. The keep-out itself is drawn in runs/images/r19_keepout.png: ten M7 supply fingers under the six M9 straps that cross it, and no signal wire in it or on M5 and M7 in the corridor.
 
-**The 900 MHz grade (release 2.0) is not released yet.** Run r22 is `make signoff` on a clean checkout of commit 03b68d3 with an empty build folder, undisturbed (runs/r22_release_2_0.rst). It built one layout at 1.111 ns, and both sign-off runs ended SIGNOFF PASS with 29 checks passed and the lock compared: `dsd_slice_900` at 900 MHz (setup +12.8 ps at SS, hold +4.3 ps at FF, IR 2.23%, 71.0 mW) and `dsd_slice` at 800 MHz on the same build. Two of the project's own checks missed, so `make signoff` did not pass every step and release 2.0 is not made: the port registers stand 37.5 ps from the mean clock arrival against the specification's 30 ps, and the cells grew 12.004% after scan against the outline's 12% sizing allowance. Both stand in signoff/pending with their figures. The trial placement before it is run r21 (runs/r21_trial_placement_900.rst).
+**The 900 MHz grade (release 2.0) is not released yet.** Run r22 is `make signoff` on a clean checkout of commit 03b68d3 with an empty build folder, undisturbed (runs/r22_release_2_0.rst). It built one layout at 1.111 ns, and both sign-off runs ended SIGNOFF PASS with 29 checks passed and the lock compared: `dsd_slice_900` at 900 MHz (setup +12.8 ps at SS, hold +4.3 ps at FF, IR 2.23%, 71.0 mW) and `dsd_slice` at 800 MHz on the same build. Two of the project's own checks missed, so `make signoff` did not pass every step and release 2.0 is not made: the port registers stand 37.5 ps from the mean clock arrival against the specification's 30 ps, and the cells grew 12.004% after scan against the outline's 12% sizing allowance. Both stand in signoff/pending with their figures. `signoff run signoff/dsd_slice_900.toml --release` on the same build ended SIGNOFF PASS with 30. The trial placement before it is run r21 (runs/r21_trial_placement_900.rst).
 
 **Release 1.1 is commit 729b53a, signed off at 800 MHz.** Run r19 is `make signoff` as one command on a clean checkout of that commit with an empty build folder, undisturbed: every one of its 16 steps passed, and its sign-off run ended SIGNOFF PASS with 29 checks passed, the specification's limits compared. `signoff run signoff/dsd_slice.toml --release` on the same build ended SIGNOFF PASS with 30 (runs/r19_release_1_1.rst). Release 1.1 gives the monitor its supply fingers and its corridor to the north edge, and its abstract opens both to the chip; the RTL, the outline, the macro and pin positions and the specification's limits are those of release 1.0.
 
