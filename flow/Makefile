@@ -91,7 +91,7 @@ $(BUILD)/8_repair.inputs: $(BUILD)/7_cts.odb flow/repair_tree.tcl flow/layout_im
 $(BUILD)/8_repair.odb: $(BUILD)/8_repair.inputs
 	$(call run,$(OPENROAD) flow/repair_tree.tcl,8_repair)
 
-$(BUILD)/9_grt.inputs: $(BUILD)/8_repair.odb flow/global_route.tcl flow/layout_image.py constraints/func.sdc $(BACKEND) FORCE
+$(BUILD)/9_grt.inputs: $(BUILD)/8_repair.odb flow/global_route.tcl flow/clock_balance.tcl flow/layout_image.py constraints/func.sdc $(BACKEND) FORCE
 	$(call stamp,$(BUILD)/9_grt.odb)
 $(BUILD)/9_grt.odb: $(BUILD)/9_grt.inputs
 	$(call run,$(OPENROAD) flow/global_route.tcl,9_grt)

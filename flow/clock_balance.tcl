@@ -1,4 +1,6 @@
-# sourced by clock_tree.tcl once the tree stands and the srams hang on it.
+# sourced by clock_tree.tcl once the tree stands and the srams hang on it, with wires estimated from the
+# placement, and again by global_route.tcl with the wires of the first global route (balance_parasitics
+# and balance_prefix set by the caller).
 # Each sram's clock buffer is moved to the net above it whose arrival brings the sram nearest to the mean
 # arrival of the clk registers, or gets delay cells in front of it when it is early. Port registers that
 # come late move with their whole branch, which takes its clock from a net higher in the tree, and early
@@ -7,12 +9,37 @@
 set balance_window 15.0
 set balance_rounds 6
 set delay_cell HB1xp67_ASAP7_75t_L
+if {![info exists balance_parasitics]} { set balance_parasitics -placement }
+if {![info exists balance_prefix]} { set balance_prefix clkdelay }
 
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_parasitics $balance_parasitics
 
-# halfway between the early and the late arrival, as the port budgets' mean takes it
-proc arrival {pin} { expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2} }
+# With several corners loaded the caller names the one to balance at in balance_corner.
+if {![info exists balance_corner]} { set balance_corner "" }
+# A caller with routed nets opens and closes an incremental route around each round's edits, so that the
+# estimate after the round reads the moved nets' new routes.
+if {![llength [info procs balance_edit_begin]]} { proc balance_edit_begin {} {} }
+if {![llength [info procs balance_edit_end]]} { proc balance_edit_end {} {} }
+
+# halfway between the early and the late arrival, as the port budgets' mean takes it; a pin's arrival
+# properties span every loaded corner, so with a corner named the arrival of that corner's paths is read
+proc arrival {pin} {
+  global balance_corner
+  if {$balance_corner eq ""} {
+    return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+  }
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk $balance_corner]} {
+    error "no arrival of clk at [get_full_name $pin] at the $balance_corner corner"
+  }
+  sta::time_sta_ui [dict get $times clk $balance_corner]
+}
+proc balance_mean {} {
+  global balance_corner
+  if {$balance_corner eq ""} { return [mean_clock_arrival clk] }
+  mean_clock_arrival clk $balance_corner
+}
 
 proc pin_arrival {iterm} { arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
 
@@ -102,7 +129,7 @@ puts "balance: [llength $registers] port registers"
 
 set inserted 0
 for {set round 0} {$round < $balance_rounds} {incr round} {
-  set mean [mean_clock_arrival clk]
+  set mean [balance_mean]
   set taps {}
   foreach inst $registers {
     set pin [$inst findITerm CLK]
@@ -121,6 +148,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   }
 
   set moved 0
+  balance_edit_begin
   dict for {tap times} $taps {
     set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
     if {abs($offset) <= $balance_window} continue
@@ -143,11 +171,11 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     } else {
       # early: a delay cell in front of the tap, one a round
       set net [$tap getNet]
-      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] clkdelay_$inserted]
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] ${balance_prefix}_$inserted]
       lassign [[$tap getInst] getLocation] x y
       $cell setLocation $x $y
       $cell setPlacementStatus PLACED
-      set delayed [odb::dbNet_create $block clkdelay_net_$inserted]
+      set delayed [odb::dbNet_create $block ${balance_prefix}_net_$inserted]
       $delayed setSigType CLOCK
       $tap disconnect
       $tap connect $delayed
@@ -158,13 +186,15 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     incr moved
     puts [format "balance round %d: %s %+.1f ps from the mean" $round $tap_name $offset]
   }
-  estimate_parasitics -placement
+  balance_edit_end
+  estimate_parasitics $balance_parasitics
   if {!$moved} break
 }
 
 # a move leaves the delay buffers below the old tap driving nothing
 set removed 0
 set dead 1
+balance_edit_begin
 while {$dead} {
   set dead 0
   foreach inst [$block getInsts] {
@@ -177,8 +207,9 @@ while {$dead} {
     set dead 1
   }
 }
-estimate_parasitics -placement
-set mean [mean_clock_arrival clk]
+balance_edit_end
+estimate_parasitics $balance_parasitics
+set mean [balance_mean]
 foreach inst [macros] {
   puts [format "balance: %s clock %+.1f ps from the mean of %.1f ps" [odb_name $inst] \
     [expr {[pin_arrival [$inst findITerm clk]] - $mean}] $mean]
@@ -186,4 +217,4 @@ foreach inst [macros] {
 set offsets [lmap inst $registers { expr {[pin_arrival [$inst findITerm CLK]] - $mean} }]
 puts [format "balance: %d port registers from %+.1f to %+.1f ps of the mean" [llength $registers] \
   [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
-puts "balance: $inserted delay cells, $removed unloaded delay buffers removed"
+puts "balance ($balance_parasitics): $inserted delay cells, $removed unloaded delay buffers removed"

@@ -69,6 +69,26 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# The tree stage balances the port registers' branches with wires estimated from the placement. In run
+# r22 that left the scan chain end g_engine[2].u_llr_lane.alpha_norm[29] at +13.8 ps from the mean
+# arrival at SS on the global-route database; the wires of the global route put it at +30.4 ps and the
+# extracted final database at +37.5 ps, against the 30 ps limit. The branches are balanced again here
+# at the slow corner with the routed wires, and each round's moves are routed incrementally before the
+# next estimate. Routing the whole design again instead moved untouched branches by up to 20 ps a round
+# on the trial build of commit b28f0ff, so the rounds did not settle. Nets made or removed in an
+# incremental route left the estimator in a state that the repairs below refused (EST-0104,
+# inconsistent parasitics state); an estimate from the placement between the route and the next
+# estimate from the routes clears it.
+set balance_parasitics -global_routing
+set balance_corner [lindex $corner_names 0]
+set balance_prefix clkdelay_grt
+proc balance_edit_begin {} { global_route -start_incremental }
+proc balance_edit_end {} {
+  global_route -end_incremental
+  estimate_parasitics -placement
+}
+source flow/clock_balance.tcl
+
 # repair against the routed estimate, rerouting only what moved
 global_route -start_incremental
 # extraction of run r09 read up to 8% more slew than this estimate on a dozen long nets
