@@ -220,3 +220,4 @@ Records of the runs that changed the design:
 - r20: make signoff from a clean checkout of 5bd2ee1 (release 1.1 with views-check at every corner), every step passed, --release PASS, every database byte-identical to r19's
 - r21: trial placement at 900 MHz; recursion loop +145.7 ps and boundary step +78.6 ps at detailed placement
 - r22: make signoff from a clean checkout of 03b68d3 at 900 MHz; SIGNOFF PASS in both configurations, port-register skew (37.5 ps) and the cell growth after scan (12.004%) missed; not release 2.0
+- r23: make signoff from a clean checkout of c06d871 (shorter clock tree), stopped in detailed routing after its global-route database gave a port register at +33.0 ps with the route's wires; not release 2.0
