@@ -150,22 +150,22 @@ The slice architecture was reviewed against the statement of work before any des
      - serious
      - Side registers take the beta register and the step's registered branch metrics at the edge that ends the last backward step. A separate add and maximum outside the loop forms the boundary from them, registered one edge later and normalized in the boundary store.
      - bit-exact bench runs over three passes with non-zero priors, and the fault ``boundary_from_next_start``, which stores the register's next value as the boundary
-     - run: every bench run passes and the fault is caught (commit 03b68d3, 8 of 8 faults). The boundary step has +78.6 ps at detailed placement at 1.111 ns (run r21), +15.3 ps at global route in run r22, whose sign-off run at 900 MHz passed
+     - run: every bench run passes and the fault is caught (commit 03b68d3, 8 of 8 faults). The boundary step has +78.6 ps at detailed placement at 1.111 ns (run r21), +15.3 ps at global route in run r22, whose sign-off run at 900 MHz passed, and +19.7 ps on the final database of release 2.0 (run r24), where it is the worst setup path of the block
    * - SR2
      - A registered ``ext_ready`` breaks the extrinsic link. With ready low in cycles 0 to 9 and high from 10, beat A is taken at the end of cycle 10, but an output register driven by the ready of cycle 9 shows A again, and the partner takes it twice. Advancing on a guess drops A when ready falls in cycle 10.
      - serious
      - ``ext_ready`` stays the one link input that acts in its own cycle, on the output register's load enable and the read pointer of a two-entry stage behind it. The metric and posterior inputs go only to the registers at the port, and their ready outputs come from registers.
      - ``test=stalls`` with random ready on the extrinsic link, and the input port group of the worst-path report
-     - run: both stall runs pass (commit 439ede3). At detailed placement at 1.111 ns the input ports have +130.5 ps (run r21, ``met_valid`` into the transfer flag)
+     - run: both stall runs pass (commit 439ede3). At detailed placement at 1.111 ns the input ports have +130.5 ps (run r21, ``met_valid`` into the transfer flag), and +70.2 ps setup and +8.3 ps hold on the final database of release 2.0 (run r24)
    * - SR3
      - The throughput floor of 1,170 M symbols/s was too low for 52 slices: 52 x 1,170 M is 60.8 G symbols/s, which covers 30.4 GBd, not the line's 62 G.
      - moderate
      - The floor is 1,193 M symbols/s (62 G / 52). The pass rotation gives 1,200.1 M at 1.111 ns, so about four cycles in 768 may be lost.
      - the goal on ``bench_msym_per_s`` in the configuration ``dsd_slice_900``
-     - run: ``test=sustained`` reads 1,199.0 M symbols/s at 1.111 ns (commit 03b68d3)
+     - run: ``test=sustained`` reads 1,199.0 M symbols/s at 1.111 ns (commit 03b68d3, and release 2.0 in run r24)
    * - SR4
      - The trial-placement gate let through a loop that the flow cannot close. At -95 ps, a flatter maximum that gains only 60 ps leaves the loop at -35 ps, inside 5% of the period, and once its cells are SLVT the flow has nothing left to give it. Removing the clock tree's delay chain gives the loop nothing, because its launch and capture share the clock path and the common part is credited back.
      - moderate
      - The recursion loop and the boundary step must have non-negative slack at placement after the loss from placement to routing that release 1.1 recorded on the loop. Every other group keeps the 5% rule. The delay chain is taken to help only the port paths.
      - the trial placement's worst-path report at 1.111 ns, recorded before the full flow
-     - run r21: release 1.1 gained 76.1 ps on the loop from detailed placement to routing, so no loss is credited. The loop has +145.7 ps and the boundary step +78.6 ps at detailed placement, and the worst other path -4.5 ps, with no loop cell off RVT. In the full run r22 the loop kept +23.9 ps at global route, and sign-off read +12.8 ps of setup at SS on the whole block
+     - run r21: release 1.1 gained 76.1 ps on the loop from detailed placement to routing, so no loss is credited. The loop has +145.7 ps and the boundary step +78.6 ps at detailed placement, and the worst other path -4.5 ps, with no loop cell off RVT. In the full run r22 the loop kept +23.9 ps at global route, and sign-off read +12.8 ps of setup at SS on the whole block. In release 2.0 (run r24) the loop ends at +113.2 ps and the block at +19.7 ps

@@ -1,11 +1,11 @@
 Integration notes
 =================
 
-``dsd_slice`` is delivered as a flat hard macro of 232.774 x 179.040 um in ASAP7, clocked at 800 MHz, and the DSP places 60 of them. Each slice takes metric words from carrier recovery on its west edge, trades LLRs with the LDPC decoder on its east edge, and is controlled through a register port and tested through eight scan chains on its north edge. What the slice does at its ports and registers is specified in Interface. These notes give what the chip needs to place, supply, clock, constrain and test the macro.
+``dsd_slice`` is delivered as a flat hard macro of 232.774 x 179.040 um in ASAP7, clocked at 900 MHz, and the DSP places 52 of them. A DSP that clocks the slice at 800 MHz places 60, and the same layout is signed off at that clock as well. Each slice takes metric words from carrier recovery on its west edge, trades LLRs with the LDPC decoder on its east edge, and is controlled through a register port and tested through eight scan chains on its north edge. What the slice does at its ports and registers is specified in Interface. These notes give what the chip needs to place, supply, clock, constrain and test the macro.
 
-Each table and figure names its run. These notes are those of release 1.1, commit 729b53a, built by run r19 (runs/r19_release_1_1.rst): a clean-checkout ``make signoff`` in which every step passed and a ``signoff run --release`` that ended SIGNOFF PASS. Figures that another run gave say so. Release 1.0 (commit 885c9dd) has the figures of run r15 (runs/r15_release_1_0.rst); it gives the chip no access to the monitor.
+Each table and figure names its run. These notes are those of release 2.0, commit e9d4f98, built by run r24 (run record Release 2.0 at 900 MHz). Run r24 is a ``make signoff`` from a clean checkout in which all 17 steps passed, and it gave SIGNOFF PASS in both configurations on the one build, ``dsd_slice_900`` with ``clk`` at 1.111 ns and ``dsd_slice`` at 1.25 ns. The ``signoff run --release`` of each configuration on that build ended SIGNOFF PASS with 30 checks passed. Figures that another run gave say so. Release 1.1 (commit 729b53a) has the figures of run r19 and release 1.0 (commit 885c9dd) those of run r15. Release 1.0 gives the chip no access to the monitor.
 
-Main now closes the slice at 900 MHz (``clk`` at 1.111 ns) for release 2.0, on the same outline, with the same pins, macros and keep-out, and the same layout is judged at 800 MHz as well. Release 2.0 is not made yet, and the tables below stay those of release 1.1 until its run. The constraints of both modes take the core period from the Tcl variable ``clk_period``, in ps, which is 1,111 unless it is set before they are read. A chip that runs the slice at 800 MHz sets it to 1250.
+The constraints of both modes take the core period from the Tcl variable ``clk_period``, in ps, which is 1,111 unless it is set before they are read. A chip that runs the slice at 800 MHz sets it to 1250. Timing figures below are those at 1.111 ns unless they name the 800 MHz configuration.
 
 Outline and placement
 ---------------------
@@ -25,7 +25,7 @@ The chip's thermal and process monitor sits in a 14 x 14 um keep-out inside the 
    :header-rows: 1
 
    * - item
-     - value (run r19)
+     - value (run r24)
    * - keep-out
      - x 86.110 to 100.110 um, y 100.424 to 114.424 um
    * - cells
@@ -33,7 +33,7 @@ The chip's thermal and process monitor sits in a 14 x 14 um keep-out inside the 
    * - M1 to M7
      - free of the slice except ten M7 supply fingers, and open in the abstract
    * - M8 and M9
-     - the slice's supply (three straps of each net on M9, the M8 bars that join them to the fingers, and the end of one M8 rail along the north side), obstructed in the abstract
+     - the slice's supply (three straps of each net on M9, 36 M8 bars of each net that join them to the fingers, and a ``VDD`` rail on M8 at y 114.380 to 114.580 um, which reaches 0.044 um into the keep-out along its north side), obstructed in the abstract
    * - corridor
      - x 92.110 to 94.110 um, from the keep-out's north side (y = 114.424 um) to the north edge, on M5 and M7
    * - corridor tracks
@@ -70,7 +70,7 @@ The chip connects the monitor as follows:
 Supply drop at the fingers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The monitor's supply starts at the slice's drop at the fingers, and its own current adds to that drop. The IR analysis of run r19 (section Supplies) leaves the monitor's current out, because the slice does not know it. Its voltage map holds the supply pins of the cells and no node of the fingers. The fingers carry none of the slice's current, so each sits at the voltage of its strap, which lies between the bumps and the pins of the cells that the strap feeds. The least drop of the cell pins under a finger's strap and within 2 um of the keep-out's north or south side therefore bounds the drop at that finger from above. ``make finger-drop`` (scripts/finger_drop.tcl) reads these pins from the sign-off run's voltage maps; the table is its output for run r19's final database. On run r16's maps it gave the same least drops.
+The monitor's supply starts at the slice's drop at the fingers, and its own current adds to that drop. The IR analysis of run r24 (section Supplies) leaves the monitor's current out, because the slice does not know it. Its voltage map holds the supply pins of the cells and no node of the fingers. The fingers carry none of the slice's current, so each sits at the voltage of its strap, which lies between the bumps and the pins of the cells that the strap feeds. The least drop of the cell pins under a finger's strap and within 2 um of the keep-out's north or south side therefore bounds the drop at that finger from above. ``make finger-drop`` (scripts/finger_drop.tcl) reads these pins from the sign-off run's voltage maps. The table is its output for run r24's final database and the maps of the 900 MHz sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -80,45 +80,45 @@ The monitor's supply starts at the slice's drop at the fingers, and its own curr
      - drop of the cell pins beside it
    * - ``VDD``
      - 86.272 to 86.816
-     - 0.98 to 2.39 mV
+     - 1.54 to 2.23 mV
    * - ``VDD``
      - 91.072 to 91.616
-     - 0.70 to 2.13 mV
+     - 1.20 to 2.21 mV
    * - ``VDD``
      - 91.712 to 92.256
-     - 0.70 to 2.13 mV
+     - 1.20 to 2.21 mV
    * - ``VDD``
      - 96.512 to 97.056
-     - 0.43 to 1.00 mV
+     - 0.68 to 1.23 mV
    * - ``VDD``
      - 97.152 to 97.696
-     - 0.43 to 1.00 mV
+     - 0.68 to 1.23 mV
    * - ``VSS``
      - 88.384 to 88.928
-     - 0.55 to 2.55 mV
+     - 1.03 to 2.07 mV
    * - ``VSS``
      - 89.024 to 89.568
-     - 0.55 to 2.55 mV
+     - 1.03 to 2.07 mV
    * - ``VSS``
      - 93.760 to 94.304
-     - 0.60 to 2.67 mV
+     - 1.09 to 1.98 mV
    * - ``VSS``
      - 94.400 to 94.944
-     - 0.60 to 2.67 mV
+     - 1.09 to 1.98 mV
    * - ``VSS``
      - 99.200 to 99.744
-     - 0.63 to 2.23 mV
+     - 0.90 to 2.22 mV
 
-The drop at the fingers is therefore at most 0.43 to 0.98 mV on ``VDD`` and 0.55 to 0.63 mV on ``VSS``, against 14.0 mV and 12.9 mV at the worst cells of the slice. The ``VDD`` strap at x 96.454 to 98.054 um lies under a bump of the analysis's grid over the keep-out, so its two fingers are the best fed. The nearest ``VSS`` bumps are 15 to 25 um from the keep-out, to its south-west and north-west.
+The drop at the fingers is therefore at most 0.68 to 1.54 mV on ``VDD`` and 0.90 to 1.09 mV on ``VSS``, against 15.6 mV and 14.2 mV at the worst cells of the slice. The ``VDD`` strap at x 96.454 to 98.054 um lies under a bump of the analysis's grid over the keep-out, so its two fingers are the best fed. The nearest ``VSS`` bumps are 14.5 um (north-west) and 24.5 um (south-west) from the keep-out.
 
-The monitor's own current adds to that drop. The following is an estimate by hand, not an analysis. A monitor of 1 mW draws 1.43 mA at the typical 0.7 V. Its ``VDD`` current reaches the bump through a finger, its bars and cuts and the strap above, about 0.4 ohm when it enters a finger at one point, which adds about 0.6 mV. Its ``VSS`` current runs along the three ``VSS`` straps over the keep-out, 1.6 um wide at 0.401 ohm per square, north and south to the rows under the nearest bumps and then along their M8 rails to the bumps' straps, about 1 ohm in all, which adds about 1.5 mV. With the slice's own drop the monitor's supply therefore starts within about 1.6 mV of ``VDD`` and about 2 mV of ``VSS`` at 1 mW, and proportionally at less.
+The monitor's own current adds to that drop. The following is an estimate by hand, not an analysis, made for release 1.1 (run r19) and not repeated for run r24, whose straps over the keep-out lie where they lay in run r19. A monitor of 1 mW draws 1.43 mA at the typical 0.7 V. Its ``VDD`` current reaches the bump through a finger, its bars and cuts and the strap above, about 0.4 ohm when it enters a finger at one point, which adds about 0.6 mV. Its ``VSS`` current runs along the three ``VSS`` straps over the keep-out, 1.6 um wide at 0.401 ohm per square, north and south to the rows under the nearest bumps and then along their M8 rails to the bumps' straps, about 1 ohm in all, which adds about 1.5 mV. With the drops of run r24 at the fingers the monitor's supply therefore starts within about 2.1 mV of ``VDD`` and about 2.6 mV of ``VSS`` at 1 mW, and proportionally at less.
 
 The chip must keep the monitor's own stack and grid within what its budget leaves above the drop at the fingers with the monitor's share added, because the drops add from the bump to the monitor's cells.
 
 Macros
 ~~~~~~
 
-The seven SRAMs are placed by ``flow/floorplan.tcl`` from the keep-out and the die edges. Their positions are inside the slice and are given for the chip's floorplan checks and thermal model. The table gives them as read from run r19's final database.
+The seven SRAMs are placed by ``flow/floorplan.tcl`` from the keep-out and the die edges. Their positions are inside the slice and are given for the chip's floorplan checks and thermal model. The table gives them as read from run r24's final database, where they stand as in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +167,7 @@ The seven SRAMs are placed by ``flow/floorplan.tcl`` from the keep-out and the d
 Pins
 ----
 
-The 302 signal pins are 0.024 um wide and 0.192 um deep and touch the die edge. The metric link (130 pins) is spread over the middle half of the west edge on M4, the LDPC links (112 pins) over the east edge below extrinsic bank 0 on M4, and the clocks, resets, register port and scan ports (60 pins) over the north edge between metric SRAM 1 and extrinsic bank 0 on M5. The clock domain is the clock of the port's delay in the functional constraints. ``scan_en`` is static in each mode, and ``reg_wdata[15:1]`` are read by nothing, because ``run`` is the only writable bit. The table is written by ``make -f flow/Makefile pin-table RUN=NAME`` from the final database.
+The 302 signal pins are 0.024 um wide and 0.192 um deep and touch the die edge. The metric link (130 pins) is spread over the middle half of the west edge on M4, the LDPC links (112 pins) over the east edge below extrinsic bank 0 on M4, and the clocks, resets, register port and scan ports (60 pins) over the north edge between metric SRAM 1 and extrinsic bank 0 on M5. The clock domain is the clock of the port's delay in the functional constraints. ``scan_en`` is static in each mode, and ``reg_wdata[15:1]`` are read by nothing, because ``run`` is the only writable bit. The table is written by ``make -f flow/Makefile pin-table RUN=NAME`` from the final database, here that of run r24.
 
 .. include:: generated/pins.rst
 
@@ -190,62 +190,67 @@ The IR analysis feeds each net at the chip's bumps. It models a bump grid of 50 
    * - source points
      - 480
      - 480
-   * - static drop, run r19, sustained workload at TT
-     - 2.00% (14.0 mV)
-     - 1.85% (12.9 mV)
+   * - static drop, run r24, sustained workload at TT, 900 MHz
+     - 2.23% (15.6 mV)
+     - 2.03% (14.2 mV)
+   * - static drop, run r24, sustained workload at TT, 800 MHz
+     - 1.99%
+     - 1.81%
 
-The analysis counts the standard cells at the power of the sustained workload (66.5 mW in all, run r19). The specification's 1.6 mW for each 256x128 SRAM and 0.9 mW for the 256x64 SRAM are added to the power of each SRAM's typical view, which brings them to 3.9 mW and 3.2 mW (26.6 mW for the seven).
+The analysis counts the standard cells at the power of the sustained workload (70.7 mW in all at 900 MHz and 63.0 mW at 800 MHz, run r24). At 900 MHz the specification's 1.8 mW for each 256x128 SRAM and 1.02 mW for the 256x64 SRAM are added to the power of each SRAM's typical view, which brings them to 4.36 to 4.39 mW and 3.58 mW (29.8 mW for the seven). The 800 MHz configuration adds 1.6 mW and 0.9 mW.
 
-Static drops of the levels add up from the bump to the cell. The slice's limit is 3% of the supply on each net. If the chip allots 5% in total from its bumps to the cells, the slice takes 60% of it and leaves 2% (14 mV at the typical 0.7 V) for the chip's grid, package and bumps above the M9 straps. At the drop measured in run r19 the slice uses 40% of such a budget. The chip's own grid must be analysed with its drop added to the slice's limit, not to the measured figure, because the slice's figure moves with any rebuild of the block.
+Static drops of the levels add up from the bump to the cell. The slice's limit is 3% of the supply on each net. If the chip allots 5% in total from its bumps to the cells, the slice takes 60% of it and leaves 2% (14 mV at the typical 0.7 V) for the chip's grid, package and bumps above the M9 straps. At the drop measured at 900 MHz in run r24 the slice uses 45% of such a budget. The chip's own grid must be analysed with its drop added to the slice's limit, not to the measured figure, because the slice's figure moves with any rebuild of the block.
 
 Clocks
 ------
 
-The slice has two clock ports on the north edge. ``clk`` (pin at x = 137.052 um) runs at 800 MHz and ``clk_reg`` at 100 MHz, asynchronous to it in the functional mode. In the shift mode both run at 100 MHz from one tester source. Each port must be driven by the chip's clock tree with a slew no worse than that of a ``BUFx4_ASAP7_75t_R``.
+The slice has two clock ports on the north edge. ``clk`` (pin at x = 137.052 um) runs at 900 MHz, or at 800 MHz with ``clk_period`` at 1250, and ``clk_reg`` at 100 MHz, asynchronous to it in the functional mode. In the shift mode both run at 100 MHz from one tester source. Each port must be driven by the chip's clock tree with a slew no worse than that of a ``BUFx4_ASAP7_75t_R``.
 
 The port budgets count from the mean clock arrival at the slice's registers (section Port budgets). The chip's tree must therefore deliver the slice's clock pin early by the insertion delay below, so that the registers of the slice and of its link partners are clocked together. The timing models carry the insertion delay as their clock tree path.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (run r19, extracted)
+   * - figure (run r24, extracted)
      - SS
      - TT
      - FF
    * - ``clk``, mean arrival at the port registers after the pin (sign-off clocks check)
-     - 425 ps
-     - 313 ps
-     - 252 ps
+     - 409 ps
+     - 306 ps
+     - 249 ps
    * - ``clk_reg``, mean arrival at the port registers after the pin (sign-off clocks check)
-     - 69 ps
-     - 52 ps
-     - 43 ps
+     - 73 ps
+     - 54 ps
+     - 45 ps
    * - ``clk``, earliest and latest rising edge at a register (clock tree path of the timing model)
-     - 339 to 461 ps
-     - 252 to 350 ps
-     - 203 to 290 ps
+     - 326 to 450 ps
+     - 249 to 343 ps
+     - 206 to 282 ps
    * - ``clk_reg``, earliest and latest rising edge at a register (clock tree path of the timing model)
-     - 48 to 58 ps
-     - 37 to 46 ps
-     - 31 to 39 ps
+     - 51 to 59 ps
+     - 41 to 47 ps
+     - 35 to 41 ps
 
 The registers at the ports arrive within 30 ps of their clock's mean arrival, as the specification requires, so the chip can time the links against one arrival per clock. ``scripts/port_skew.tcl`` (``make port-skew``) measures the largest offset of a port register from the mean. Both modes give the same figures, because the clock tree is the same and every clock gate passes the clock in the shift mode. In the shift mode the script holds the scan flops' SE pins at 1 rather than ``scan_en`` itself, for the reason given in section Hand-off views.
 
 .. list-table::
    :header-rows: 1
 
-   * - check (run r19, extracted)
+   * - check (run r24, extracted)
      - port registers
      - largest offset from the mean
    * - ``make port-skew``, func, SS
-     - 792 (``clk`` mean 425.2 ps over 12,094 registers, ``clk_reg`` mean 69.3 ps over 35)
-     - 25.2 ps
+     - 747 (``clk`` mean 409.4 ps over 12,748 registers, ``clk_reg`` mean 73.0 ps over 35)
+     - 18.5 ps
    * - ``make port-skew SDC=constraints/shift.sdc``, shift, SS
-     - 792 (means as in func)
-     - 25.2 ps
+     - 747 (means as in func)
+     - 18.5 ps
    * - sign-off clocks check, both modes, every corner
-     - 767 of ``clk`` and 24 of ``clk_reg`` (25 in shift)
-     - 25.2 ps (SS), 21.1 ps (TT), 18.5 ps (FF)
+     - 722 of ``clk`` and 25 of ``clk_reg``
+     - 18.5 ps (SS), 15.3 ps (TT), 13.6 ps (FF)
+
+The largest offset is that of ``g_engine[1].u_engine.entry_write[45]``, the last flop of chain 6 before ``scan_out[6]``, which is clocked 18.5 ps before the mean. Release 1.1 had 25.2 ps at SS (run r19).
 
 Resets
 ------
@@ -306,36 +311,43 @@ Every output is driven by a register and every input goes first to a register th
      - ``clk_reg``
      - 4 ns, 4 ns
      - 4 ns, 4 ns
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in[6:0]``, ``scan_out``
      - ``clk``
      - 450 ps, 450 ps
      - 4 ns, 4 ns
+   * - ``scan_in[7]``
+     - ``clk_reg`` in func, ``clk`` in shift
+     - 450 ps
+     - 4 ns
    * - ``rst_n``, ``rst_reg_n``
      - ``clk``, ``clk_reg``
-     - delay only, at most 1.25 ns
-     - delay only, at most 1.25 ns
+     - delay only, at most one core period (1.111 ns)
+     - delay only, at most one core period (1.111 ns)
 
-The metric budget is wider because carrier recovery lies across the DSP, while the LDPC decoder abuts the east edge. In the shift mode the tester holds the functional links with their functional budgets. ``scan_en`` is held at 0 in the functional mode and at 1 in the shift mode, and changes only between shift and capture.
+The metric budget is wider because carrier recovery lies across the DSP, while the LDPC decoder abuts the east edge. In the shift mode the tester holds the functional links with their functional budgets. ``scan_en`` is held at 0 in the functional mode and at 1 in the shift mode, and changes only between shift and capture. Since commit b117750 the functional input delay of ``scan_in[7]`` counts from ``clk_reg``, because chain 7 starts at the ``clk_reg`` flops. Counted from ``clk``, its path to the reset synchronizer would end on the crossing's bound of one core period with the core tree's latency taken in.
 
 Scan
 ----
 
-Every flop of the slice is an ``SDFHx1`` in one of eight chains, stitched by placement. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The SRAMs are not in the chains.
+Every flop of the slice is a scan flop in one of eight chains, stitched by placement. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The SRAMs are not in the chains. In run r24 the 12,782 flops are 12,446 ``SDFHx1_ASAP7_75t_R``, 320 ``SDFHx4_ASAP7_75t_L`` (the state-metric registers of the recursions) and 16 ``SDFHx1_ASAP7_75t_SL``.
 
 .. list-table::
    :header-rows: 1
 
-   * - chains (run r19)
+   * - chains (run r24)
      - flops
      - lockup latches
-   * - 0 to 6
-     - 1,516 each
+   * - 0 and 4
+     - 1,597 each
+     - none
+   * - 1, 2, 3, 5 and 6
+     - 1,598 each
      - none
    * - 7
-     - 1,516
+     - 1,598
      - ``scan_lockup_7``
 
-Chain 7 begins with the ``clk_reg`` flops and passes to the ``clk`` flops through the lockup latch ``scan_lockup_7`` (``DLLx1_ASAP7_75t_R``), which holds the last ``clk_reg`` flop's bit through the high phase of ``clk_reg``. The scan flop has an inverted output only, and the chains are stitched from it, so each chain inverts the shifted data once per flop. A pattern therefore leaves a chain of odd length inverted. The chip's test logic must account for this in its patterns.
+Chain 7 begins with the ``clk_reg`` flops and passes to the ``clk`` flops through the lockup latch ``scan_lockup_7`` (``DLLx1_ASAP7_75t_R``), which holds the last ``clk_reg`` flop's bit through the high phase of ``clk_reg``. Each of these scan flops has an inverted output only, and the chains are stitched from it, so each chain inverts the shifted data once per flop. A pattern therefore leaves a chain of odd length inverted (chains 0 and 4 in run r24). The chip's test logic must account for this in its patterns.
 
 The shift mode (``constraints/shift.sdc``) runs both clocks at 100 MHz from one source with ``scan_en`` at 1, so every clock gate passes the clock. The scan ports get 4 ns each way, 40% of the shift cycle. Paths between ``clk`` and ``clk_reg`` are timed as synchronous, except hold on the D pins behind a functional crossing, which capture nothing while ``scan_en`` is 1. The chains' own crossing through the lockup latch ends on SI pins and stays timed.
 
@@ -373,12 +385,12 @@ The SS corner is 0.63 V and 100 C. Each timing model gives setup and hold constr
 
 The models carry no OCV derate. The chip's timing must derate the model's arcs as it derates any cell, with the 5% early and late derates of the slice's own sign-off, which then cover the slice's clock tree path and port paths as they do in the flat timing. ``make -f flow/Makefile views-check`` compares each corner's model with the flat database timed at that corner, in a session of its own, with the same constraints without derates, at every port with a budget, with a tolerance of 5 ps. A model written in a session with several corners loaded would carry the slow corner's clock-to-output into the fast view and hide hold misses at the chip; the check's bad input is such a view (the slow model of a small case read as its fast view), which fails on its clock to output by 31 ps. Both come from the same timer on the same parasitics, so only the model's tables and its reduction of each port net separate them, and 5 ps is a sixth of the setup uncertainty.
 
-Three inputs are left out of the comparison, and the check prints each with its reason. ``rst_n`` and ``rst_reg_n`` are bounded by a ``set_max_delay -ignore_clock_latency`` to their synchronizers, and ``scan_in[7]`` (every run since r10, r19 included) starts chain 7 on the SI pin of the first stage of the ``clk_reg`` reset synchronizer, so its functional budget against ``clk`` ends on the crossing's bound of the same kind. Liberty has no equivalent of such a bound. The model folds the capture clock's latency into its setup constraint (47 ps of ``clk_reg`` on ``scan_in[7]`` in run r10), which the chip's bound cannot take out again. The chip must keep the bounds of section Port budgets and take no timing of these ports from the model.
+Two inputs are left out of the comparison, and the check prints each with its reason. ``rst_n`` and ``rst_reg_n`` are bounded by a ``set_max_delay -ignore_clock_latency`` to their synchronizers, and Liberty has no equivalent of such a bound. The model would fold the capture clock's latency into its setup constraint, which the chip's bound cannot take out again. The chip must keep the bounds of section Port budgets and take no timing of these ports from the model. Up to release 1.1 ``scan_in[7]`` was left out for the same reason, because its budget counted from ``clk`` and ended on the crossing's bound. It now counts from ``clk_reg`` (section Port budgets) and is compared like every other input.
 
 .. list-table::
    :header-rows: 1
 
-   * - read-back (run r19, inside ``make signoff``)
+   * - read-back (run r24, inside ``make signoff``)
      - tool
      - result
    * - LEF against the database
@@ -386,15 +398,19 @@ Three inputs are left out of the comparison, and the check prints each with its 
      - 232.774 x 179.040 um, 302 signal pins on the layers and rectangles of the database, VDD and VSS on M9 and on their M7 fingers, the keep-out open on M1 to M7 and the implant layers, the corridor open on M5 and M7
    * - timing models against the flat database
      - OpenSTA
-     - every port in all three models (304 ports, none missing or extra). At SS, 948 port figures, the largest difference 0.20 ps (``reg_rdata[5]``, rising clock to output), within the 5 ps tolerance. The views-check of commit cd85974, run on run r19's views after the release and inside ``make signoff`` in run r20, whose views are byte-identical to r19's, compares the other two corners too: 0.21 ps at FF and 0.20 ps at TT, and the slow model read as the fast view fails on 816 of the 948 figures (up to 388 ps)
+     - every port in all three models (304 ports, none missing or extra). Each corner's model against the flat database at that corner, 952 port figures each, the largest difference 0.19 ps at SS and 0.20 ps at TT and FF (``reg_rdata[5]``, rising clock to output), within the 5 ps tolerance
    * - netlist, SPEF and SDC per mode
      - OpenSTA
-     - every endpoint constrained in both modes. At SS func gives setup +12.4 ps and hold +26.7 ps, and shift +676.6 ps and +26.7 ps, the figures of the sign-off run in each mode
+     - every endpoint constrained in both modes. At SS func gives setup +19.7 ps and hold +29.9 ps, and shift +575.2 ps and +29.9 ps, the figures of the sign-off run in each mode
    * - GDS against the LEF outline
      - KLayout
-     - one top cell of the LEF outline, 194 cells, the two SRAM masters empty, 42 layers with shapes
+     - one top cell of the LEF outline, 205 cells, the two SRAM masters empty, 42 layers with shapes
 
-In run r10 the model was 5.0 to 13.8 ps optimistic on five ``scan_out`` ports, whose buffers stood at each chain's last flop and drove up to 35 fF of wire to the pin. The scan stitching now puts a buffer that no repair may touch at each ``scan_in``, ``scan_out`` and ``scan_en`` pin, so the long nets lie inside the slice, where the model times them exactly. In run r16 every port agreed within 4.7 ps, and in run r17 ``post_ready`` read 5.51 ps optimistic, because its buffer stood 89 um from its pin. Since commit 2a459ca the detailed-placement stage moves every port buffer beside its pin, and in run r19 every port agrees within 0.20 ps.
+The slow model read as the fast view was compared once, on release 1.1's views (run r19), where it failed on 816 of 948 port figures (up to 388 ps). That comparison on the slice's own views is not part of the check and was not repeated for run r24.
+
+The written SDC holds the period and the bounds of one core period as numbers (1,111 ps in run r24), which a chip that runs the slice at 800 MHz must change to 1,250 ps.
+
+In run r10 the model was 5.0 to 13.8 ps optimistic on five ``scan_out`` ports, whose buffers stood at each chain's last flop and drove up to 35 fF of wire to the pin. The scan stitching now puts a buffer that no repair may touch at each ``scan_in``, ``scan_out`` and ``scan_en`` pin, so the long nets lie inside the slice, where the model times them exactly. In run r16 every port agreed within 4.7 ps, and in run r17 ``post_ready`` read 5.51 ps optimistic, because its buffer stood 89 um from its pin. Since commit 2a459ca the detailed-placement stage moves every port buffer beside its pin, and in run r24 every port agrees within 0.20 ps at every corner.
 
 The shift SDC holds ``scan_en`` at 1 on the SE pins of the scan flops and not on the port. The kit's ICG has a falling clock arc whose condition is (ENA) + (!ENA * SE) beside its unconditioned arc. Once case analysis makes that condition true, OpenSTA drops the unconditioned arc, and the gate passes no rising edge. With ``scan_en`` itself held at 1, every register behind a clock gate is left without a clock (20,520 unconstrained SI and D pins on run r10), and the mean arrival of the port budgets is taken over the free registers alone. The written SDC therefore times ``scan_en`` at the clock gates' test enables against the mean ``clk`` arrival, as the flow's repair does, and the chip's shift timing must do the same or use a library view of the ICG without that condition. Read back this way, the shift mode gives the slack of the sign-off run.
 
@@ -403,8 +419,8 @@ Known limits
 
 - The SRAMs are the kit's ``fakeram`` macros, which have a typical view only. That view stands in at every corner, with a 10% derate, so every figure that involves an SRAM is an estimate, and the GDS holds the SRAMs as empty cells.
 - LVS traces metal and vias to the cells' pins. The kit has no device extraction, so the devices themselves are not compared.
-- The DRC deck of the sign-off run judged 87 of the die's 432 windows, as it draws them, and markers of the 18 rules that stock blocks also break (43,598 markers in run r19) are not judged.
-- ``signoff/pending`` is empty. Release 1.0 (commit 885c9dd) was signed off by run r15 and release 1.1 (commit 729b53a) by run r19, each a clean-checkout ``make signoff`` and ``signoff run --release`` on its build (runs/r15_release_1_0.rst, runs/r19_release_1_1.rst).
-- Hold at FF is +3.2 ps in run r19, from ``post_valid`` into ``u_prior.queue_write[0]``, with 5% derates and no delay cell from the ECO stage. The path has 62.8 ps of data delay against the 49.4 ps by which its capture register's clock arrives after the reference register of the port budget (runs/r19_release_1_1.rst, section Hold). Without derates the path has +32.0 ps; the 5% derates on the two clock branches, which part at the ``clk`` port, take 25.6 ps of it. The chip's timing of ``post_valid`` at its minimum budget of 0 ps therefore has little to spare on that port. The SRAMs' write data stand at +21.8 ps, since the flow repairs their hold with 20 ps of extra margin.
-- The worst slew is 267.8 ps at SS against 320 ps in run r19. The flow repairs the ``scan_en`` tree with a 25% margin (worst net 260.7 ps) and repairs slew and capacitance again after the global-route stage's incremental route, which in run r18 had left one net at 336.5 ps.
-- The cell count is about 85,000 logic cells against the 52,000 of the statement of work (specification, section Function).
+- The DRC deck of the sign-off run judged 87 of the die's 432 windows, as it draws them, and markers of the 18 rules that stock blocks also break (43,691 markers in run r24) are not judged.
+- ``signoff/pending`` is empty since the record of run r24. At commit e9d4f98 it still held the two rows of the own checks that run r22 had missed, which name no check of signoff, and run r24 met both. The port registers came within 18.5 ps of the mean (limit 30 ps), and cells and taps grew 11.5% since scan against the 12% allowance. Releases 1.0 (commit 885c9dd, run r15) and 1.1 (commit 729b53a, run r19) were each signed off by a clean-checkout ``make signoff`` and a ``signoff run --release`` on its build (run records Release 1.0 and Release 1.1).
+- Hold at FF is +8.3 ps in run r24, from ``met_data[65]`` into ``u_metric_loader.g_queue[1].value[65]``, with 5% derates, and the ECO stage swapped no cell. The data path takes 56.0 ps from the clock of the port budget's reference register, and the capture register's clock arrives 38.8 ps after that clock. Without derates the path has +36.0 ps. The derates take 27.7 ps of it, 25.0 ps of that on the two clock branches, which part at the ``clk`` port. The chip's timing of ``met_data`` at its minimum budget of 0 ps therefore has little to spare on that port. Release 1.1 had +3.2 ps on ``post_valid`` (run r19). The SRAMs' write data stand at +20.3 ps in run r24, since the flow repairs their hold with 20 ps of extra margin.
+- The worst slew is 289.4 ps at SS against 320 ps in run r24. The flow repairs the ``scan_en`` tree with a 25% margin (worst net 248.3 ps) and repairs slew and capacitance again after the global-route stage's incremental route, which in run r18 had left one net at 336.5 ps.
+- Synthesis gives 85,507 cells in run r24, 82,647 of them logic cells, against the 52,000 of the statement of work (specification, section Function).

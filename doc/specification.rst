@@ -351,7 +351,7 @@ At idle, with the clock running and no frames, only the ungated flops, the clock
 Test
 ----
 
-Scan replaces every flop with ``SDFHx1``, the kit's scan flop, which has only an inverted output ``QN``. Stitching from ``QN`` inverts the data at each flop, so the shift simulation expects each chain's output inverted once for every such flop. Eight chains are stitched by placement, and the longest must be at most 10% longer than the shortest. A lockup latch is inserted where a chain passes from a ``clk_reg`` flop to a ``clk`` flop, because in ``shift`` the ``clk`` tree is the deeper of the two and would otherwise give a hold race. No chain ends on the first stage of a synchronizer. The SRAMs are not in the chains. A scan shift simulation passes a pattern through every chain.
+Scan replaces every flop with ``SDFHx1``, the kit's scan flop, which has only an inverted output ``QN``. The 320 state-metric registers of the recursion are later sized to ``SDFHx4``, which has the same pins (section Speed grade of 900 MHz). Stitching from ``QN`` inverts the data at each flop, so the shift simulation expects each chain's output inverted once for every such flop. Eight chains are stitched by placement, and the longest must be at most 10% longer than the shortest. A lockup latch is inserted where a chain passes from a ``clk_reg`` flop to a ``clk`` flop, because in ``shift`` the ``clk`` tree is the deeper of the two and would otherwise give a hold race. No chain ends on the first stage of a synchronizer. The SRAMs are not in the chains. A scan shift simulation passes a pattern through every chain.
 
 The testbench is written from this specification and Interface, and checks every output bit-exactly against vectors from the reference model. The vectors are committed with their generator. All runs together take less than 40 s on RTL.
 
@@ -527,4 +527,4 @@ The recursion keeps its add, four-way maximum and wrap in one cycle. Its 320 sta
 
 The link changes add no data cycle. A metric word or posterior beat is written into its queue entry at the transfer edge and counted by the rest of the slice one edge later, from a transfer flag, and each ready output comes from a register (Interface, section Link timing). The boundary is ready one edge later than before, still ahead of the boundary store's write phases (forward offsets 8 and 9), so the 256x64's reads and writes keep their slots. The latency stays at 41 cycles.
 
-Dynamic power grows with the clock by 12.5%, and the LVT registers add leakage, which also counts at idle. From release 1.1's figures the plan expects about 75 mW at full load, idle under 10% of full-load standard-cell power (release 1.1: 5.4%), and an IR drop of about 2.3% (release 1.1: 2.00%) with the SRAMs counted at 1.8 mW (256x128) and 1.02 mW (256x64), their 800 MHz figures scaled with the clock. The trial placement (run r21) has 12,468 um2 of cells at 52.0% utilization, against 52.5% for release 1.1 at the same stage.
+Dynamic power grows with the clock by 12.5%, and the LVT registers add leakage, which also counts at idle. From release 1.1's figures the plan expects about 75 mW at full load, idle under 10% of full-load standard-cell power (release 1.1: 5.4%), and an IR drop of about 2.3% (release 1.1: 2.00%) with the SRAMs counted at 1.8 mW (256x128) and 1.02 mW (256x64), their 800 MHz figures scaled with the clock. The trial placement (run r21) has 12,468 um2 of cells at 52.0% utilization, against 52.5% for release 1.1 at the same stage. Release 2.0 (run r24) measured 70.7 mW at full load, idle at 6.0% and half load at 54.0% of 40.9 mW of standard cells, an IR drop of 2.23%, and 13,053 um2 of cells at 53.8% utilization on the routed layout.

@@ -1,5 +1,5 @@
 Release 2.0 attempt with the shorter clock tree, stopped in detailed routing
-===========================================================================
+============================================================================
 
 Run r23 is ``make signoff`` on a clean clone of commit c06d871 with an empty build folder, lying beside the specification's limits, started at 22:45 on 22 December. The commit carries run r22's RTL and flow with the changes made after it: the clock gates as ICGx2 LVT before the tree is built, the tree's unloaded delay buffers removed, and chain 7's scan input timed from ``clk_reg`` (commit b117750). It was the second attempt at the two own checks that r22 missed, the port-register skew and the cell growth after scan.
 

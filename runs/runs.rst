@@ -195,6 +195,24 @@ One row per run that decided something. Slack is at SS with ideal clocks until t
      - 0
      - 0 router violations; no judged deck marker
      - 13,112
+   * - r23 attempt with the shorter clock tree
+     - c06d871
+     - detailed routing, stopped
+     - +14.7
+     - 0.0
+     - not run
+     - 0
+     - not run
+     - 13,224
+   * - r24 release 2.0 from a clean checkout
+     - e9d4f98
+     - sign-off of both grades and --release
+     - +19.7
+     - 0.0
+     - +8.3
+     - 0
+     - 0 router violations; no judged deck marker
+     - 13,053
 
 Records of the runs that changed the design:
 
@@ -221,3 +239,4 @@ Records of the runs that changed the design:
 - r21: trial placement at 900 MHz; recursion loop +145.7 ps and boundary step +78.6 ps at detailed placement
 - r22: make signoff from a clean checkout of 03b68d3 at 900 MHz; SIGNOFF PASS in both configurations, port-register skew (37.5 ps) and the cell growth after scan (12.004%) missed; not release 2.0
 - r23: make signoff from a clean checkout of c06d871 (shorter clock tree), stopped in detailed routing after its global-route database gave a port register at +33.0 ps with the route's wires; not release 2.0
+- r24: release 2.0, make signoff from a clean checkout of e9d4f98 (the port registers balanced again at global route), undisturbed, every step passed in both configurations, and the --release runs

@@ -1,83 +1,62 @@
 # Jalance-DSD slice
 
-`dsd_slice` is the iterative differential soft decoder slice of a 200G coherent DSP. It treats the differential quadrant encoding of DP-16QAM symbols as an inner rate-one code, decodes it with windowed max-log forward and backward recursions in four lockstep engines, and trades 6-bit soft bits with the LDPC decoder beside it over three passes per frame. The block is a flat ASAP7 hard macro of 232.774 x 179.040 um with seven single-port SRAMs, built from SystemVerilog by the project's own Yosys and OpenROAD scripts. Main closes it at 900 MHz (`clk` at 1.111 ns, configuration `dsd_slice_900`), where the DSP places 52 of them, and the same layout is judged at 800 MHz (configuration `dsd_slice`), where it places 60.
+`dsd_slice` is the iterative differential soft decoder slice of a 200G coherent DSP. It treats the differential quadrant encoding of DP-16QAM symbols as an inner rate-one code, decodes it with windowed max-log forward and backward recursions in four lockstep engines, and trades 6-bit soft bits with the LDPC decoder beside it over three passes per frame. The block is a flat ASAP7 hard macro of 232.774 x 179.040 um with seven single-port SRAMs, built from SystemVerilog by the project's own Yosys and OpenROAD scripts. It is closed at 900 MHz (`clk` at 1.111 ns, configuration `dsd_slice_900`), where the DSP places 52 of them, and the same layout is signed off at 800 MHz (configuration `dsd_slice`), where it places 60.
 
-<img src="runs/images/final_layout.png" width="600" alt="final layout of run r19, release 1.1">
+<img src="runs/images/r24_final_layout.png" width="600" alt="final layout of run r24, release 2.0">
 
-The picture is the final database of run r19 (release 1.1, commit 729b53a), before fill. The metric SRAMs of engines 0 and 1 and extrinsic bank 0 hang from the north edge, the others stand on the south edge, and the hatched square is the keep-out of the thermal and process monitor, with its corridor running north to the edge. The keep-out itself is drawn in runs/images/r19_keepout.png: ten M7 supply fingers under the six M9 straps that cross it, and no signal wire in it or on M5 and M7 in the corridor.
+The picture is the final database of run r24 (release 2.0, commit e9d4f98). The metric SRAMs of engines 0 and 1 and extrinsic bank 0 hang from the north edge, the others stand on the south edge, and the hatched square is the keep-out of the thermal and process monitor, with its corridor running north to the edge. The keep-out itself is drawn in runs/images/r24_keepout.png: ten M7 supply fingers under the six M9 straps that cross it, and no signal wire in it or on M5 and M7 in the corridor.
 
-**The 900 MHz grade (release 2.0) is not released yet.** Run r22 is `make signoff` on a clean checkout of commit 03b68d3 with an empty build folder, undisturbed (runs/r22_release_2_0.rst). It built one layout at 1.111 ns, and both sign-off runs ended SIGNOFF PASS with 29 checks passed and the lock compared: `dsd_slice_900` at 900 MHz (setup +12.8 ps at SS, hold +4.3 ps at FF, IR 2.23%, 71.0 mW) and `dsd_slice` at 800 MHz on the same build. Two of the project's own checks missed, so `make signoff` did not pass every step and release 2.0 is not made: the port registers stand 37.5 ps from the mean clock arrival against the specification's 30 ps, and the cells grew 12.004% after scan against the outline's 12% sizing allowance. Both stand in signoff/pending with their figures. `signoff run signoff/dsd_slice_900.toml --release` on the same build ended SIGNOFF PASS with 30. The trial placement before it is run r21 (runs/r21_trial_placement_900.rst).
+**Release 2.0 is commit e9d4f98, signed off at 900 MHz and at 800 MHz on one layout.** Run r24 is `make signoff` on a clean checkout of that commit with an empty build folder, undisturbed (runs/r24_release_2_0.rst). It built one layout at 1.111 ns, and every one of its 17 steps passed: both sign-off runs ended SIGNOFF PASS with 29 checks passed and the specification's limits compared, `dsd_slice_900` at 900 MHz and `dsd_slice` at 800 MHz, and so did every one of the project's own checks. `signoff run --release` of each configuration on the same build then ended SIGNOFF PASS with 30 checks passed, the 17 recorded figures of each compared. The commits after e9d4f98 change only documents and records. The runs on the way were r21 (trial placement), r22 (port registers 37.5 ps from the mean and cell growth 12.004%, both missed) and r23 (stopped in detailed routing when its global-route database read a port register at +33.0 ps).
 
-**Release 1.1 is commit 729b53a, signed off at 800 MHz.** Run r19 is `make signoff` as one command on a clean checkout of that commit with an empty build folder, undisturbed: every one of its 16 steps passed, and its sign-off run ended SIGNOFF PASS with 29 checks passed, the specification's limits compared. `signoff run signoff/dsd_slice.toml --release` on the same build ended SIGNOFF PASS with 30 (runs/r19_release_1_1.rst). Release 1.1 gives the monitor its supply fingers and its corridor to the north edge, and its abstract opens both to the chip; the RTL, the outline, the macro and pin positions and the specification's limits are those of release 1.0.
+**Release 1.1 is commit 729b53a, signed off at 800 MHz** by run r19, a clean-checkout `make signoff` in which every step passed and a `--release` run that ended SIGNOFF PASS (runs/r19_release_1_1.rst). It gives the monitor its supply fingers and its corridor to the north edge. **Release 1.0 is commit 885c9dd**, signed off the same way by run r15 (runs/r15_release_1_0.rst). Its abstract gives the chip no access to the monitor. Both have the outline, macro and pin positions of release 2.0, and their constraints time `clk` at 1.25 ns only.
 
-**Release 1.0 is commit 885c9dd**, signed off the same way by run r15 (runs/r15_release_1_0.rst). Its abstract gives the chip no access to the monitor.
-
-Each release builds from its own commit: `git worktree add ../dsd-1.1 729b53a` (or `885c9dd` for release 1.0), link `build/` in that folder to an empty folder or leave it absent, and run `make signoff` there (release 1.1 took 2 h 20 min on 15 cores and 48 GB in run r19, with detailed routing at up to 37 GB; release 1.0 took about 3 h 30 min in run r15), then `signoff run signoff/dsd_slice.toml --release --out build/signoff/release -j 8`.
+Each release builds from its own commit: `git worktree add ../dsd-1.1 729b53a` (or `885c9dd` for release 1.0, `e9d4f98` for release 2.0), link `build/` in that folder to an empty folder or leave it absent, and run `make signoff` there (release 2.0 took 2 h 56 min on 15 cores and 48 GB in run r24, with detailed routing at up to 35.4 GB; release 1.1 took 2 h 20 min in run r19, release 1.0 about 3 h 30 min in run r15). Then run `signoff run signoff/dsd_slice.toml --release --out build/signoff/release -j 8`, and for release 2.0 also `signoff run signoff/dsd_slice_900.toml --release --out build/signoff/release_900 -j 8`.
 
 ## Targets and results
 
-Figures come from run r19 (commit 729b53a, release 1.1), a clean checkout with an empty build folder: its sign-off run is `signoff run signoff/dsd_slice.toml -j 8 --record` inside `make signoff`, and the own checks are the later steps of the same `make signoff`.
+Figures come from run r24 (commit e9d4f98, release 2.0), a clean checkout with an empty build folder, at 900 MHz unless a row says otherwise. Its sign-off runs are `signoff run signoff/dsd_slice_900.toml -j 8 --record` and `signoff run signoff/dsd_slice.toml -j 8 --record` inside `make signoff`, and the own checks are the later steps of the same `make signoff`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput | at least 1,040 M symbols/s | 1,066.7 M symbols/s | r19 sign-off run (bench, goals) |
-| extrinsic latency | at most 42 cycles (41 planned) | 41 cycles, worst of 24,576 symbols | `make latency`, r19 |
-| bench, coverage, mutants, faults | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 16 of 16 bench items, 100% of lines and branches, 30 of 30 and 20 of 20 mutants with the SRAM access monitor (28 of 30 and 19 of 20 by the design's bench alone), 7 of 7 faults caught | r19 sign-off run and `--release` |
-| standard cells | about 52,000 (statement of work); planned at the size measured at four engines | 89,177 after synthesis, 85,315 logic cells and 94,678 placed cells on the routed layout | r19 |
-| setup | met in both modes at every corner, extracted, 5% OCV | +12.4 ps at SS (TT +211.5, FF +288.3), into `boundary_raw[0]` of engine 3; shift mode +676.6 ps at SS | r19 sign-off run |
-| hold | met in both modes at every corner | +3.2 ps at FF from `post_valid` into `u_prior.queue_write[0]` (SS +26.7, TT +10.9), both modes; met before the ECO stage, which swapped no cell | r19 sign-off run |
-| outline | the frozen 232.774 x 179.040 um (41,675.9 um2) | 232.774 x 179.040 um, 54.7% planned, 54.2% routed (13,214 um2 of cells) | r19 (goals, floorplan check) |
-| monitor keep-out and corridor | free of the slice on M1 to M7 and on M5 and M7, supply fingers of legal width, the abstract open over both | no wire, via, fill or supply shape of the slice in either region but the ten 0.544 um M7 fingers and their cuts; the abstract opens M1 to M7 over the keep-out and M5 and M7 over the corridor, with the fingers as VDD and VSS pin shapes | floorplan check and views-check, r19 |
-| detailed routing | no violation | 0 router violations, 0 of 94,640 signal nets open, no short; 55 min at a peak of 36.8 GB | r19 sign-off run |
-| DRC, LVS | no class of error beyond a stock block's; LVS clean | no judged deck marker (87 of 432 windows drawn); LVS (metal and vias traced to the cells' pins, no device extraction in the kit) clean | r19 sign-off run |
-| IR drop | at most 3% | 2.00% (VDD), 1.85% (VSS) at the sustained workload's 66.5 mW | r19 sign-off run |
-| electrical | Liberty's slew, capacitance and fanout; a buffer at each port | met, worst slew 267.8 ps at SS (limit 320 ps); every port has its buffer, beside its pin | r19 sign-off run |
-| clock-pin slew | at most 60 ps at TT | 32.0 ps | r19 sign-off run |
-| scan chains | eight, lengths within 10%, lockup latch at the clock change, no chain ending on a synchronizer | 8 chains of 1,516 flops, one lockup latch; the shift simulation passes on the final netlist | floorplan check, `make scan`, r19 |
-| gated flops | at least 90% | 97.0% | `make gated-share`, r19 |
-| SLVT cells | at most 32% | 0.5% of cells | `make slvt-share`, r19 |
-| port registers | within 30 ps of the mean clock arrival | 25.2 ps in both modes (own check at SS, and signoff's clocks check) | `make port-skew`, r19 |
-| keep-out, pins, macros, layers | as the plan | every item passes on the final database and the abstract | floorplan check, r19 |
-| idle and half-load power | at most 15% and 58% of full load | idle 5.4%, half load 53.6% of 39.9 mW of standard cells at TT, over each run's steady-state window (SRAMs' 26.6 mW left out) | `make power-ratios`, r19 |
-| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, read back | every view read back by its consumer, views-check passes 8 of 8 parts inside r19's `make signoff`; the slow model within 0.20 ps of the flat netlist at all 948 port figures. On r19's views, views-check of commit cd85974 passes 10 of 10 parts, the fast and typical models within 0.21 and 0.20 ps of the flat netlist at their corners | `make -f flow/Makefile views-check`, r19 |
+| sustained throughput | at least 1,193 M symbols/s at 900 MHz, 1,040 at 800 MHz | 1,199.0 M symbols/s at 1.111 ns, 1,066.7 at 1.25 ns | r24 sign-off runs (bench, goals) |
+| extrinsic latency | at most 42 cycles (41 planned) | 41 cycles, worst of 24,576 symbols | `make latency`, r24 |
+| bench, coverage, mutants, faults | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 bench runs, 100% of 465 lines and 162 branches, 30 of 30 and 20 of 20 mutants with the second bench (27 of 30 and 19 of 20 by the design's bench alone), 8 of 8 faults caught | r24 sign-off runs |
+| standard cells | about 52,000 (statement of work); planned at the size measured at four engines | 85,507 after synthesis, 82,647 logic cells and 92,708 placed cells on the routed layout | r24 |
+| setup | met in both modes at every corner, extracted, 5% OCV | +19.7 ps at SS (TT +166.2, FF +219.3), into `boundary_best[11]` of engine 0; shift mode +575.2 ps at SS; +158.7 ps at SS at 800 MHz | r24 sign-off runs |
+| hold | met in both modes at every corner | +8.3 ps at FF from `met_data[65]` into `u_metric_loader.g_queue[1].value[65]` (SS +29.9, TT +19.7), both modes; met before the ECO stage, which swapped no cell | r24 sign-off runs |
+| outline | the frozen 232.774 x 179.040 um (41,675.9 um2) | 232.774 x 179.040 um, 54.0% planned, 53.8% routed (13,053 um2 of cells); cells and taps grew 11.5% after scan (allowance 12%) | r24 (goals, floorplan check) |
+| monitor keep-out and corridor | free of the slice on M1 to M7 and on M5 and M7, supply fingers of legal width, the abstract open over both | no wire, via, fill or supply shape of the slice in either region but the ten 0.544 um M7 fingers and their 1,440 cuts; the abstract opens M1 to M7 over the keep-out and M5 and M7 over the corridor, with the fingers as VDD and VSS pin shapes | floorplan check and views-check, r24 |
+| detailed routing | no violation | 0 router violations, 0 of 92,672 signal nets open, no short; 62 min at a peak of 35.4 GB | r24 sign-off run |
+| DRC, LVS | no class of error beyond a stock block's; LVS clean | no judged deck marker; LVS (metal and vias traced to the cells' pins, no device extraction in the kit) clean | r24 sign-off runs |
+| IR drop | at most 3% | 2.23% (VDD), 2.03% (VSS) at the sustained workload's 70.7 mW; 1.99% and 1.81% at 800 MHz (63.0 mW) | r24 sign-off runs |
+| electrical | Liberty's slew, capacitance and fanout; a buffer at each port | met, worst slew 289.4 ps at SS (limit 320 ps); every port has its buffer, beside its pin | r24 sign-off run |
+| clock-pin slew | at most 60 ps at TT | 34.6 ps | r24 sign-off run |
+| scan chains | eight, lengths within 10%, lockup latch at the clock change, no chain ending on a synchronizer | 8 chains of 1,597 to 1,598 flops, one lockup latch; the shift simulation passes on the final netlist | floorplan check, `make scan`, r24 |
+| gated flops | at least 90% | 97.1% | `make gated-share`, r24 |
+| SLVT cells | at most 32% | 1.0% of cells (LVT 2.9%) | `make slvt-share`, r24 |
+| port registers | within 30 ps of the mean clock arrival | 18.5 ps in both modes (own check at SS, and signoff's clocks check) | `make port-skew`, r24 |
+| keep-out, pins, macros, layers | as the plan | every item passes on the final database and the abstract | floorplan check, r24 |
+| idle and half-load power | at most 15% and 58% of full load | idle 6.0%, half load 54.0% of 40.9 mW of standard cells at TT and 1.111 ns, over each run's steady-state window (SRAMs' 29.8 mW left out) | `make power-ratios`, r24 |
+| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, read back | every view read back by its consumer, views-check passes 10 of 10 parts; the three timing models within 0.20 ps of the flat netlist at all 952 port figures, each at its corner | `make -f flow/Makefile views-check`, r24 |
 
 ## Closed and open
 
-Closed in release 1.1 (commit 729b53a, run r19): the monitor's access through the slice (specification, section Monitor access; integration notes, section Keep-out of the thermal and process monitor); the hold that detailed routing takes from the SRAMs' inputs (the flow repairs them with 20 ps more margin, and the routed design meets hold before the ECO stage, which swapped nothing against release 1.0's five buffers); the slew of the `scan_en` tree (repaired with a 25% margin); the port buffers beside their pins, so that the timing models agree with the flat netlist; a repair after the global-route stage's incremental route, which fixed the slew miss of run r18; and the worst-path groups of the SRAM write data, address and boundary capture. `signoff/pending` was empty at release 1.1.
+Closed in release 2.0 (commit e9d4f98, run r24): the 900 MHz grade on release 1.1's outline, pins, macros and keep-out, with the boundary step moved out of the recursion loop, the links registered at the port edge, and the loop's state registers as SDFHx4 LVT (specification, section Speed grade of 900 MHz); the clock tree's delay chains, shortened by ICGx2 LVT clock gates, which took the mean arrival at SS from r22's 482.1 ps to 409.4 ps; and the port registers, balanced again after the first global route with the route's wires. `signoff/pending` is empty since the record of run r24; at commit e9d4f98 it still held r22's two rows for the own checks that r24 then met.
 
-Open at 900 MHz on main, from run r22 (commit 03b68d3):
+Open, and limits of the delivered block (release 2.0):
 
-- The port registers stand 37.5 ps from the mean clock arrival at SS in both modes, against the 30 ps of the specification (release 1.1: 25.2 ps). The worst is a scan chain's end register behind an LLR lane's stage gate. Commit b117750 puts the clock gates on ICGx2 LVT, which shortened the tree by 38.7 ps at SS on release 1.1's RTL and kept every group positive through global route on commit b28f0ff, but no full run has judged it.
-- The cells and taps grew 12.004% after scan against the 12% allowance with which the frozen outline was sized (54.0% utilization).
-- Chain 7's scan input counted from `clk` in r22's constraints. The flow, which frees `scan_en`, read -59.3 ps on it at global route, and sign-off passed it. Commit b117750 counts it from `clk_reg`.
-- The power note and the integration notes' tables are still release 1.1's.
-
-| figure, run r22 | 900 MHz (`dsd_slice_900`) | 800 MHz (`dsd_slice`), same build |
-|---|---|---|
-| verdict | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed |
-| setup, hold | +12.8 ps SS, +4.3 ps FF | +151.8 ps SS, +4.3 ps FF |
-| throughput | 1,199.0 M symbols/s (floor 1,193) | 1,066.7 M symbols/s (floor 1,040) |
-| IR drop | 2.23% VDD, 2.03% VSS | 1.99% |
-| power | 71.0 mW; idle 6.4%, half load 54.2% of 41.184 mW of standard cells | 63.2 mW |
-| cells | 93,271 placed, 13,112 um2 | the same layout |
-| worst slew, clock-pin slew | 307.4 ps SS, 44.2 ps TT | 44.2 ps clock-pin slew |
-
-Open, and limits of the delivered block (release 1.1):
-
-- Hold at FF is thin on one input port: +3.2 ps from `post_valid`, whose data path (62.8 ps) is short against the 49.4 ps by which its capture register is clocked after the reference register of the port budget with 5% derates. Without derates the path has +32.0 ps: the two clock branches part at the port, and the derates on them take 25.6 ps (runs/r19_release_1_1.rst, section Hold).
+- Hold at FF is thin on the metric link's data inputs: +8.3 ps from `met_data[65]` against the port budget's minimum input delay of 0 ps. The worst hold at SS (+29.9 ps) and at TT (+19.7 ps) is that of `post_valid`.
+- The bench applies 1.112 ns to `clk` in the 900 MHz runs, because it rounds the half period to 1 ps, so it reads 1,199.0 M symbols/s and the power ratios count cycles at that period. Sign-off times the layout at 1.111 ns.
 - The drop at the monitor's fingers is bounded from the voltage map's cell pins beside the keep-out, and the monitor's own share is a hand estimate (integration notes, section Supply drop at the fingers).
-- The routed layout has about 85,000 logic cells against the statement of work's about 52,000, which assumed about 7,000 um2 of cells. Four engines are the fewest that meet the throughput at three passes with seven SRAMs, and the specification plans the size measured at four engines (87,783 cells after synthesis in run r01).
-- The deck judged the windows that signoff draws; markers of the 18 rules that stock blocks also break are not judged. The flow's deck was run on a clip of the final GDS over the keep-out and corridor for run r16 (runs/r16_monitor_access.rst), and not again for run r19.
-- A release counts only the design's bench for mutants, which catches 28 of 30 and 19 of 20; the SRAM access monitor that catches the other two stands in a second bench (r04).
+- The routed layout has about 83,000 logic cells against the statement of work's about 52,000, which assumed about 7,000 um2 of cells. Four engines are the fewest that meet the throughput at three passes with seven SRAMs, and the specification plans the size measured at four engines (87,783 cells after synthesis in run r01).
+- The deck judged the windows that signoff draws; markers of the 18 rules that stock blocks also break are not judged. The flow's deck was run on a clip of the final GDS over the keep-out and corridor for run r16 (runs/r16_monitor_access.rst), and not again for runs r19 or r24.
+- A release counts only the design's bench for mutants, which catches 27 of 30 and 19 of 20; the SRAM access monitor and the gate probe that catch the others stand in a second bench.
 - SRAM timing and power rest on the kit's typical-only fakeram views, so the figures that involve the SRAMs are estimates.
-- `scan_en` paths into the SE pins are not judged by signoff, which holds `scan_en` by case analysis in both modes.
-- views-check in release 1.1's own commit compares only the slow timing model with the flat netlist. Commit cd85974 compares every corner's model at its corner; run r20, `make signoff` from a clean checkout of 5bd2ee1, ran it inside `make signoff` and passed 10 of 10 parts (runs/r20_rebuild_of_main.rst).
-
-The runs that led from release 1.0 to release 1.1 are r16 (build disturbed), r17 (views-check failed on `post_ready`), r18 (SIGNOFF FAIL on one net's slew) and r19, each with its record in runs/. Run r20 rebuilt release 1.1 from the later commit 5bd2ee1: every step of `make signoff` passed, `--release` ended SIGNOFF PASS with 30, and every database from synthesis to the final one, the GDS, LEF, netlist and timing models are byte-identical to r19's, so every figure above holds for main as of that commit.
+- `scan_en` paths into the SE pins are not judged by signoff, which holds `scan_en` by case analysis in both modes. The slews of the `scan_en` tree are reported by `make tree-slews` and were not traced further.
 
 ## Hand-off views
 
-`make signoff` builds every view from the final database into `build/flow/views`, and `make -f flow/Makefile views` builds them alone once the flow has run. `make -f flow/Makefile views-check` reads each one back with the tool that consumes it. The integration notes (doc/integration.rst) give their use, the pin table and the known limits, and the power note (doc/power.rst) the power figures.
+The views of release 2.0 are those that run r24 built from its final database, and views-check read them back inside its `make signoff` (10 of 10 parts). `make signoff` builds every view from the final database into `build/flow/views`, and `make -f flow/Makefile views` builds them alone once the flow has run. `make -f flow/Makefile views-check` reads each one back with the tool that consumes it. The integration notes (doc/integration.rst) give their use, the pin table and the known limits, and the power note (doc/power.rst) the power figures.
 
 | view | file | made by |
 |---|---|---|
