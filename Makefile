@@ -45,7 +45,7 @@ floorplan-check:
 	$(MAKE) -f flow/Makefile floorplan-check
 
 early:
-	$(SIGNOFF) run $(CONFIG) --early build/flow/5_gpl.odb --out build/signoff/early
+	$(SIGNOFF) run $(CONFIG) --early build/flow/6_dpl.odb --out build/signoff/early
 
 ci:
 	bash scripts/ci.sh
@@ -58,3 +58,4 @@ clean:
 	rm -rf build/*
 include tests/scan/targets.mk
 include scripts/targets.mk
+include eco/targets.mk

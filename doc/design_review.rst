@@ -1,7 +1,7 @@
 Design review
 =============
 
-The slice architecture was reviewed against the statement of work before any design work, by reading only. The review worked concrete cases through the plan, recomputed its budgets and reported only faults that it could show with a failing case. The plan was then changed as stated below, and no requirement was relaxed. Findings DR13 and DR14 came later, from the coverage report and the four-state run, and changed the plan in the same way. Findings DR15 to DR17 came from a second review of the plan, MR1 to MR5 from the review of the monitor access of release 1.1, and SR1 to SR4 from the review of the 900 MHz grade of release 2.0. Each finding names the test or run that covers it, and the last column states whether that coverage has run.
+The slice architecture was reviewed against the statement of work before any design work, by reading only. The review worked concrete cases through the plan, recomputed its budgets and reported only faults that it could show with a failing case. The plan was then changed as stated below, and no requirement was relaxed. Findings DR13 and DR14 came later, from the coverage report and the four-state run, and changed the plan in the same way. Findings DR15 to DR17 came from a second review of the plan, MR1 to MR5 from the review of the monitor access of release 1.1, SR1 to SR4 from the review of the 900 MHz grade of release 2.0, and ER1 to ER6 from the review of the spare cells and ECO 1 of release 2.1. Each finding names the test or run that covers it, and the last column states whether that coverage has run.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +120,7 @@ The slice architecture was reviewed against the statement of work before any des
      - serious
      - Each strap lands on M7 fingers of 0.544 um on M7 tracks, two under a whole strap and one under each strap that crosses the keep-out only in part, and the fingers are the abstract's pin shapes.
      - the sign-off run's drc and routing checks on the final database, with the deck windows over the keep-out named in the run record
-     - run r16 (commit aafc8a8): routing and drc pass, and the floorplan check finds ten 0.544 um fingers. The sign-off deck's report does not say which of its 87 windows were drawn, so the flow's deck was run on a clip of the final GDS over the keep-out and corridor (no marker of a judged rule inside the keep-out or the corridor). Run r19 (release 1.1, commit 729b53a): routing and drc pass again and the floorplan check finds the same ten fingers; the clip was not run again
+     - run r16 (commit aafc8a8): routing and drc pass, and the floorplan check finds ten 0.544 um fingers. The sign-off deck's report does not say which of its 87 windows were drawn, so the flow's deck was run on a clip of the final GDS over the keep-out and corridor (no marker of a judged rule inside the keep-out or the corridor). Run r19 (release 1.1, commit 729b53a): routing and drc pass again and the floorplan check finds the same ten fingers; the clip was not run again. Run r24 (release 2.0, commit e9d4f98): the flow's deck on the same clip of its GDS marked no judged rule inside the keep-out or the corridor
    * - MR2
      - The corridor was to free M6 as well. Slice wires kept on M6 under an abstract that opens M6 let a chip jog on M6 short a monitor line, and blocking M6 over the 64.6 um of the corridor takes about 1,000 horizontal tracks across x = 93 um. A horizontal layer gives a vertical corridor no tracks along its length.
      - serious
@@ -169,3 +169,39 @@ The slice architecture was reviewed against the statement of work before any des
      - The recursion loop and the boundary step must have non-negative slack at placement after the loss from placement to routing that release 1.1 recorded on the loop. Every other group keeps the 5% rule. The delay chain is taken to help only the port paths.
      - the trial placement's worst-path report at 1.111 ns, recorded before the full flow
      - run r21: release 1.1 gained 76.1 ps on the loop from detailed placement to routing, so no loss is credited. The loop has +145.7 ps and the boundary step +78.6 ps at detailed placement, and the worst other path -4.5 ps, with no loop cell off RVT. In the full run r22 the loop kept +23.9 ps at global route, and sign-off read +12.8 ps of setup at SS on the whole block. In release 2.0 (run r24) the loop ends at +113.2 ps and the block at +19.7 ps
+   * - ER1
+     - ECO 1 does not fit in two cells and two levels. Bit 0 becomes b0 OR (b5 AND NOT b4..b1), a function of six bits. From NAND2, NOR2, AND2, OR2, AO21, OA21, AOI22, XOR2 and MUX2 the smallest circuit is four cells in three levels (32 cells in all), about 45 ps at SS plus wire, against +47.1 ps for the whole LLR group in run r24, and the base can no longer be resized once on masks.
+     - serious
+     - The island adds NAND3, NOR3 and NOR4, so a field takes one NOR4 and one AO21 in two levels. Two islands stand beside each lane's ``extrinsic`` register, and the base flow holds the 48 ``extrinsic`` registers to 80 ps of setup slack at SS during every repair, reported at every stage with the nearest islands.
+     - the base's slack at the eight bit-0 endpoints at placement and on the final database, and the ECO's slack there in its sign-off runs at both grades
+     - run r25 (development run of the base, not a release): 337.5 ps at SS on the worst of the eight endpoints at detailed placement and 349.9 ps after the tree; the final database and the ECO sign-off runs have not run on a release
+   * - ER2
+     - The ECO's bench reads the base's vectors. The locked bench opens ``tests/cases/extrinsics.hex`` by that path from the project root, and 40,031 of its 147,456 fields are -32, the first in group 0, pass 1, position 1, where the patched RTL sends -31, so bench and gate simulation fail in the first window. With only the RTL taken from the copy, the fault patches still change ``rtl/`` and none reaches the ECO's checks.
+     - serious
+     - The ECO configurations take RTL, vectors and bench from the patched copy under ``build/eco1/src``. The copy's bench differs from the locked one only in the vector paths, which a check of ``make eco1-src`` enforces, and each fault's build remakes the copy.
+     - ``signoff run --only lock,design,bench`` of both ECO configurations in CI, the bench-path check and its two bad inputs in CI, and the ECO configurations' faults check
+     - run in CI since the commit that adds ECO 1: both ECO configurations pass lock, design and bench, and the bench-path check rejects both bad inputs. The faults check runs in the ECO sign-off runs, which have not run on a release
+   * - ER3
+     - Routing only the touched nets reroutes the block. With eight nets' wires removed in run r13, the detailed router took up every net and was stopped at 33 GB. The router moves clock trunks and neighbours whatever their wire type, and in run r23 a whole global route moved untouched clock branches by up to 20 ps. The ECO may add no buffer to recover the port-register balance (18.5 of 30 ps) or hold at FF (+8.3 ps).
+     - serious
+     - The ECO's nets are routed in a scratch session from the base's DEF with every other net held as special wiring, and spliced into the base's DEF. The ``[frozen]`` table keeps the wires of M1 to M9 with only the ECO's nets excepted by name.
+     - the ``[frozen]`` check of both ECO configurations, and their clock and hold figures against the base's
+     - not run on a release. The routing session and the splice were run on a small routed test block outside the project, where every other net kept its wiring exactly through the DEF
+   * - ER4
+     - A dont_touch spare ``BUFx2`` stops detailed placement. The flow's port-buffer step takes every dont_touch ``BUFx2_ASAP7_75t_R`` as a port buffer and stops when one drives no port net.
+     - moderate
+     - Spares are named ``spare_*``, and no flow query for port buffers, clock cells or scan flops takes a spare. The port-buffer step and the step that frees the port buffers for repair pass over them.
+     - the base's flow through detailed placement in CI
+     - run in CI: the flow reaches detailed placement with the 58 islands, and no step took a spare
+   * - ER5
+     - The floorplan check fails on the spare flops. Its scan items fail on every sequential cell that is neither a scan flop nor a chained lockup latch.
+     - moderate
+     - The scan items, the growth allowance, the gated share, the SLVT share and the clock-tree check list the spares apart. The floorplan check judges the islands in three items of their own and fails on an island in the keep-out, the corridor or an SRAM halo.
+     - the floorplan check on the base's placed and final databases, and its bad input with an island over the keep-out
+     - run on the placed database in CI and in run r25 (pass, 986 spares apart); the bad input fails on the spare placement item alone. The final database has not been checked on a release
+   * - ER6
+     - An ECO configuration has no locked limits of its own name, while the lock says a configuration includes the locked limits of its name.
+     - minor
+     - ``dsd_slice_900_eco1.limits.toml`` and ``dsd_slice_eco1.limits.toml`` are locked with the bars of the base configuration of their grade, copied unchanged, and each ECO configuration includes the one of its name.
+     - ``signoff lock`` in every sign-off run
+     - run: ``signoff lock`` passes with both files copied, in CI

@@ -149,6 +149,23 @@ LLR buses
 
 An LLR is a 6-bit two's complement number, positive when a bit value of 1 is more likely. Bits [12e+5:12e] of ``post_llr`` and ``ext_llr`` carry bit b0 of the symbol of engine e, and bits [12e+11:12e+6] carry bit b1. The bit pair of a symbol is the Gray code of the quadrant step d = (q - q_prev) mod 4: d = 0 is (b0, b1) = (0, 0), 1 is (1, 0), 2 is (1, 1) and 3 is (0, 1).
 
+A posterior on ``post_llr`` may take any value from -32 to +31. The extrinsics on ``ext_llr`` are saturated to a range that depends on the release. The slice stores each extrinsic that it sends and subtracts it from the posterior of the same bit in the next pass of the group, and the range of that pass's prior follows from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``ext_llr``
+     - prior of the next pass
+   * - 1.0 to 2.0
+     - -32 to +31
+     - -63 to +63
+   * - 2.1
+     - -31 to +31
+     - -63 to +62
+
+From release 2.1 the slice never sends -32, because that value has no negation in six bits and gave the saturated extrinsics a bias toward one bit value.
+
 Metric words
 ~~~~~~~~~~~~
 

@@ -528,3 +528,66 @@ The recursion keeps its add, four-way maximum and wrap in one cycle. Its 320 sta
 The link changes add no data cycle. A metric word or posterior beat is written into its queue entry at the transfer edge and counted by the rest of the slice one edge later, from a transfer flag, and each ready output comes from a register (Interface, section Link timing). The boundary is ready one edge later than before, still ahead of the boundary store's write phases (forward offsets 8 and 9), so the 256x64's reads and writes keep their slots. The latency stays at 41 cycles.
 
 Dynamic power grows with the clock by 12.5%, and the LVT registers add leakage, which also counts at idle. From release 1.1's figures the plan expects about 75 mW at full load, idle under 10% of full-load standard-cell power (release 1.1: 5.4%), and an IR drop of about 2.3% (release 1.1: 2.00%) with the SRAMs counted at 1.8 mW (256x128) and 1.02 mW (256x64), their 800 MHz figures scaled with the clock. The trial placement (run r21) has 12,468 um2 of cells at 52.0% utilization, against 52.5% for release 1.1 at the same stage. Release 2.0 (run r24) measured 70.7 mW at full load, idle at 6.0% and half load at 54.0% of 40.9 mW of standard cells, an IR drop of 2.23%, and 13,053 um2 of cells at 53.8% utilization on the routed layout.
+
+Spare cells and metal-only ECO 1
+--------------------------------
+
+Release 2.1 adds spare cells to the base layers of release 2.0, so that a logic fix after masks needs new metal only, and makes the first functional change of the slice, ECO 1, in that way. The base of release 2.1 is release 2.0's RTL, constraints and flow with the spare islands added after global placement, closed at 1.111 ns and signed off in ``dsd_slice_900`` and ``dsd_slice``. It is the frozen start of the ECO.
+
+Spare islands
+~~~~~~~~~~~~~
+
+An island holds one of each of the following RVT cells, enough for any two-level function of four inputs, a buffer and a register. The kit has no 2:1 multiplexer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+   * - ``inv1``, ``inv2``
+     - ``INVx1``, ``INVx2``
+   * - ``buf2``, ``buf4``
+     - ``BUFx2``, ``BUFx4``
+   * - ``nand2``, ``nand3``
+     - ``NAND2x1``, ``NAND3x1``
+   * - ``nor2``, ``nor3``, ``nor4``
+     - ``NOR2x1``, ``NOR3x1``, ``NOR4xp75``
+   * - ``and2``, ``or2``
+     - ``AND2x2``, ``OR2x2``
+   * - ``ao21``, ``oa21``, ``aoi22``, ``xor2``
+     - ``AO21x1``, ``OA21x2``, ``AOI22x1``, ``XOR2x1``
+   * - ``dff``
+     - ``DFFHQNx1``
+   * - ``tie``
+     - ``TIELOx1``
+
+A spare is named ``spare_<island>_<kind>``, and the tie-low net ``spare_<island>_low``, since a net named like the tie cell would clash with it in a Verilog netlist. Every input of the island, the flop's ``D`` and ``CLK`` included, is on the tie net, and every output is open, so the clock tree sees no new sink and no scan chain takes the flop. The 17 cells stand in two rows, about 3.9 um wide, and are fixed and dont_touch. No query of the flow that looks for port buffers, clock cells or scan flops takes a cell whose name starts with ``spare_``, because a dont_touch ``BUFx2`` would otherwise pass for a port buffer.
+
+The spare stage places an island at the center of each 6-bit field of each LLR lane's ``extrinsic`` register (eight islands) and of the output unit, the prior unit, the sequencer and the register block (four), each as near as the rows allow and within 10 um. The others stand on a grid of 25 um over the core, each within 5 um of its grid point. No island may touch the keep-out, the corridor or the 2 um halo of an SRAM, with 1 um of clearance to each, or the 3 um band along the core's edges where detailed placement puts the port buffers. A grid of 20 um gave 101 islands of 1,717 cells (1.95% of the logic cells) on release 2.0's placement, which is why the pitch is 25 um. The slice then has 58 islands of 986 cells and 115.9 um2, 1.1% of the logic cells, which raises utilization by 0.3 points.
+
+The spares serve the ECO alone and are counted apart from the design's cells. The floorplan check's growth allowance of 12% since scan covers the functional cells, and the spares have a utilization line of their own. The check fails on an island inside the keep-out, the corridor or an SRAM halo, on an island that lacks a kind or holds a cell that is not fixed and dont_touch, on a spare share outside 0.5% to 1.5% of the cells, and on a lane with fewer than two islands within 10 um of its ``extrinsic`` registers. The scan items, the gated-flop share, the SLVT share and the clock-tree check count functional cells and flops and report the spares on lines of their own.
+
+ECO 1 adds up to three gate levels ahead of the extrinsic registers, and once the base is on masks no cell can be resized. Every setup repair of the base flow therefore holds the 48 ``extrinsic`` registers of the four lanes to 80 ps of setup slack at SS, as a setup uncertainty on their clock pins for the length of the repair, so that bit 0 of each field keeps at least 70 ps. All six bits of a field are held because ECO 1 reads all of them. The stage reports give the slack at the eight bit-0 endpoints and the nearest islands from global placement on.
+
+ECO 1
+~~~~~
+
+ECO 1 makes the extrinsic saturation symmetric. The last stage of each LLR lane saturates the extrinsic to -31..+31 instead of -32..+31, for ``ext_llr`` and for the value stored in the extrinsic banks, which the next pass's prior subtracts. A clip at -32 biases the saturated soft output toward one bit value, and -32 has no negation in six bits. The prior still fits its seven bits, at -63..+62 (Interface, section LLR buses).
+
+In gates, bit 0 of each saturated field becomes b0 OR (b5 AND NOT (b1 OR b2 OR b3 OR b4)), where bk is the data at bit k of the field's register. That is one ``NOR4xp75`` of bits 1 to 4 and one ``AO21x1`` (A1 from bit 5, A2 from the NOR4, B from the old bit 0) per field, 16 spares in all, taken from the islands nearest to each field. The frozen design's RTL, tests and scripts stay as they are, so that make rebuilds the base. The RTL, model and model-test change is the patch ``eco/eco1.patch``, which make applies to a copy of the sources under ``build/eco1/src``, whose vectors the committed generator then writes from the patched model. The copy's testbench differs from the locked testbench only in the paths of its vectors.
+
+ECO stage
+~~~~~~~~~
+
+The ECO is a stage of its own on the base's final database, in ``build/eco1/flow``, and adds, moves, resizes and removes no cell. The edit session finds the four lanes' ``extrinsic`` registers and the nets on their ``D`` pins by name, takes for each field the unused ``NOR4xp75`` and ``AO21x1`` nearest to the centre of its six registers, and moves their inputs from the island's tie net to the data nets. A spare is dont_touch, so it is released for its own edit and marked again after it. The session writes the edited block as DEF, with the dont_touch marks and the floorplan's block properties beside it, because the DEF does not carry them.
+
+The routing session reads that DEF, holds every net but the ECO's as special wiring with the shapes of its routed wires, and routes the ECO's nets alone inside windows 10 um around their pins, the rest of the die blocked on every routing layer. The detailed router would otherwise take up every net of the block again and move clock trunks and neighbours, whatever their wire type. The splice copies the routed nets' wiring, and the vias that the router made for them, into the edited DEF and nothing else, and the final session reads it back into the ECO's final database, GDS and views. The kit's LEF has no antenna rules, so antennas can only be fixed by routing, and hold must be met without new buffers, which the stage cannot add.
+
+The stage's report gives the slack at the eight endpoints on the base's and the ECO's final databases at both grades, the nets rerouted, the wire added and the spares used (``make eco1`` writes it to ``build/eco1/flow/reports/eco1.txt``).
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The configurations ``dsd_slice_900_eco1`` and ``dsd_slice_eco1`` include the locked limits of their own names, which carry the bars of the base configuration of the same grade. Both compare the ECO's final netlist with the synthesis of the patched RTL, and take RTL, vectors and testbench from the patched copy. Their ``[frozen]`` table starts from the base's final database and keeps the pins, the outline, the base layers (every cell in its place, fill too), the clock tree and the wires and vias of M1 to M9, except on the ECO's nets, which it names one by one with the reason for each. The nets carry the base's synthesised names, so the table is generated from the ECO stage's net list (``make eco1-frozen``), and the stage fails when the committed table and its net list disagree. Goals hold the added, removed, resized and moved cells at zero.
+
+Two faults plant an ECO on three lanes only, which must fail the equivalence check and the gate-level simulation, and one plants a patch without its RTL part, which leaves the copy at -32 and must fail the testbench against the ECO's vectors. Each fault's build remakes the patched copy.

@@ -1,6 +1,6 @@
 # run from the repository root, for example make -f flow/Makefile ci
-# ci runs synthesis to global placement and checks both SDC modes and the floorplan, and dpl goes on to
-# detailed placement. Logs go to $(BUILD)/logs, reports and layout pictures to $(BUILD)/reports.
+# ci runs synthesis to detailed placement, with the spare islands, and checks both SDC modes and the
+# floorplan. Logs go to $(BUILD)/logs, reports and layout pictures to $(BUILD)/reports.
 # Each stage keeps a stamp with the hashes of its inputs beside its output and is redone only when that
 # content changes, so a fresh checkout or a copied tree with new dates rebuilds nothing that is current.
 
@@ -16,12 +16,13 @@ COMMON = flow/settings.tcl flow/common.tcl
 BACKEND = $(COMMON) flow/backend.tcl
 LOGS = $(BUILD)/logs
 
-.PHONY: synth floorplan pdn scan gpl dpl cts repair grt route eco final sdc floorplan-check floorplan-check-bad floorplan-check-bad-chains floorplan-check-bad-outline ci clean FORCE
+.PHONY: synth floorplan pdn scan gpl spares dpl cts repair grt route eco final sdc floorplan-check floorplan-check-bad floorplan-check-bad-chains floorplan-check-bad-outline ci clean FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 scan: $(BUILD)/4_scan.odb
 gpl: $(BUILD)/5_gpl.odb
+spares: $(BUILD)/5_spares.odb
 dpl: $(BUILD)/6_dpl.odb
 cts: $(BUILD)/7_cts.odb
 repair: $(BUILD)/8_repair.odb
@@ -30,7 +31,7 @@ route: $(BUILD)/10_route.odb
 eco: $(BUILD)/10_eco.odb
 final: $(BUILD)/10_final.odb
 
-ci: gpl sdc floorplan-check
+ci: dpl sdc floorplan-check
 
 # $(1).built keeps the hashes that its output was made from; when they equal the current ones the stamp
 # takes the output's date, and otherwise a newer one, so dates alone never decide. The build folder is
@@ -76,7 +77,12 @@ $(BUILD)/5_gpl.inputs: $(BUILD)/4_scan.odb flow/global_place.tcl flow/scan_stitc
 $(BUILD)/5_gpl.odb: $(BUILD)/5_gpl.inputs
 	$(call run,$(OPENROAD) flow/global_place.tcl,5_gpl)
 
-$(BUILD)/6_dpl.inputs: $(BUILD)/5_gpl.odb flow/detail_place.tcl flow/layout_image.py constraints/func.sdc $(COMMON) FORCE
+$(BUILD)/5_spares.inputs: $(BUILD)/5_gpl.odb flow/spares.tcl flow/view_keepout.tcl flow/layout_image.py constraints/func.sdc $(COMMON) FORCE
+	$(call stamp,$(BUILD)/5_spares.odb)
+$(BUILD)/5_spares.odb: $(BUILD)/5_spares.inputs
+	$(call run,$(OPENROAD) flow/spares.tcl,5_spares)
+
+$(BUILD)/6_dpl.inputs: $(BUILD)/5_spares.odb flow/detail_place.tcl flow/layout_image.py constraints/func.sdc $(COMMON) FORCE
 	$(call stamp,$(BUILD)/6_dpl.odb)
 $(BUILD)/6_dpl.odb: $(BUILD)/6_dpl.inputs
 	$(call run,$(OPENROAD) flow/detail_place.tcl,6_dpl)
@@ -112,11 +118,19 @@ $(BUILD)/10_eco.inputs: $(BUILD)/10_route.odb $(BUILD)/10_route.spef flow/eco.tc
 $(BUILD)/10_eco.odb: $(BUILD)/10_eco.inputs
 	$(call run,$(OPENROAD) flow/eco.tcl,10_eco)
 
-# the database, DEF, netlist and SPEF of the routed block
+# the database, DEF, netlist and SPEF of the routed block; with ECO=eco1 they come from the metal-only
+# ECO 1 on the base's final database in ECO_BASE instead (flow/eco1.mk)
+ECO ?=
+ifeq ($(ECO),)
 $(BUILD)/10_final.inputs: $(BUILD)/10_eco.odb flow/final.tcl flow/layout_image.py constraints/func.sdc $(BACKEND) FORCE
 	$(call stamp,$(BUILD)/10_final.odb)
 $(BUILD)/10_final.odb: $(BUILD)/10_final.inputs
 	$(call run,$(OPENROAD) flow/final.tcl,10_final)
+else ifeq ($(ECO),eco1)
+include flow/eco1.mk
+else
+$(error ECO=$(ECO) is no ECO of this flow)
+endif
 $(BUILD)/10_final.def: $(BUILD)/10_final.odb ;
 
 # a picture of the monitor's keep-out and the foot of its corridor on M5 to M9, from the final DEF
@@ -140,10 +154,10 @@ $(BUILD)/sdc.done: $(BUILD)/sdc.inputs
 	@cp $< $@.built
 sdc: $(BUILD)/sdc.done
 
-# PLACED=$(BUILD)/6_dpl.odb checks the detailed placement instead. With ABSTRACT, the block's LEF, PLACED is
+# PLACED=$(BUILD)/5_spares.odb checks the global placement with its spare islands instead. With ABSTRACT, the block's LEF, PLACED is
 # taken as the routed database, whose wires, vias and fill in the monitor's regions are counted, and the
 # abstract is checked against it.
-PLACED ?= $(BUILD)/5_gpl.odb
+PLACED ?= $(BUILD)/6_dpl.odb
 ABSTRACT ?=
 floorplan-check: $(PLACED) $(ABSTRACT)
 	FLOORPLAN_DB=$(PLACED) $(if $(ABSTRACT),FLOORPLAN_ABSTRACT=$(ABSTRACT)) $(OPENROAD) scripts/check_floorplan.tcl
@@ -208,6 +222,11 @@ floorplan-check-bad-abstract:
 	$(call floorplan_bad,placed_slice,closed_corridor,"abstract corridor")
 floorplan-check-bad-abstract-uncut:
 	$(call floorplan_bad,placed_slice,uncut_abstract,"abstract supply pins" "abstract keep-out" "abstract corridor")
+
+# a spare island over the keep-out
+.PHONY: floorplan-check-bad-spare
+floorplan-check-bad-spare:
+	$(call floorplan_bad,spare_in_keepout,,"spare placement")
 
 clean:
 	rm -rf $(BUILD)

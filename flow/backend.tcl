@@ -61,20 +61,11 @@ proc read_tree_constraints {} {
 # so the clock's own hold uncertainty from the mode's SDC is added to it, and the pins get the clock's
 # back after the repair, so that the ECO and the stage reports judge the modes' budgets.
 set sram_hold_margin 20
-proc sdc_hold_uncertainty {} {
-  set channel [open constraints/func.sdc]
-  set text [read $channel]
-  close $channel
-  if {![regexp -line {^set_clock_uncertainty -hold (\S+) \[all_clocks\]$} $text -> value]} {
-    error "constraints/func.sdc gives no hold uncertainty for all clocks"
-  }
-  return $value
-}
 proc repair_hold {} {
   global sram_hold_margin hold_margin max_buffer_percent
   set pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram_*" *] -filter "name == clk"]
   if {[llength $pins] != 7} { error "expected the clock pins of seven SRAMs, found [llength $pins]" }
-  set_clock_uncertainty -hold [expr {[sdc_hold_uncertainty] + $sram_hold_margin}] $pins
+  set_clock_uncertainty -hold [expr {[sdc_uncertainty hold] + $sram_hold_margin}] $pins
   with_port_buffers_free { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent }
   unset_clock_uncertainty -hold $pins
 }

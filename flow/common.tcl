@@ -49,7 +49,7 @@ proc read_flow_constraints {} {
 # (RSZ-3006 before a scan_out buffer, RSZ-3009 at a port), so they are free for those alone.
 proc with_port_buffers_free {script} {
   set block [ord::get_db_block]
-  set kept [lmap inst [$block getInsts] { if {[$inst isDoNotTouch]} { $inst getName } else continue }]
+  set kept [lmap inst [$block getInsts] { if {[$inst isDoNotTouch] && ![is_spare $inst]} { $inst getName } else continue }]
   foreach name $kept { [$block findInst $name] setDoNotTouch 0 }
   set failed [catch { uplevel 1 $script } message options]
   foreach name $kept {
@@ -58,6 +58,80 @@ proc with_port_buffers_free {script} {
     $inst setDoNotTouch 1
   }
   if {$failed} { return -options $options $message }
+}
+
+proc is_spare {inst} { string match $::spare_prefix* [$inst getName] }
+
+# The extrinsic registers' clock pins take a setup uncertainty that raises their margin to
+# extrinsic_margin while the script repairs with stage_margin elsewhere. A pin's uncertainty replaces
+# the clock's, so the mode's own is added to it.
+proc sdc_uncertainty {kind} {
+  set channel [open constraints/func.sdc]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line "^set_clock_uncertainty -$kind (\\S+) \\\[all_clocks\\\]\$" $text -> value]} {
+    error "constraints/func.sdc gives no $kind uncertainty for all clocks"
+  }
+  return $value
+}
+
+proc extrinsic_clock_pins {} {
+  set pins [get_pins -of_objects [get_cells $::extrinsic_registers] -filter "name == CLK"]
+  if {[llength $pins] != 48} { error "expected the clock pins of 48 extrinsic registers, found [llength $pins]" }
+  return $pins
+}
+
+proc with_extrinsic_margin {stage_margin script} {
+  set pins [extrinsic_clock_pins]
+  set_clock_uncertainty -setup [expr {[sdc_uncertainty setup] + $::extrinsic_margin - $stage_margin}] $pins
+  set failed [catch { uplevel 1 $script } message options]
+  unset_clock_uncertainty -setup $pins
+  if {$failed} { return -options $options $message }
+}
+
+# setup slack of the extrinsic registers, bit 0 of each field apart, and the spare islands nearest
+# to each lane's register
+proc extrinsic_report {} {
+  set block [ord::get_db_block]
+  set islands {}
+  foreach inst [$block getInsts] {
+    if {![regexp "^$::spare_prefix\\d+" [$inst getName] island]} continue
+    lassign [$inst getLocation] x y
+    dict lappend islands $island [list $x $y]
+  }
+  set lines {}
+  set worst_bit0 ""
+  set worst_all ""
+  foreach engine {0 1 2 3} {
+    set slacks {}
+    set points {}
+    foreach cell [get_cells "g_engine?$engine?.u_llr_lane.extrinsic*"] {
+      regexp {extrinsic\[([0-9]+)\]} [get_full_name $cell] -> bit
+      set slack [get_property [get_pins [get_full_name $cell]/D] slack_max]
+      if {$worst_all eq "" || $slack < $worst_all} { set worst_all $slack }
+      if {$bit % 6 == 0} {
+        dict set slacks $bit $slack
+        if {$worst_bit0 eq "" || $slack < $worst_bit0} { set worst_bit0 $slack }
+      }
+      lappend points [[sta::sta_to_db_inst $cell] getLocation]
+    }
+    set distances {}
+    dict for {island corners} $islands {
+      set nearest ""
+      foreach corner $corners {
+        foreach point $points {
+          set distance [um [expr {abs([lindex $corner 0] - [lindex $point 0]) + abs([lindex $corner 1] - [lindex $point 1])}]]
+          if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+        }
+      }
+      lappend distances [list $island $nearest]
+    }
+    set distances [lrange [lsort -real -index 1 $distances] 0 1]
+    lappend lines [format "  lane %d: bit 0 %.1f ps, bit 6 %.1f ps; nearest islands %s" $engine \
+      [dict get $slacks 0] [dict get $slacks 6] [join [lmap entry $distances { format "%s at %.1f um" {*}$entry }] ", "]]
+  }
+  return [concat [list [format "extrinsic registers (SS, setup): bit 0 of each field %.1f ps, all 48 %.1f ps (margin %d ps), %d spare islands" \
+    $worst_bit0 $worst_all $::extrinsic_margin [dict size $islands]]] $lines]
 }
 
 proc check_constraints {{checks {}}} {
@@ -124,6 +198,7 @@ proc stage_report {stage} {
     [llength [$block getInsts]] $cells $macro_area $core_area [expr {100.0 * ($cells + $macro_area) / $core_area}]]
   puts $channel [format "worst slack %.1f ps, total negative slack %.1f ps (SS, setup)" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  foreach line [extrinsic_report] { puts $channel $line }
   define_path_groups
   puts $channel [format "%-12s %12s %14s %10s" group "worst (ps)" "negative (ps)" failing]
   set groups {}

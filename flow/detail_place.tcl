@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 read_libraries
-read_db $build/5_gpl.odb
+read_db $build/5_spares.odb
 read_flow_constraints
 keep_flop_sizes
 keep_placement_vt
@@ -40,7 +40,7 @@ proc port_buffers_to_pins {} {
       incr moved
     }
   }
-  set kept [llength [lmap inst [$block getInsts] { expr {[$inst getMaster] eq $master && [$inst isDoNotTouch] ? $inst : [continue]} }]]
+  set kept [llength [lmap inst [$block getInsts] { expr {[$inst getMaster] eq $master && [$inst isDoNotTouch] && ![is_spare $inst] ? $inst : [continue]} }]]
   if {$moved != $kept} { error "$moved port buffers moved, $kept kept as port buffers" }
   puts [format "port buffers: %d moved to their pins, the farthest had stood %.1f um away" $moved [um $before]]
 }
@@ -53,7 +53,7 @@ with_port_buffers_free { repair_design }
 
 # The slew repair buffers a wide select as a chain, which put 630 ps of buffers on the reversal buffer's
 # read select at 1.111 ns, so setup is repaired here too, by sizing and buffering on RVT.
-repair_timing -setup -setup_margin 0 -max_buffer_percent 10
+with_extrinsic_margin 0 { repair_timing -setup -setup_margin 0 -max_buffer_percent 10 }
 
 # synthesis gives every constant one tie cell, whose net then crossed the die to 132 pins (2 ns of slew)
 foreach tie [list $tie_low $tie_high] {

@@ -94,7 +94,9 @@ global_route -start_incremental
 # extraction of run r09 read up to 8% more slew than this estimate on a dozen long nets
 with_port_buffers_free { repair_design -slew_margin 15 }
 repair_static_slew
-repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent -repair_tns 100
+with_extrinsic_margin $setup_margin {
+  repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent -repair_tns 100
+}
 repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_grt_incremental.congestion
@@ -112,7 +114,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   if {!$violations} break
   global_route -start_incremental
   with_port_buffers_free { repair_design -slew_margin 15 }
-  repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent -repair_tns 100
+  with_extrinsic_margin $setup_margin {
+    repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent -repair_tns 100
+  }
   repair_hold
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/9_grt_incremental_$pass.congestion

@@ -9,7 +9,9 @@ estimate_parasitics -placement
 
 # setup binds at the slow corner and hold at the fast one, and both corners are loaded
 with_port_buffers_free { repair_design }
-repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent -repair_tns 100
+with_extrinsic_margin $setup_margin {
+  repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent -repair_tns 100
+}
 repair_hold
 
 detailed_placement

@@ -113,3 +113,25 @@ set signal_layers {M2 M7}
 set clock_wire_layer M5
 set placement_density 0.62
 set layer_adjustment 0.25
+
+# spares
+# An island holds one of each cell, enough for any two-level function of four inputs, a buffer and a
+# register; every input sits on the island's own tie cell. Islands stand on a grid and beside the units
+# where a functional fix is likeliest, two for each LLR lane's extrinsic register (one per field).
+set spare_prefix spare_
+set spare_cells {
+  inv1 INVx1 inv2 INVx2 buf2 BUFx2 buf4 BUFx4 nand2 NAND2x1 nand3 NAND3x1 nor2 NOR2x1 nor3 NOR3x1
+  nor4 NOR4xp75 and2 AND2x2 or2 OR2x2 ao21 AO21x1 oa21 OA21x2 aoi22 AOI22x1 xor2 XOR2x1 dff DFFHQNx1 tie TIELOx1
+}
+set spare_pitch 25.0
+set spare_grid_reach 5.0
+set spare_target_reach 10.0
+# the port buffers stand in this band along the core's edges once detailed placement has moved them
+set spare_edge_band 3.0
+set spare_clearance 1.0
+set spare_units {u_output u_prior u_sequencer u_regs}
+# The extrinsic registers are the endpoints of ECO 1, whose gates add about 45 ps at SS, so every repair
+# holds them to extrinsic_margin of setup slack (the specification asks 70 ps at SS on bit 0 of each
+# field; all six bits are held, since the patch reads them all).
+set extrinsic_registers {g_engine*.u_llr_lane.extrinsic*}
+set extrinsic_margin 80

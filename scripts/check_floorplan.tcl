@@ -27,6 +27,10 @@ set targets {
   chain_balance 0.10
   scan_cell SDFHx1_ASAP7_75t_R
   lockup_cell DLLx1_ASAP7_75t_R
+  spare_masters {INVx1 INVx2 BUFx2 BUFx4 NAND2x1 NAND3x1 NOR2x1 NOR3x1 NOR4xp75 AND2x2 OR2x2 AO21x1 OA21x2 AOI22x1 XOR2x1 DFFHQNx1 TIELOx1}
+  spare_share {0.005 0.015}
+  spare_lane_reach 10.0
+  macro_halo 2.0
 }
 set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad}
 set epsilon 0.0005
@@ -201,11 +205,17 @@ proc describe_database {file} {
 
   set cells 0.0
   set taps 0.0
+  set spare_area 0.0
+  set logic_cells 0
   set macros {}
+  set islands {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} {
+    if {[regexp "^($::spare_prefix\\d+)_" [$inst getName] -> island]} {
+      set spare_area [expr {$spare_area + $area}]
+      dict lappend islands $island $inst
+    } elseif {[$master isBlock]} {
       lappend macros [list [clean [$inst getName]] [$master getName] [$inst getOrient] {*}[box [$inst getBBox]]]
     } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} || [$master getName] eq $tap_cell} {
       set taps [expr {$taps + $area}]
@@ -213,10 +223,50 @@ proc describe_database {file} {
       continue
     } else {
       set cells [expr {$cells + $area}]
+      incr logic_cells
     }
   }
   dict set found cell_area $cells
   dict set found tap_area $taps
+  dict set found spare_area $spare_area
+  dict set found logic_cells $logic_cells
+
+  # each spare island: outline, masters, and how many of its cells are fixed, dont_touch and in use;
+  # a cell is in use once a pin is on a net other than the island's tie net
+  set spare_islands {}
+  dict for {island members} $islands {
+    set box {}
+    set masters {}
+    set fixed 0
+    set kept 0
+    set used 0
+    foreach inst $members {
+      set outline [box [$inst getBBox]]
+      set box [expr {[llength $box] ? [list [expr {min([lindex $box 0], [lindex $outline 0])}] [expr {min([lindex $box 1], [lindex $outline 1])}] \
+        [expr {max([lindex $box 2], [lindex $outline 2])}] [expr {max([lindex $box 3], [lindex $outline 3])}]] : $outline}]
+      lappend masters [regsub {_ASAP7_75t_R$} [[$inst getMaster] getName] {}]
+      if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} { incr fixed }
+      if {[$inst isDoNotTouch]} { incr kept }
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getName] ne "${island}_low"} { incr used; break }
+      }
+    }
+    lappend spare_islands [list $island {*}$box [lsort $masters] $fixed $kept $used]
+  }
+  dict set found spare_islands $spare_islands
+
+  # each lane's extrinsic fields, as the outline of their six registers
+  set fields {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^g_engine\[([0-9])\]\.u_llr_lane\.extrinsic\[([0-9]+)\]} [clean [$inst getName]] -> engine bit]} continue
+    dict lappend fields [list $engine [expr {$bit / 6}]] [box [$inst getBBox]]
+  }
+  dict set found extrinsic_fields [lmap {key boxes} $fields {
+    list {*}$key [tcl::mathfunc::min {*}[lmap b $boxes { lindex $b 0 }]] [tcl::mathfunc::min {*}[lmap b $boxes { lindex $b 1 }]] \
+      [tcl::mathfunc::max {*}[lmap b $boxes { lindex $b 2 }]] [tcl::mathfunc::max {*}[lmap b $boxes { lindex $b 3 }]] [llength $boxes]
+  }]
   dict set found macros $macros
   foreach key {cell_area allowance utilization} {
     set property [odb::dbDoubleProperty_find $block floorplan_$key]
@@ -330,7 +380,7 @@ proc describe_database {file} {
       set types [lmap mterm [$master getMTerms] { $mterm getSigType }]
       dict set clocked $name [expr {"CLOCK" in $types && ![string match ICG* $name]}]
     }
-    if {[dict get $clocked $name]} { lappend sequential [list [clean [$inst getName]] $name] }
+    if {[dict get $clocked $name] && ![string match $::spare_prefix* [$inst getName]]} { lappend sequential [list [clean [$inst getName]] $name] }
   }
   dict set found sequential $sequential
 
@@ -418,6 +468,9 @@ proc describe_database {file} {
   return $found
 }
 
+# sourced with FLOORPLAN_ONLY_DESCRIBE, it only defines the procedures
+if {[info exists ::env(FLOORPLAN_ONLY_DESCRIBE)]} return
+
 if {[info exists ::env(FLOORPLAN_DB)]} {
   set description [describe_database $::env(FLOORPLAN_DB)]
   puts "floorplan of $::env(FLOORPLAN_DB)"
@@ -450,6 +503,11 @@ set monitor_ok [expr {$corridor_width == [dict get $targets corridor_width] && $
 item $monitor_ok "monitor settings" [format "corridor %.1f um on %s, up to %d fingers of %.3f um on %s under each strap, %.3f um apart, %.1f um in from the keep-out's sides and %.1f um from its ends" \
   $corridor_width [join $corridor_layers { and }] $finger_count $finger_width $finger_layer $finger_space $finger_edge $finger_margin]
 
+proc need {args} {
+  if {![dict exists $::description {*}$args]} { error "the description holds no [join $args { }]" }
+  dict get $::description {*}$args
+}
+
 # utilization
 set macro_area 0.0
 foreach macro [dict get $description macros] {
@@ -470,6 +528,9 @@ if {[dict get $plan utilization] eq ""} {
   item [expr {$growth <= [dict get $plan allowance]}] "utilization, placed" \
     [format "%.1f%% (cells %.1f um2, taps %.1f um2), %.1f%% of cell growth since scan against the %.0f%% allowance" \
     [expr {100 * ($cells + $taps + $macro_area) / $core_area}] $cells $taps [expr {100 * $growth}] [expr {100 * [dict get $plan allowance]}]]
+  set spare_area [need spare_area]
+  puts [format "%-4s %-28s %s" NOTE "utilization with spares" [format "%.1f%%, with %.1f um2 of spare cells outside the growth allowance" \
+    [expr {100 * ($cells + $taps + $spare_area + $macro_area) / $core_area}] $spare_area]]
 }
 
 # outline
@@ -605,6 +666,78 @@ for {set i 0} {$i < [llength $names]} {incr i} {
 }
 item [expr {![llength $wrong]}] "macro clearances" [expr {[llength $wrong] ? [join $wrong {; }] : [format "abutted back to back or at least %.2f um apart (target %.1f um)" $closest $clearance]}]
 
+# spare islands
+set islands [need spare_islands]
+set spare_masters [lsort [dict get $targets spare_masters]]
+set spare_count 0
+set wrong {}
+foreach island $islands {
+  lassign $island name x0 y0 x1 y1 masters fixed kept used
+  incr spare_count [llength $masters]
+  if {$masters ne $spare_masters} { lappend wrong "$name holds [join $masters { }]" }
+  if {$fixed != [llength $masters]} { lappend wrong "$name has [expr {[llength $masters] - $fixed}] cells not fixed" }
+  if {$kept != [llength $masters]} { lappend wrong "$name has [expr {[llength $masters] - $kept}] cells not dont_touch" }
+}
+set logic [need logic_cells]
+set share [expr {$logic ? double($spare_count) / ($logic + $spare_count) : 0}]
+lassign [dict get $targets spare_share] lowest highest
+if {$share < $lowest || $share > $highest} { lappend wrong [format "%.2f%% of the cells" [expr {100 * $share}]] }
+set used [tcl::mathop::+ 0 {*}[lmap island $islands { lindex $island 8 }]]
+item [expr {[llength $islands] && ![llength $wrong]}] "spare cells" [expr {[llength $wrong] || ![llength $islands] ? \
+  [expr {[llength $islands] ? [join [lrange $wrong 0 9] {; }] : "no spare island"}] : \
+  [format "%d islands of %d cells, %d spares (%.2f%% of %d logic and spare cells, target %.1f%% to %.1f%%), %.1f um2, all fixed and dont_touch, %d in use" \
+  [llength $islands] [llength $spare_masters] $spare_count [expr {100 * $share}] [expr {$logic + $spare_count}] [expr {100 * $lowest}] [expr {100 * $highest}] \
+  [need spare_area] $used]}]
+
+set halo [dict get $targets macro_halo]
+set areas [list keep-out $keepout]
+if {[llength $corridor]} { lappend areas corridor $corridor }
+foreach macro [dict values $placed] {
+  lassign $macro name - - x0 y0 x1 y1
+  lappend areas "halo of $name" [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+}
+set wrong {}
+foreach island $islands {
+  lassign $island name x0 y0 x1 y1
+  foreach {area box} $areas {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 - $epsilon && $x1 > $bx0 + $epsilon && $y0 < $by1 - $epsilon && $y1 > $by0 + $epsilon} {
+      lappend wrong [format "%s at %.3f %.3f in the %s" $name $x0 $y0 $area]
+    }
+  }
+}
+item [expr {[llength $islands] && ![llength $wrong]}] "spare placement" [expr {[llength $wrong] || ![llength $islands] ? \
+  [expr {[llength $islands] ? [join [lrange $wrong 0 9] {; }] : "no spare island"}] : \
+  [format "every island outside the keep-out, the corridor and the macro halos of %.1f um" $halo]}]
+
+set reach [dict get $targets spare_lane_reach]
+set fields [need extrinsic_fields]
+set wrong {}
+set farthest 0.0
+foreach engine {0 1 2 3} {
+  set boxes [lmap field $fields { expr {[lindex $field 0] == $engine && [lindex $field 6] == 6 ? [lrange $field 2 5] : [continue]} }]
+  if {[llength $boxes] != 2} { lappend wrong "lane $engine has [llength $boxes] complete fields"; continue }
+  set distances {}
+  foreach island $islands {
+    lassign $island name x0 y0 x1 y1
+    set nearest ""
+    foreach box $boxes {
+      lassign [gap [list $x0 $y0 $x1 $y1] $box] distance
+      set distance [expr {max($distance, 0)}]
+      if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    lappend distances $nearest
+  }
+  set distances [lsort -real $distances]
+  if {[llength $distances] < 2 || [lindex $distances 1] > $reach} {
+    lappend wrong [format "lane %d has %d islands within %.1f um" $engine [llength [lmap d $distances { expr {$d <= $reach ? 1 : [continue]} }]] $reach]
+  } else {
+    set farthest [expr {max($farthest, [lindex $distances 1])}]
+  }
+}
+item [expr {![llength $wrong]}] "spares by the lanes" [expr {[llength $wrong] ? [join $wrong {; }] : \
+  [format "two islands within %.1f um of each lane's extrinsic registers (target %.1f um)" $farthest $reach]}]
+
 # pins
 proc side {x0 y0 x1 y1} {
   global width height epsilon
@@ -671,10 +804,6 @@ item [expr {![llength $wrong]}] "supply layers" [expr {[llength $wrong] ? [join 
   "rails on M1 and M2, mesh on [join [dict get $targets supply_layers] { and }], landings on [join [lmap layer [dict keys $supply] { expr {$layer in {M1 M2 M8 M9} ? [continue] : $layer} }] {, }], pins on [dict get $description supply_pins]"}]
 
 # monitor access
-proc need {args} {
-  if {![dict exists $::description {*}$args]} { error "the description holds no [join $args { }]" }
-  dict get $::description {*}$args
-}
 
 proc rounded {shapes} { lsort [lmap shape $shapes { list [lindex $shape 0] {*}[lmap value [lrange $shape 1 4] { format %.3f $value }] }] }
 
@@ -951,10 +1080,12 @@ foreach chain $chains {
 }
 set unchained {}
 set scan_flops 0
+set sizes {}
 foreach cell [dict get $description sequential] {
   lassign $cell name master
   if {![is_scan_flop $master]} continue
   incr scan_flops
+  dict incr sizes [regsub {_ASAP7_75t_(R|L|SL)$} $master {}]
   if {![dict exists $on_chains $name]} { lappend unchained $name }
 }
 if {[llength $unchained]} { lappend wrong "[llength $unchained] on no chain, first [lindex $unchained 0]" }
@@ -962,7 +1093,7 @@ dict for {name starts} $on_chains {
   if {[llength $starts] > 1} { lappend wrong "$name on [join $starts { and }]" }
 }
 item [expr {![llength $wrong]}] "scan flops" [expr {[llength $wrong] ? [join [lrange $wrong 0 9] {; }] : \
-  "$scan_flops [regsub {_(R|L|SL)$} $scan_master {}] of any threshold voltage, each on exactly one chain"}]
+  "$scan_flops scan flops ([join [lmap {size count} [lsort -stride 2 $sizes] { format "%d %s" $count $size }] {, }], any threshold voltage), each on exactly one chain"}]
 
 set chained_latches {}
 foreach chain $chains {
@@ -980,7 +1111,7 @@ foreach cell [dict get $description sequential] {
 }
 set wrong [lmap {master names} $others { format "%d %s left, first %s" [llength $names] $master [lindex $names 0] }]
 item [expr {![llength $wrong]}] "flop masters" [expr {[llength $wrong] ? [join $wrong {; }] : \
-  "only [regsub {_(R|L|SL)$} $scan_master {}] flops and $lockups $lockup_master on the chains"}]
+  "only [regsub {x1_ASAP7_75t_(R|L|SL)$} $scan_master {}] flops and $lockups $lockup_master on the chains, spare flops apart"}]
 
 set lengths [lmap chain $chains { llength [lmap member [lindex $chain 2] { expr {[is_latch [lindex $member 1]] ? [continue] : 1} }] }]
 set limit [dict get $targets chain_balance]

@@ -20,15 +20,20 @@ step model-test make model-test
 step vectors-check make vectors-check
 step verification signoff_step build/ci/verify.log make verify
 step bench-800 signoff_step build/ci/bench-800.log make bench-800
+step eco1-model-test make eco1-model-test
+step eco1-bench signoff_step build/ci/eco1-bench.log make eco1-bench
+step eco1-bench-800 signoff_step build/ci/eco1-bench-800.log make eco1-bench-800
 step latency make latency
 step four-state make fourstate
 step flow-to-placement make flow-ci
 step floorplan-check make floorplan-check
 step bad-inputs make -f flow/Makefile floorplan-check-bad floorplan-check-bad-chains floorplan-check-bad-outline \
   floorplan-check-bad-corridor floorplan-check-bad-corridor-supply floorplan-check-bad-finger-width floorplan-check-bad-finger-missing \
-  floorplan-check-bad-corridor-wire floorplan-check-bad-keepout-fill floorplan-check-bad-abstract floorplan-check-bad-abstract-uncut \
+  floorplan-check-bad-corridor-wire floorplan-check-bad-keepout-fill floorplan-check-bad-abstract floorplan-check-bad-abstract-uncut floorplan-check-bad-spare \
   views-check-bad views-check-lef-bad
 step own-checks-bad make own-checks-bad
+step eco1-bench-check-bad make eco1-bench-check-bad
+step eco1-frozen-check-bad make eco1-frozen-check-bad
 step ir-sources make ir-sources-check
 step early-signoff signoff_step build/ci/early.log make early
 

@@ -46,10 +46,13 @@ foreach clock [all_clocks] {
   foreach group {all registers srams gated free} { spread $group $times($group) }
 }
 
-# sinks that no clock reaches
+# sinks that no clock reaches; the spare flops' clock pins are tied
+set spares 0
 foreach pin [all_registers -clock_pins] {
+  if {[string match $spare_prefix* [get_full_name $pin]]} { incr spares; continue }
   if {![dict exists $seen [get_full_name $pin]]} { lappend problems "[get_full_name $pin] is reached by no clock" }
 }
+puts "spare flops with tied clock pins, not counted: $spares"
 
 puts ""
 foreach problem [lrange $problems 0 19] { puts "  $problem" }

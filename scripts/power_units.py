@@ -21,6 +21,7 @@ BUFFER_CLASSES = [
     (("hold",), "hold buffers"),
     (("input", "output", "scan_out_buffer"), "port buffers"),
     (("place", "rebuffer", "wire", "split", "load_slew"), "repair buffers"),
+    (("spare_",), "spare cells"),
 ]
 
 SYNCHRONIZERS = {"u_reset_sync", "u_reg_reset_sync", "u_reg_port.u_request_sync", "u_reg_port.u_complete_sync"}

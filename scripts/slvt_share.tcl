@@ -6,9 +6,11 @@ open_design
 # taps, fill and decaps are left out, since they carry no logic
 set count {R 0 L 0 SL 0 SRAM 0}
 set area {R 0.0 L 0.0 SL 0.0 SRAM 0.0}
+set spares 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [regexp {^(DECAP|FILLER)} [$master getName]]} continue
+  if {[string match $spare_prefix* [$inst getName]]} { incr spares; continue }
   if {![regexp {_ASAP7_75t_(R|L|SL|SRAM)$} [$master getName] -> flavor]} { error "[$master getName] has no threshold flavor in its name" }
   dict incr count $flavor
   dict set area $flavor [expr {[dict get $area $flavor] + [um [$master getWidth]] * [um [$master getHeight]]}]
@@ -22,6 +24,8 @@ foreach flavor {R L SL SRAM} {
   puts [format "%-6s %8d %6.1f%% %12.1f %6.1f%%" $flavor [dict get $count $flavor] [expr {100.0 * [dict get $count $flavor] / $cells}] \
     [dict get $area $flavor] [expr {100.0 * [dict get $area $flavor] / $total_area}]]
 }
+
+puts "spare cells, not counted: $spares"
 
 # the limit is on the share of cells, so the area share is shown but not judged
 set share [expr {double([dict get $count SL]) / $cells}]

@@ -8,16 +8,23 @@ POWER_RUNS := build/power
 WORKLOADS := sustained idle halfload
 CASES := tests/cases
 
-.PHONY: own-checks clock-tree port-skew gated-share slvt-share power-runs power-ratios ir-sources ir-sources-check $(addprefix power-run-,$(WORKLOADS))
-.PHONY: own-checks-bad clock-tree-bad port-skew-bad gated-share-bad slvt-share-bad power-ratios-bad ir-sources-bad
+.PHONY: own-checks clock-tree port-skew scan-enable-timing gated-share slvt-share power-runs power-ratios ir-sources ir-sources-check $(addprefix power-run-,$(WORKLOADS))
+.PHONY: own-checks-bad clock-tree-bad port-skew-bad scan-enable-timing-bad gated-share-bad slvt-share-bad power-ratios-bad ir-sources-bad
 
-own-checks: clock-tree port-skew gated-share slvt-share power-ratios ir-sources-check
+own-checks: clock-tree port-skew scan-enable-timing gated-share slvt-share power-ratios ir-sources-check
 
 clock-tree:
 	DESIGN=$(FINAL_DB) SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/clock_tree.tcl
 
 port-skew:
 	DESIGN=$(FINAL_DB) SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/port_skew.tcl
+
+# scan_en into the SE pins of the scan flops and clock gates, released from the shift mode's case analysis
+SHIFT_SDC := constraints/shift.sdc
+
+scan-enable-timing:
+	DESIGN=$(FINAL_DB) SPEF=$(FINAL_SPEF) SDC=$(SHIFT_SDC) CORNER=SS $(OPENROAD) scripts/scan_enable_timing.tcl
+	DESIGN=$(FINAL_DB) SPEF=$(FINAL_SPEF) SDC=$(SHIFT_SDC) CORNER=FF $(OPENROAD) scripts/scan_enable_timing.tcl
 
 gated-share:
 	DESIGN=$(FINAL_DB) $(OPENROAD) scripts/gated_share.tcl
@@ -79,7 +86,7 @@ endef
 
 UNBALANCED := DESIGN=$(CASES)/clocking/unbalanced.v SDC=$(CASES)/clocking/unbalanced.sdc
 
-own-checks-bad: clock-tree-bad port-skew-bad gated-share-bad slvt-share-bad power-ratios-bad ir-sources-bad power-units-bad
+own-checks-bad: clock-tree-bad port-skew-bad scan-enable-timing-bad gated-share-bad slvt-share-bad power-ratios-bad ir-sources-bad power-units-bad
 
 clock-tree-bad:
 	$(call rejects,clock_tree_bad,$(UNBALANCED) $(OPENROAD) scripts/clock_tree.tcl,^clock tree FAIL)
@@ -89,6 +96,9 @@ port-skew-bad:
 
 gated-share-bad:
 	$(call rejects,gated_share_bad,$(UNBALANCED) $(OPENROAD) scripts/gated_share.tcl,^gated flop share FAIL)
+
+scan-enable-timing-bad:
+	$(call rejects,scan_enable_timing_bad,DESIGN=$(CASES)/scan_enable/late_clock.v SDC=$(CASES)/scan_enable/late_clock.sdc $(OPENROAD) scripts/scan_enable_timing.tcl,^scan enable timing FAIL)
 
 slvt-share-bad:
 	$(call rejects,slvt_share_bad,$(UNBALANCED) $(OPENROAD) scripts/slvt_share.tcl,^slvt share FAIL)

@@ -1,8 +1,3 @@
-[files]
-synth = "$flow/1_synth.v"
-odb = "$flow/$stage.odb"
-gds = "$flow/views/dsd_slice.gds"
-
 # ports that the specification's limits leave out: the resets in both modes, the
 # scan ports, and the functional links in the shift mode, where the tester holds
 # them with their functional budgets
@@ -71,37 +66,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
 
-# the same runs with probes bound into the SRAM macro models, which check the access schedule, and into
-# the boundary step's clock gates. The design's bench must not reach inside the design, so the probes stand
-# in a bench of their own, which gatesim does not run and a release does not count
-[[extra_bench]]
-top = "dsd_slice_tb"
-files = ["tb/dsd_sram_probe.sv", "tests/probes/dsd_gate_probe.sv", "tb/dsd_slice_tb.sv"]
-inc = ["tests/cases"]
-defines = ["SRAM_MONITOR"]
-timescale = "1ns/1ps"
-plusargs = [
-  "+test=sustained",
-  "+test=idle",
-  "+test=halfload",
-  "+test=latency",
-  "+test=stalls +seed=1",
-  "+test=stalls +seed=2",
-  "+test=reset_core",
-  "+test=reset_reg",
-  "+test=registers",
-  "+test=pass_gaps",
-  "+test=ldpc_hold",
-  "+test=reset_crossing"
-]
-
-# the idle and half-load power runs pick their workload with -D workload=NAME, and an
-# earlier stage of the flow can be judged with -D stage=9_grt, and a copy of the flow's results
-# with -D flow=FOLDER
+# the idle and half-load power runs pick their workload with -D workload=NAME
 [vars]
 workload = "sustained"
-stage = "10_final"
-flow = "build/flow"
 
 [power]
 workload = "test=$workload"
@@ -109,40 +76,6 @@ workload = "test=$workload"
 # do not dilute the figures that the ratios compare
 from_ns = "window_from_ns"
 to_ns = "window_to_ns"
-
-[[fault]]
-patch = "tests/faults/slow_sequencer.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/loader_drops_group.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/reg_port_forgets_request.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/posterior_open_late.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/extrinsic_beat_survives_reset.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/boundary_from_next_start.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/extra_output_stage.patch"
-command = "bash tests/latency/run.sh"
-says = "latency: FAIL"
-
-[[fault]]
-patch = "tests/faults/reset_gate_missing.patch"
-command = "sh tests/fourstate/run.sh"
-says = "FOURSTATE FAIL"
 
 # clock-domain crossings of the functional mode; in shift both clocks come from one tester source
 [[crossing]]

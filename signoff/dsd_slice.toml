@@ -1,4 +1,4 @@
-include = ["signoff/dsd_slice.limits.toml", "signoff/dsd_slice.common.toml", "signoff/dsd_slice.sources.toml"]
+include = ["signoff/dsd_slice.limits.toml", "signoff/dsd_slice.common.toml", "signoff/dsd_slice.base.toml", "signoff/dsd_slice.sources.toml"]
 design = "design.json"
 
 # the layout is closed at 900 MHz; this grade reads the same constraints at its own period

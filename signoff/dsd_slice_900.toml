@@ -1,4 +1,4 @@
-include = ["signoff/dsd_slice_900.limits.toml", "signoff/dsd_slice.common.toml", "signoff/dsd_slice.sources.toml"]
+include = ["signoff/dsd_slice_900.limits.toml", "signoff/dsd_slice.common.toml", "signoff/dsd_slice.base.toml", "signoff/dsd_slice.sources.toml"]
 design = "design_900.json"
 
 [[mode]]

@@ -201,3 +201,6 @@ set description {
     {{g_engine[1].u_engine.entry_write[35]$_DFF_P_} SDFHx1_ASAP7_75t_R}
   }
 }
+
+# the spare islands of the base with spares
+source [file join [file dirname [info script]] spare_islands.tcl]

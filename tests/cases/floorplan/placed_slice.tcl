@@ -216,3 +216,6 @@ set description {
     {{g_engine[1].u_engine.forward_branch[88]$_DFF_P_} SDFHx1_ASAP7_75t_R}
   }
 }
+
+# the spare islands of the base with spares
+source [file join [file dirname [info script]] spare_islands.tcl]

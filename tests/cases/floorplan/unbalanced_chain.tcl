@@ -200,3 +200,6 @@ set description {
     {{g_engine[1].u_engine.entry_write[36]$_DFF_P_} DFFHQNx1_ASAP7_75t_R}
   }
 }
+
+# the spare islands of the base with spares
+source [file join [file dirname [info script]] spare_islands.tcl]

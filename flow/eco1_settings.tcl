@@ -1,0 +1,5 @@
+# metal-only ECO 1, apart from the base's settings so that a change here remakes the ECO alone
+# the lanes whose extrinsic registers the ECO changes, and the routing session's threads, which share the
+# machine with the base's sign-off runs
+set eco1_lanes {0 1 2 3}
+set eco1_threads 4

@@ -6,6 +6,8 @@
 
 The picture is the final database of run r24 (release 2.0, commit e9d4f98). The metric SRAMs of engines 0 and 1 and extrinsic bank 0 hang from the north edge, the others stand on the south edge, and the hatched square is the keep-out of the thermal and process monitor, with its corridor running north to the edge. The keep-out itself is drawn in runs/images/r24_keepout.png: ten M7 supply fingers under the six M9 straps that cross it, and no signal wire in it or on M5 and M7 in the corridor.
 
+**Release 2.1 is not made yet.** It adds 58 spare islands (986 cells) to the base layers of release 2.0 and makes the first functional change of the slice, ECO 1 (the extrinsic saturates to -31..+31), as a metal-only ECO on that base, in the configurations `dsd_slice_900_eco1` and `dsd_slice_eco1` (specification, section Spare cells and metal-only ECO 1). Its `make signoff` builds the base, signs it off in both base configurations, applies the ECO and signs that off in both ECO configurations. Until its release run is recorded, every figure below is release 2.0's.
+
 **Release 2.0 is commit e9d4f98, signed off at 900 MHz and at 800 MHz on one layout.** Run r24 is `make signoff` on a clean checkout of that commit with an empty build folder, undisturbed (runs/r24_release_2_0.rst). It built one layout at 1.111 ns, and every one of its 17 steps passed: both sign-off runs ended SIGNOFF PASS with 29 checks passed and the specification's limits compared, `dsd_slice_900` at 900 MHz and `dsd_slice` at 800 MHz, and so did every one of the project's own checks. `signoff run --release` of each configuration on the same build then ended SIGNOFF PASS with 30 checks passed, the 17 recorded figures of each compared. The commits after e9d4f98 change only documents and records. The runs on the way were r21 (trial placement), r22 (port registers 37.5 ps from the mean and cell growth 12.004%, both missed) and r23 (stopped in detailed routing when its global-route database read a port register at +33.0 ps).
 
 **Release 1.1 is commit 729b53a, signed off at 800 MHz** by run r19, a clean-checkout `make signoff` in which every step passed and a `--release` run that ended SIGNOFF PASS (runs/r19_release_1_1.rst). It gives the monitor its supply fingers and its corridor to the north edge. **Release 1.0 is commit 885c9dd**, signed off the same way by run r15 (runs/r15_release_1_0.rst). Its abstract gives the chip no access to the monitor. Both have the outline, macro and pin positions of release 2.0, and their constraints time `clk` at 1.25 ns only.
@@ -49,10 +51,10 @@ Open, and limits of the delivered block (release 2.0):
 - The bench applies 1.112 ns to `clk` in the 900 MHz runs, because it rounds the half period to 1 ps, so it reads 1,199.0 M symbols/s and the power ratios count cycles at that period. Sign-off times the layout at 1.111 ns.
 - The drop at the monitor's fingers is bounded from the voltage map's cell pins beside the keep-out, and the monitor's own share is a hand estimate (integration notes, section Supply drop at the fingers).
 - The routed layout has about 83,000 logic cells against the statement of work's about 52,000, which assumed about 7,000 um2 of cells. Four engines are the fewest that meet the throughput at three passes with seven SRAMs, and the specification plans the size measured at four engines (87,783 cells after synthesis in run r01).
-- The deck judged the windows that signoff draws; markers of the 18 rules that stock blocks also break are not judged. The flow's deck was run on a clip of the final GDS over the keep-out and corridor for run r16 (runs/r16_monitor_access.rst), and not again for runs r19 or r24.
+- The deck judged the windows that signoff draws; markers of the 18 rules that stock blocks also break are not judged. The flow's deck was run on a clip of the final GDS over the keep-out and corridor for run r16 (runs/r16_monitor_access.rst) and again on r24's GDS, where it marked no judged rule in either region (runs/r24_keepout_drc.rst).
 - A release counts only the design's bench for mutants, which catches 27 of 30 and 19 of 20; the SRAM access monitor and the gate probe that catch the others stand in a second bench.
 - SRAM timing and power rest on the kit's typical-only fakeram views, so the figures that involve the SRAMs are estimates.
-- `scan_en` paths into the SE pins are not judged by signoff, which holds `scan_en` by case analysis in both modes. The slews of the `scan_en` tree are reported by `make tree-slews` and were not traced further.
+- `scan_en` paths into the SE pins are not judged by signoff, which holds `scan_en` by case analysis in both modes. `make scan-enable-timing` times them with the shift mode's scan port budget, and on r24's final database reads hold slack of +108.9 ps at SS and +48.4 ps at FF, with over 4.5 ns of setup slack. The `scan_en` tree's worst net (248.3 ps at SS, limit 320 ps) is slowed by its 57 loads on one route, not by its driver (runs/r24_scan_enable.rst).
 
 ## Hand-off views
 
@@ -73,18 +75,21 @@ The project needs the EDA tools of this machine (Yosys with `read_slang`, OpenRO
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: model tests, vector check, sign-off verification (bench, coverage, mutants, faults), latency and four-state checks, the flow through global placement, the floorplan and chain check, the bad inputs of the project's own checks, and the early sign-off run |
-| `make signoff` | hours: the flow to GDS and the hand-off views, the views' read-back, `signoff run --record` in both configurations (`dsd_slice_900` at 1.111 ns and `dsd_slice` at 1.25 ns), each on both modes at every corner, the scan shift simulation, the latency, four-state and floorplan checks, and the project's checks of the targets that `signoff` does not measure |
+| `make ci` | the test command of CI: model tests, vector check, sign-off verification (bench, coverage, mutants, faults), the 800 MHz bench, the patched copy's model tests and both ECO configurations' lock, design and bench, latency and four-state checks, the flow through detailed placement with the spare islands, the floorplan and chain check, the bad inputs of the project's own checks, and the early sign-off run |
+| `make signoff` | hours: the base's flow to GDS and its views, their read-back, `signoff run --record` in both base configurations (`dsd_slice_900` at 1.111 ns and `dsd_slice` at 1.25 ns) beside `make eco1`, then the ECO's views' read-back, `signoff run --record` in both ECO configurations, and on the ECO's final database the scan shift simulation, the latency, four-state and floorplan checks and the project's checks of the targets that `signoff` does not measure |
 | `make verify` | `signoff run` of `dsd_slice_900` on lock, design, bench, coverage, mutants and faults |
 | `make bench-800` | `signoff run` of `dsd_slice` on lock, design and bench, at 1.25 ns |
 | `make model-test`, `make vectors` | the reference model's unit tests, and the bench vectors from the model |
 | `make latency`, `make fourstate`, `make scan` | the latency check, the four-state reset check and the scan shift simulation of the final netlist |
-| `make clock-tree`, `port-skew`, `gated-share`, `slvt-share`, `power-ratios`, `ir-sources-check` | the project's own checks on the final database; `make own-checks-bad` shows each failing on its bad input |
+| `make clock-tree`, `port-skew`, `scan-enable-timing`, `gated-share`, `slvt-share`, `power-ratios`, `ir-sources-check` | the project's own checks on the final database; `make own-checks-bad` shows each failing on its bad input |
 | `make power-units`, `make worst-paths` | the power of the three workloads by unit, and the worst setup and hold path of each group of paths |
 | `make tree-slews`, `make finger-drop` | reports that judge nothing: the slews of the `scan_en` tree's nets, and the drop beside the monitor's fingers from the sign-off run's voltage maps |
 | `make -f flow/Makefile final views` | synthesis to the routed database, then the hand-off views in `build/flow/views` |
 | `make -f flow/Makefile views-check`, `pin-table RUN=NAME`, `keepout-image` | the views read back by their consumers, the integration notes' pin table from the final database, and the picture of the keep-out from the final DEF |
 | `make early` | `signoff run --early` on the global placement |
+| `make eco1` | once the base's final database stands: the patched copy's synthesis, ECO 1's layout stage on the base's final database with its views in `build/eco1/flow`, its report (`reports/eco1.txt`) and pictures, and the check of the `[frozen]` table against the stage's nets |
+| `make eco1-src`, `eco1-bench`, `eco1-bench-800`, `eco1-verify` | the patched copy of the sources in `build/eco1/src`, and `signoff run` of the ECO configurations on it |
+| `make eco1-frozen` | the ECO configurations' `[frozen]` table from the ECO stage's net list |
 
 `build/` is a link to a folder under `/var/cache` on the development machine; a clean checkout builds into a plain folder. Every flow stage keeps the hashes of its inputs and is redone only when their content changes.
 
@@ -96,6 +101,7 @@ The project needs the EDA tools of this machine (Yosys with `read_slang`, OpenRO
 | `tb/` | the self-checking bench, and the SRAM access probes of the second bench |
 | `model/` | the bit-exact reference model, its tests and the vector generator |
 | `tests/` | vectors and bad inputs (`cases/`), the latency, four-state and scan checks, and the deliberate faults |
+| `eco/` | ECO 1's patch of the RTL, model and model tests, the make targets of its copy, and its faults |
 | `sim/` | behavioural models of the kit's clock gate and SRAMs for the project's own simulations |
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree, repair, routing, ECO, final database and views |
