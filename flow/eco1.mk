@@ -7,7 +7,7 @@
 ECO_BASE ?= build/flow
 ECO_GRADES = 1111 1250
 
-$(BUILD)/eco1_edit.inputs: $(ECO_BASE)/10_final.odb flow/eco1_edit.tcl flow/eco1_settings.tcl $(BACKEND) FORCE
+$(BUILD)/eco1_edit.inputs: $(ECO_BASE)/10_final.odb flow/eco1_edit.tcl flow/eco1_settings.tcl flow/eco1_common.tcl $(BACKEND) FORCE
 	$(call stamp,$(BUILD)/eco1_edit.def)
 $(BUILD)/eco1_edit.def: $(BUILD)/eco1_edit.inputs
 	$(call run,ECO_BASE=$(ECO_BASE) $(OPENROAD) flow/eco1_edit.tcl,eco1_edit)
@@ -22,7 +22,7 @@ $(BUILD)/eco1_spliced.inputs: $(BUILD)/eco1_route.def flow/eco1_splice.py FORCE
 $(BUILD)/eco1_spliced.def: $(BUILD)/eco1_spliced.inputs
 	$(call run,python3 flow/eco1_splice.py $(BUILD)/eco1_edit.def $(BUILD)/eco1_route.def $(BUILD)/eco1_nets.tsv $@.tmp,eco1_splice)
 
-$(BUILD)/10_final.inputs: $(BUILD)/eco1_spliced.def flow/eco1_final.tcl constraints/func.sdc $(BACKEND) FORCE
+$(BUILD)/10_final.inputs: $(BUILD)/eco1_spliced.def flow/eco1_final.tcl flow/eco1_common.tcl constraints/func.sdc $(BACKEND) FORCE
 	$(call stamp,$(BUILD)/10_final.odb)
 $(BUILD)/10_final.odb: $(BUILD)/10_final.inputs
 	$(call run,$(OPENROAD) flow/eco1_final.tcl,10_final)

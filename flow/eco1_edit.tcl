@@ -1,5 +1,6 @@
 source flow/backend.tcl
 source flow/eco1_settings.tcl
+source flow/eco1_common.tcl
 
 # ECO 1, the netlist edit on the base's final database. Bit 0 of each 6-bit field of the lanes'
 # extrinsic registers takes D0 | (D5 & !(D1 | D2 | D3 | D4)), which turns -32 (100000) into -31 (100001)
@@ -93,12 +94,6 @@ proc connect_spare {inst pins} {
     $iterm connect $net
   }
   $inst setDoNotTouch 1
-}
-
-proc wire_um {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { return 0.0 }
-  um [$wire getLength]
 }
 
 # each field of each lane that the ECO takes

@@ -1,4 +1,5 @@
 source flow/backend.tcl
+source flow/eco1_common.tcl
 
 # ECO 1, the final database: the edited DEF with the ECO's routed nets spliced in, read back with the
 # marks that the DEF does not carry, then checked, written and extracted as the base's final stage does
@@ -6,6 +7,14 @@ read_corner_libraries
 foreach lef [kit_lefs $vt_flavors] { read_lef $lef }
 read_def $build/eco1_spliced.def
 set block [ord::get_db_block]
+
+# Extraction reads the layer resistances that the base's stages set in its technology and the kit's LEF
+# lacks: the platform's for every layer, and the grid stage's for M8 and M9. Reading the DEF into the
+# base's database instead keeps its masters' pin access, which points into the old block and crashes
+# the router's checks.
+source $kit_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 
 proc dont_touch_instance {name} {
   set inst [[ord::get_db_block] findInst $name]
@@ -27,6 +36,10 @@ proc block_property {kind name value} {
 }
 source $build/eco1_attributes.tcl
 
+# the supply rules of the grid stage, which the DEF does not carry either
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+
 read_tree_constraints
 check_placement -verbose
 check_supplies
@@ -41,9 +54,8 @@ foreach line $lines {
   lassign [split $line "\t"] name base_um
   set net [$block findNet $name]
   if {$net eq "NULL"} { error "no ECO net $name in the spliced DEF" }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { error "the ECO net $name has no wire" }
-  set added [expr {$added + [um [$wire getLength]] - $base_um}]
+  if {[$net getWire] eq "NULL"} { error "the ECO net $name has no wire" }
+  set added [expr {$added + [wire_um $net] - $base_um}]
   incr rerouted
 }
 set channel [open $reports/eco1_wire.txt w]

@@ -1,5 +1,7 @@
 include = ["signoff/dsd_slice_900_eco1.limits.toml", "signoff/dsd_slice.common.toml", "signoff/dsd_slice.eco1.toml", "signoff/dsd_slice.eco1.frozen.toml", "signoff/dsd_slice.sources.toml"]
 design = "design_900_eco1.json"
+# the layout faults remake the ECO's final database from the base's, about ten minutes a build
+patience = 2
 
 [[mode]]
 name = "func"
