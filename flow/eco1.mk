@@ -1,8 +1,8 @@
 # metal-only ECO 1 on the base's final database, included by flow/Makefile with ECO=eco1:
 #   make -f flow/Makefile final views ECO=eco1 BUILD=build/eco1/flow ECO_BASE=build/flow
-# The edit connects spares by query and writes a DEF; the routing session routes the ECO's nets alone
-# with every other net held as special wiring; the splice puts their wiring into the edited DEF; the
-# final stage reads that back into the database. The slack tables time ECO 1's eight endpoints on the
+# The edit connects spares by query and writes a DEF. Each routing round routes the ECO's nets alone with
+# every other net held as special wiring, splices their wiring into the edited DEF and checks the splice
+# with the router's rules; the final stage reads the clean splice back into the database. The slack tables time ECO 1's eight endpoints on the
 # base's and the ECO's final databases at both grades, and the report sets them side by side.
 ECO_BASE ?= build/flow
 ECO_GRADES = 1111 1250
@@ -12,15 +12,12 @@ $(BUILD)/eco1_edit.inputs: $(ECO_BASE)/10_final.odb flow/eco1_edit.tcl flow/eco1
 $(BUILD)/eco1_edit.def: $(BUILD)/eco1_edit.inputs
 	$(call run,ECO_BASE=$(ECO_BASE) $(OPENROAD) flow/eco1_edit.tcl,eco1_edit)
 
-$(BUILD)/eco1_route.inputs: $(BUILD)/eco1_edit.def flow/eco1_route.tcl flow/eco1_settings.tcl $(BACKEND) FORCE
-	$(call stamp,$(BUILD)/eco1_route.def)
-$(BUILD)/eco1_route.def: $(BUILD)/eco1_route.inputs
-	$(call run,$(OPENROAD) flow/eco1_route.tcl,eco1_route)
-
-$(BUILD)/eco1_spliced.inputs: $(BUILD)/eco1_route.def flow/eco1_splice.py FORCE
+# routing rounds until the splice is clean, each a routing session, the splice and its check
+$(BUILD)/eco1_spliced.inputs: $(BUILD)/eco1_edit.def flow/eco1_route.sh flow/eco1_route.tcl flow/eco1_splice.py flow/eco1_check.tcl \
+  flow/eco1_settings.tcl $(BACKEND) FORCE
 	$(call stamp,$(BUILD)/eco1_spliced.def)
 $(BUILD)/eco1_spliced.def: $(BUILD)/eco1_spliced.inputs
-	$(call run,python3 flow/eco1_splice.py $(BUILD)/eco1_edit.def $(BUILD)/eco1_route.def $(BUILD)/eco1_nets.tsv $@.tmp,eco1_splice)
+	$(call run,OPENROAD="$(OPENROAD)" bash flow/eco1_route.sh,eco1_route)
 
 $(BUILD)/10_final.inputs: $(BUILD)/eco1_spliced.def flow/eco1_final.tcl flow/eco1_common.tcl constraints/func.sdc $(BACKEND) FORCE
 	$(call stamp,$(BUILD)/10_final.odb)

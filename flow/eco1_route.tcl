@@ -10,8 +10,17 @@ set_thread_count $eco1_threads
 set in_def $build/eco1_edit.def
 set out_def $build/eco1_route.def.tmp
 set channel [open $build/eco1_nets.tsv]
-set routed_names [lmap line [split [string trim [read $channel]] "\n"] { lindex [split $line "\t"] 0 }]
+set lines [split [string trim [read $channel]] "\n"]
 close $channel
+set routed_names [lmap line $lines { lindex [split $line "\t"] 0 }]
+
+# A data net that only gains a spare's input keeps its wire, so that the router adds the branch and
+# keeps the base's pin access; a net that lost a pin must lose its wire, which still reaches that pin.
+set extended {}
+foreach line $lines {
+  lassign [split $line "\t"] name - reason
+  if {[string match "D net*gains*" $reason]} { dict set extended $name 1 }
+}
 
 set began [clock seconds]
 foreach lef [kit_lefs $vt_flavors] { read_lef $lef }
@@ -62,6 +71,9 @@ while {$merged} {
   }
   set windows $result
 }
+set channel [open $build/eco1_windows.tsv w]
+foreach box $windows { puts $channel [join $box "\t"] }
+close $channel
 puts "eco route: [llength $windows] windows: [join [lmap box $windows { format {(%.1f %.1f %.1f %.1f)} {*}[lmap value $box { um $value }] }] { }]"
 
 set die [$block getDieArea]
@@ -88,6 +100,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} { odb::dbInst_destroy $inst; incr fillers }
 }
 puts "eco route: [llength $outside] obstructions a layer outside the windows, $fillers fillers dropped"
+
 
 # Each held net becomes special, with every segment, via and patch of its wire as a special shape.
 # The path iterator gives segments and vias with their true extents but skips the router's patches,
@@ -151,7 +164,7 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   if {[dict exists $routed [$net getName]]} {
     set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {$wire ne "NULL" && ![dict exists $extended [$net getName]]} { odb::dbWire_destroy $wire }
     continue
   }
   hold_net $net
@@ -159,15 +172,47 @@ foreach net [$block getNets] {
 }
 puts "eco route: $held nets held as special wiring, [dict size $routed] to route, [expr {[clock seconds] - $began}] s"
 
+# The router does not hold its wires to the corner spacing of special wiring, so the check after each
+# splice finds such faults between an ECO net and a held net. Each comes back in the next round as a
+# special shape of the held net over the fault's box, which the router keeps its spacing from.
+set widened 0
+if {[file exists $build/eco1_blockages.tsv]} {
+  set channel [open $build/eco1_blockages.tsv]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    if {$line eq ""} continue
+    lassign [split $line "\t"] layer_name x0 y0 x1 y1 type nets
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$layer eq "NULL"} { error "no layer $layer_name for a fault's shape" }
+    set box [list [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+    set owner ""
+    foreach candidate [split $nets " "] {
+      set net [$block findNet $candidate]
+      if {$net ne "NULL" && [$net isSpecial]} { set owner $net }
+    }
+    if {$owner eq ""} {
+      odb::dbObstruction_create $block $layer {*}$box
+    } else {
+      set special [lindex [$owner getSWires] 0]
+      if {$special eq ""} { set special [odb::dbSWire_create $owner ROUTED] }
+      odb::dbSBox_create $special $layer {*}$box NONE
+    }
+    incr widened
+  }
+  close $channel
+}
+puts "eco route: $widened shapes over faults of earlier rounds"
+
 set_routing_layers -signal [join $signal_layers -]
 global_route -allow_congestion -verbose
 puts "eco route: global route done, [expr {[clock seconds] - $began}] s"
-detailed_route -output_drc $reports/eco1_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+detailed_route -output_drc $reports/eco1_route_drc.rpt -droute_end_iter $eco1_route_iterations -verbose 1
 puts "eco route: detailed route done, [expr {[clock seconds] - $began}] s"
+# the router's own count can include faults against the shapes over earlier faults, so the check of the
+# splice judges the round
 set channel [open $reports/eco1_route_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $channel]]
 close $channel
-if {$violations} { error "$violations router violations remain, see $reports/eco1_route_drc.rpt" }
+puts "eco route: the router reports $violations violations"
 
 # the kit's LEF has no antenna rules, so this finds nothing unless the rules come into the kit; a
 # violation must then be mended by a layer change, because a diode would be a new cell

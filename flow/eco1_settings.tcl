@@ -3,3 +3,5 @@
 # machine with the base's sign-off runs
 set eco1_lanes {0 1 2 3}
 set eco1_threads 4
+# the router's iterations in each round, fewer than the base's because the check decides
+set eco1_route_iterations 20

@@ -30,7 +30,22 @@ foreach line [lrange [split $annotation "\n"] 1 end] {
 puts "[lindex [split $annotation "\n"] 0] [llength $loaded] of them with loads"
 if {[llength $loaded]} { error "the SPEF leaves loaded nets unannotated, for example [lrange $loaded 0 4]" }
 
+# The spare flops' clock pins are tied low, so they are the only unclocked registers allowed.
 with_output_to_variable setup { check_setup -verbose }
+set spares 0
+set kept {}
+set in_unclocked 0
+foreach line [split $setup "\n"] {
+  if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} { set in_unclocked 1; set pins {}; continue }
+  if {$in_unclocked && [regexp {^\s+(\S+)$} $line -> pin]} {
+    if {[string match "${spare_prefix}*_dff/CLK" $pin]} { incr spares } else { lappend kept "  $pin" }
+    continue
+  }
+  set in_unclocked 0
+  lappend kept $line
+}
+if {$spares} { puts "$spares unclocked spare flops, their clocks tied low" }
+set setup [join $kept "\n"]
 if {[string trim $setup] ne ""} {
   puts $setup
   error "check_setup finds faults with ${design}_$mode.sdc"
