@@ -2,20 +2,26 @@ import argparse
 import re
 import sys
 
-INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 SCAN_FLOP = re.compile(r"^SDF")
 PLAIN_FLOP = re.compile(r"^DFF")
 LATCH = re.compile(r"^D[HL]Lx")
 PROBE = 64
 
 
+# the spare flops of the base layers stand outside every chain, with their clocks tied low
+SPARE = re.compile(r"^spare_\d+_")
+
+
 def count_cells(path):
     with open(path) as handle:
-        masters = INSTANCE.findall(handle.read())
+        instances = INSTANCE.findall(handle.read())
+    masters = [master for master, name in instances if not SPARE.match(name)]
+    spares = sum(1 for master, name in instances if SPARE.match(name) and PLAIN_FLOP.match(master))
     scan = sum(1 for master in masters if SCAN_FLOP.match(master))
     plain = sum(1 for master in masters if PLAIN_FLOP.match(master))
     latches = sum(1 for master in masters if LATCH.match(master))
-    return scan, plain, latches
+    return scan, plain, latches, spares
 
 
 def read_trace(path, chains):
@@ -65,8 +71,9 @@ def main():
     args = parser.parse_args()
 
     failures = []
-    scan_flops, plain_flops, latches = count_cells(args.netlist)
+    scan_flops, plain_flops, latches, spares = count_cells(args.netlist)
     print(f"netlist: {scan_flops} scan flops, {plain_flops} flops without scan, {latches} latches")
+    print(f"spare flops outside the chains: {spares}")
     if scan_flops == 0:
         failures.append("no scan flops in the netlist")
     if plain_flops:
