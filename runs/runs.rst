@@ -213,6 +213,24 @@ One row per run that decided something. Slack is at SS with ideal clocks until t
      - 0
      - 0 router violations; no judged deck marker
      - 13,053
+   * - r25 base with spare islands (development tree)
+     - 638af71 (flow), later ECO stages
+     - sign-off of both base grades; ECO 1 stage trials
+     - +12.4
+     - 0.0
+     - +8.2
+     - 0
+     - 0 router violations; ECO trials as in the r26 record
+     - 13,168
+   * - r26 release 2.1, first attempt, from a clean checkout
+     - ec25654
+     - make signoff, 18 of 23 steps
+     - +12.5
+     - 0.0
+     - +8.3
+     - 0
+     - base clean; ECO: 4 Corner Spacing faults on lane 3's nets
+     - 13,168
 
 Records of the runs that changed the design:
 
@@ -240,3 +258,5 @@ Records of the runs that changed the design:
 - r22: make signoff from a clean checkout of 03b68d3 at 900 MHz; SIGNOFF PASS in both configurations, port-register skew (37.5 ps) and the cell growth after scan (12.004%) missed; not release 2.0
 - r23: make signoff from a clean checkout of c06d871 (shorter clock tree), stopped in detailed routing after its global-route database gave a port register at +33.0 ps with the route's wires; not release 2.0
 - r24: release 2.0, make signoff from a clean checkout of e9d4f98 (the port registers balanced again at global route), undisturbed, every step passed in both configurations, and the --release runs
+- r25: development run of the base with 58 spare islands (not a release); SIGNOFF PASS in both base configurations, and the ECO stage's trials on its final database (equivalence, frozen and placement passed; routing rounds clean on the third)
+- r26: first attempt at release 2.1, make signoff from a clean checkout of ec25654; the base SIGNOFF PASS at both grades, both ECO configurations SIGNOFF FAIL on four corner-spacing faults of the ECO's routing, views-check and the scan check failed on the spare flops; not release 2.1
