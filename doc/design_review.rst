@@ -186,7 +186,7 @@ The slice architecture was reviewed against the statement of work before any des
      - serious
      - The ECO's nets are routed in a scratch session from the base's DEF with every other net held as special wiring, and spliced into the base's DEF. The ``[frozen]`` table keeps the wires of M1 to M9 with only the ECO's nets excepted by name.
      - the ``[frozen]`` check of both ECO configurations, and their clock and hold figures against the base's
-     - run r26: the frozen check passed 22 of 22 items in both ECO configurations (73 nets rerouted, every other wire of M1 to M9 unchanged), and hold at FF stayed at +8.3 ps. The routing check failed on four corner-spacing faults between ECO nets and held nets, which the router of the scratch session does not see; the routing rounds that answer them ran clean on run r25's database only
+     - run r26: the frozen check passed 22 of 22 items in both ECO configurations (73 nets rerouted, every other wire of M1 to M9 unchanged), and hold at FF stayed at +8.3 ps. The routing check failed on four corner-spacing faults between ECO nets and held nets, which the router of the scratch session does not see; the routing rounds that answer them cleared three of the four on run r25's database, and one remains
    * - ER4
      - A dont_touch spare ``BUFx2`` stops detailed placement. The flow's port-buffer step takes every dont_touch ``BUFx2_ASAP7_75t_R`` as a port buffer and stops when one drives no port net.
      - moderate

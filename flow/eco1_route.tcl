@@ -14,14 +14,6 @@ set lines [split [string trim [read $channel]] "\n"]
 close $channel
 set routed_names [lmap line $lines { lindex [split $line "\t"] 0 }]
 
-# A data net that only gains a spare's input keeps its wire, so that the router adds the branch and
-# keeps the base's pin access; a net that lost a pin must lose its wire, which still reaches that pin.
-set extended {}
-foreach line $lines {
-  lassign [split $line "\t"] name - reason
-  if {[string match "D net*gains*" $reason]} { dict set extended $name 1 }
-}
-
 set began [clock seconds]
 foreach lef [kit_lefs $vt_flavors] { read_lef $lef }
 read_def $in_def
@@ -164,7 +156,7 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   if {[dict exists $routed [$net getName]]} {
     set wire [$net getWire]
-    if {$wire ne "NULL" && ![dict exists $extended [$net getName]]} { odb::dbWire_destroy $wire }
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     continue
   }
   hold_net $net
