@@ -82,7 +82,7 @@ Both failed the routing check on four Corner Spacing faults, all between lane 3'
    fail rules/Corner_Spacing/M3: _068285_ and g_engine[3].u_llr_lane.g_stage_gate[4].u_gate.enable at 203.823 73.579 um,
                                  _068289_ and extrinsic_write_word[91] at 204.759 71.995 um
 
-The router of the ECO's scratch session reported no violation, because it does not hold its wires to the corner spacing of special wiring, and the held nets are special there. ``drt::check_drc`` on the spliced DEF, with every net regular again, finds the same four faults. Commit d7620a4 checks every splice so and brings each fault back to the next routing round as a special shape of the held net over its box. On r25's final database the second round left one of the four, on the pin of ``_146313_``, whose base wire reached it from another access point (a third round was not run then). Commit d7620a4 therefore also kept the wire of every data net that only gains a spare's input, expecting the router to add the branch. On r25 the rounds then found 4 faults, 1, and none, but signoff's routing and frozen checks of that database (``--only routing,frozen,equiv``, run after the commit) show that the router added no branch to a kept wire: 40 signal nets were open, for example ``_013433_`` (``spare_1_nor4/D`` does not reach ``_091759_/Y``), and 29 of the excepted nets were unchanged. The splice check reads design rules only, so it did not see the opens. The commit after 93daab7 takes that part back, so every ECO net is routed again as in r26, with the rounds. ECO 1's routing is therefore still open: the rounds alone have been seen to clear three of the four faults, and no stage has yet given a splice that both the check and signoff's routing check pass.
+The router of the ECO's scratch session reported no violation, because it does not hold its wires to the corner spacing of special wiring, and the held nets are special there. ``drt::check_drc`` on the spliced DEF, with every net regular again, finds the same four faults. Commit d7620a4 checks every splice so and brings each fault back to the next routing round as a special shape of the held net over its box. On r25's final database the second round left one of the four, on the pin of ``_146313_``, whose base wire reached it from another access point (a third round was not run then). Commit d7620a4 therefore also kept the wire of every data net that only gains a spare's input, expecting the router to add the branch. On r25 the rounds then found 4 faults, 1, and none, but signoff's routing and frozen checks of that database (``--only routing,frozen,equiv``, run after the commit) show that the router added no branch to a kept wire: 40 signal nets were open, for example ``_013433_`` (``spare_1_nor4/D`` does not reach ``_091759_/Y``), and 29 of the excepted nets were unchanged. The splice check reads design rules only, so it did not see the opens. The commit after 93daab7 takes that part back, so every ECO net is routed again as in r26, with the rounds. ECO 1's routing is therefore still open. The stage of 259fbb8, rounds alone, was run on r25's database after that: 4 faults, then the same one fault in rounds 2, 3 and 4 (``_068293_`` and ``_073156_`` on M2 at 204.107 70.938 um, where the ECO net's pin access lies 8 nm from the held via's enclosure), and the stage stopped with the fault left. No stage has yet given a splice that both the check and signoff's routing check pass.
 
 The other failures
 ------------------

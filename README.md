@@ -6,7 +6,7 @@
 
 The picture is the final database of run r24 (release 2.0, commit e9d4f98). The metric SRAMs of engines 0 and 1 and extrinsic bank 0 hang from the north edge, the others stand on the south edge, and the hatched square is the keep-out of the thermal and process monitor, with its corridor running north to the edge. The keep-out itself is drawn in runs/images/r24_keepout.png: ten M7 supply fingers under the six M9 straps that cross it, and no signal wire in it or on M5 and M7 in the corridor.
 
-**Release 2.1 is not made yet.** It adds 58 spare islands (986 cells) to the base layers of release 2.0 and makes the first functional change of the slice, ECO 1 (the extrinsic saturates to -31..+31), as a metal-only ECO on that base, in the configurations `dsd_slice_900_eco1` and `dsd_slice_eco1` (specification, section Spare cells and metal-only ECO 1). Its `make signoff` builds the base, signs it off in both base configurations, applies the ECO and signs that off in both ECO configurations. The first attempt, run r26 on a clean checkout of commit ec25654 (runs/r26_release_2_1_attempt.rst), signed the base with its spares off at both grades (SIGNOFF PASS in `dsd_slice_900` and `dsd_slice`, setup +12.5 ps at SS, hold +8.3 ps at FF). **Neither ECO configuration is signed off**: both failed signoff's routing check on four corner-spacing faults between lane 3's ECO nets and their neighbours, with every other check passed (the frozen check with no cell added, moved, resized or removed and 73 nets rerouted, equivalence with the patched RTL, gate-level simulation and the faults among them). views-check and the scan check also failed in r26, on the spare flops. The commits after ec25654 fix both own checks and route the ECO in rounds that check each splice against the router's rules. The rounds cleared three of the four faults on the development run r25's database, and the last fault is still open; a trial that kept the wires of the data nets left 40 nets open and was taken back. None of this has run in a release run. Every other figure below is release 2.0's.
+**Release 2.1 is not made yet.** It adds 58 spare islands (986 cells) to the base layers of release 2.0 and makes the first functional change of the slice, ECO 1 (the extrinsic saturates to -31..+31), as a metal-only ECO on that base, in the configurations `dsd_slice_900_eco1` and `dsd_slice_eco1` (specification, section Spare cells and metal-only ECO 1). Its `make signoff` builds the base, signs it off in both base configurations, applies the ECO and signs that off in both ECO configurations. The first attempt, run r26 on a clean checkout of commit ec25654 (runs/r26_release_2_1_attempt.rst), signed the base with its spares off at both grades (SIGNOFF PASS in `dsd_slice_900` and `dsd_slice`, setup +12.5 ps at SS, hold +8.3 ps at FF). **Neither ECO configuration is signed off**: both failed signoff's routing check on four corner-spacing faults between lane 3's ECO nets and their neighbours, with every other check passed (the frozen check with no cell added, moved, resized or removed and 73 nets rerouted, equivalence with the patched RTL, gate-level simulation and the faults among them). views-check and the scan check also failed in r26, on the spare flops. The commits after ec25654 fix both own checks and route the ECO in rounds that check each splice against the router's rules. The rounds cleared three of the four faults on the development run r25's database, and the last one stayed through four rounds, so the stage now stops there; a trial that kept the wires of the data nets left 40 nets open and was taken back. None of this has run in a release run. Every other figure below is release 2.0's.
 
 **Release 2.0 is commit e9d4f98, signed off at 900 MHz and at 800 MHz on one layout.** Run r24 is `make signoff` on a clean checkout of that commit with an empty build folder, undisturbed (runs/r24_release_2_0.rst). It built one layout at 1.111 ns, and every one of its 17 steps passed: both sign-off runs ended SIGNOFF PASS with 29 checks passed and the specification's limits compared, `dsd_slice_900` at 900 MHz and `dsd_slice` at 800 MHz, and so did every one of the project's own checks. `signoff run --release` of each configuration on the same build then ended SIGNOFF PASS with 30 checks passed, the 17 recorded figures of each compared. The commits after e9d4f98 change only documents and records. The runs on the way were r21 (trial placement), r22 (port registers 37.5 ps from the mean and cell growth 12.004%, both missed) and r23 (stopped in detailed routing when its global-route database read a port register at +33.0 ps).
 
