@@ -333,9 +333,9 @@ Every crossing between ``clk`` and ``clk_reg`` passes through a ``dsd_sync`` or 
 
 ``rst_n`` and ``rst_reg_n`` each pass a ``dsd_sync`` in their own domain and act synchronously from the third edge of their clock (Interface, section Resets), because no ASAP7 scan flop has an asynchronous reset. Only control state is reset. Every clock-gate enable includes its domain's synchronized reset, so that the reset value reaches control flops behind closed gates (Design review, finding DR7). Each reset must be held at least 8 cycles of its clock to pass the synchronizer and the nested gates. At power-up both are applied together for at least 8 ``clk_reg`` cycles.
 
-The phase of the register handshake is kept on the ``clk_reg`` side (Design review, finding DR5). That side raises an internal request only when ``reg_req`` is high and the returned completion is low, and holds address, write enable and data in registers. After its own reset it first waits until it has seen ``reg_req`` low. The request reaches ``clk`` through one ``dsd_sync``. The core performs the access in the cycle in which the synchronized request is high, its done flag is low and the core is out of reset, and loads the read data into a holding register in that cycle. The done flag and a completion flag both follow the synchronized request one cycle later. The completion returns through a second ``dsd_sync``. On seeing it the ``clk_reg`` side withdraws its request at once, takes the read data, raises ``reg_ack`` and holds it until ``reg_req`` falls.
+The phase of the register handshake is kept on the ``clk_reg`` side (Design review, finding DR5). That side raises an internal request only when ``reg_req`` is high and the returned completion is low, and holds address, write enable and data in registers. After its own reset it first waits until it has seen ``reg_req`` low. The request reaches ``clk`` through one ``dsd_sync``. The core performs the access in the cycle in which the synchronized request is high, its done flag is low and the core is out of reset, and loads the read data into a holding register in that cycle. The done flag and a completion flag both follow the synchronized request one cycle later. The completion returns through a second ``dsd_sync``. On seeing it the ``clk_reg`` side withdraws its request at once. If ``reg_req`` is high at that edge, it takes the read data, raises ``reg_ack`` and holds it until ``reg_req`` falls; if ``reg_req`` is low, as when the requester drops it at a register-port reset, the acknowledge is lost, the read data register keeps its value and the side returns to idle, where it waits for the completion to fall.
 
-The completion flag is reset by ``rst_n``, but the done flag keeps its value through a core reset for as long as the synchronized request stays high, and the request synchronizer and the read-data register have no reset. A core reset between an access and the return of its completion would otherwise clear the done flag while the request is still high, and the access would be performed a second time. An access already performed is therefore acknowledged once and not repeated, and a pending one is performed once after the reset. A completion that has entered the ``clk_reg`` synchronizer before the reset cleared the flag still raises ``reg_ack``, which can then rise while ``rst_n`` is low (Design review, finding DR17). Otherwise the completion flag rises again after the reset, because it follows the synchronized request. The done flag is defined at power-up because ``rst_reg_n`` clears the request, and the flag clears while the synchronized request is low.
+The completion flag is reset by ``rst_n``, but the done flag keeps its value through a core reset for as long as the synchronized request stays high, and the request synchronizer and the read-data register have no reset. A core reset between an access and the return of its completion would otherwise clear the done flag while the request is still high, and the access would be performed a second time. An access already performed is therefore acknowledged once and not repeated, and a pending one is performed once after the reset. A completion that has entered the ``clk_reg`` synchronizer before the reset cleared the flag still raises ``reg_ack`` if ``reg_req`` is high, and ``reg_ack`` can then rise while ``rst_n`` is low (Design review, finding DR17). Otherwise the completion flag rises again after the reset, because it follows the synchronized request. The done flag is defined at power-up because ``rst_reg_n`` clears the request, and the flag clears while the synchronized request is low.
 
 In the ``shift`` mode the tester drives both clock ports from one 100 MHz source and holds ``scan_en`` at 1. ``scan_en`` is the test enable of every ``dsd_clock_gate``, so every gate passes the clock. ``scan_en`` is 0 in the ``func`` mode.
 

@@ -61,10 +61,12 @@ module dsd_reg_port (
           end
         end
         WAIT: begin
+          // the completion is acknowledged only while reg_req is high; a request dropped
+          // before it (as at a register-port reset) loses its acknowledge
           if (complete_sync) begin
             request <= 1'b0;
-            reg_ack <= 1'b1;
-            state <= HOLD;
+            reg_ack <= reg_req;
+            state <= reg_req ? HOLD : IDLE;
           end
         end
         default: begin
@@ -87,7 +89,7 @@ module dsd_reg_port (
   end
 
   always_ff @(posedge clk_reg) begin
-    if ((state == WAIT) && complete_sync) begin
+    if ((state == WAIT) && complete_sync && reg_req) begin
       reg_rdata <= access_read_data;
     end
   end

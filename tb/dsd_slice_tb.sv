@@ -1321,6 +1321,28 @@ module dsd_slice_tb;
       end
     end
 
+    // rst_reg_n falls while a read is in flight and reg_req falls with it, so that the completion
+    // reaches the port at edge 1 or 2 of the reset with reg_req low; the monitor fails on a reg_ack
+    // that rises then
+    for (int lead = 0; lead <= 8; lead++) begin
+      reg_raise(1'b0, 4'h4, 16'h0000);
+      repeat (lead) @(posedge clk_reg);
+      if (reg_ack === 1'b1) begin
+        reg_drop();
+        @(posedge clk_reg);
+        reg_wait_ack_low();
+      end else begin
+        rst_reg_n <= 1'b0;
+        reg_req <= 1'b0;
+        repeat (10) @(posedge clk_reg);
+        rst_reg_n <= 1'b1;
+        repeat (4) @(posedge clk_reg);
+        if (reg_ack !== 1'b0)
+          fail($sformatf("reg_ack high after rst_reg_n fell %0d edges after a request that fell with it", lead));
+      end
+      @(posedge clk_reg);
+    end
+
     wait_done(7);
     wait_quiet();
     reg_expect(4'h2, 16'(loaded_count));
