@@ -241,7 +241,7 @@ At an edge at which ``ext_valid`` and ``ext_ready`` are both high, the output re
      - output register
      - takes the next beat at the edge of a transfer, or as soon as one waits while ``ext_valid`` is low
 
-A pass ends when the slice has seen its last extrinsic beat leave and has written its extrinsic words. If that beat is transferred at edge T and the slice awaits no other posterior frame, ``post_ready`` rises at edge T + 3 at the earliest, so the first beat of the pass's posterior frame can be transferred at edge T + 4. After a third pass the group's slot is free from edge T + 3 at the earliest.
+A pass ends when the slice has seen its last extrinsic beat leave and has written its extrinsic words. If that beat is transferred at edge T and the slice awaits no other posterior frame, ``post_ready`` rises at edge T + 3 or T + 4, so the first beat of the pass's posterior frame can be transferred from edge T + 4 or T + 5. After a third pass the group's slot is free from edge T + 3 or T + 4.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -365,7 +365,7 @@ The following internal resources have more than one user. None of them affects t
 Resets
 ------
 
-``rst_n`` resets the ``clk`` domain and ``rst_reg_n`` the ``clk_reg`` domain. Each is synchronized by two flip-flops in its own domain, so it acts on the third rising edge of its clock after the pin changes, and must be held low for at least 8 cycles of its clock. At power-up both must be applied together and held for at least 8 cycles of ``clk_reg`` (80 ns), so that the register port's side is reset before the core leaves reset and no access is performed from its power-up state.
+``rst_n`` resets the ``clk`` domain and ``rst_reg_n`` the ``clk_reg`` domain. Each is synchronized by two flip-flops in its own domain, so it acts on the third rising edge of its clock after the pin changes, and must be held low for at least 8 cycles of its clock. At power-up both must be applied together and held for at least 8 cycles of ``clk_reg`` (80 ns), so that the register port's side is reset before the core leaves reset and no access is performed from its power-up state; ``reg_req`` must also be low at one ``clk_reg`` edge of that reset after the first.
 
 Core reset
 ~~~~~~~~~~
@@ -376,7 +376,7 @@ Core reset
 - the registers return to their reset values, so ``run`` is 0, every slot is free and the counters are 0.
 - no register access is performed. An access that the core had not performed when the reset acted is performed once after the reset, on the reset values, and acknowledged then. An access that the core had performed before the reset acted is acknowledged exactly once and is never performed again. Its ``reg_ack`` rises within three rising edges of ``clk_reg`` after ``rst_n`` falls if its completion was already crossing to ``clk_reg``, and otherwise after the reset. The reset clears what such an access wrote, so a write of ``run`` performed before the reset leaves ``run`` at 0, and a read returns the value from before the reset.
 
-An access whose ``reg_req`` rises after ``rst_n`` falls, or less than 4 ns before, is always performed after the reset, because ``reg_req`` is captured at an edge of ``clk_reg`` and then crosses to ``clk``. For a request that reaches the core near the edge at which the reset acts, the synchronizers decide which of the two cases applies, and only the outcome (the acknowledge once, and the value of ``run`` or the read data) shows it.
+An access whose ``reg_req`` rises after ``rst_n`` falls, or less than 4 ns before, is always performed after the reset, and one whose ``reg_req`` rises more than 25 ns before it is always performed before the reset, because ``reg_req`` is captured at an edge of ``clk_reg`` and then crosses to ``clk``. For a request that reaches the core near the edge at which the reset acts, the synchronizers decide which of the two cases applies, and only the outcome (the acknowledge once, and the value of ``run`` or the read data) shows it.
 
 After the reset, every link restarts empty: the metric link at a group boundary with slot 0 next, and the posterior link with no frame expected. The first transfer that the slice can accept after the reset is a register access, in the first ``clk_reg`` cycle. ``met_ready`` rises only after ``run`` has been written to 1, and ``post_ready`` only after a pass 0 has been sent. ``ext_ready`` may stay low across the reset, and the first beat offered after it is position 15 of pass 0 of slot 0.
 
