@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # builds the base to GDS and its views and signs it off at both grades, applies ECO 1 and signs that off
-# at both grades, then runs the project's own checks on the ECO's final database; every step runs even
+# at both grades, then runs the project's own checks on the base's final database; every step runs even
 # after a failure, and the count comes last
 set -u
 cd "$(dirname "$0")/.."
@@ -29,21 +29,22 @@ eco=build/eco1/flow
 step eco1-views-check make -f flow/Makefile views-check ECO=eco1 BUILD=$eco
 together signoff-900-eco1 signoff_run dsd_slice_900_eco1 7 -- signoff-800-eco1 signoff_run dsd_slice_eco1 7
 
-# own checks on the ECO's final database
-final="FINAL_DB=$eco/10_final.odb"
-step scan make scan SCAN_NETLIST=$eco/views/dsd_slice.v
+# ECO 1's own floorplan check on its final database
+step floorplan-eco1 make floorplan-check PLACED=$eco/10_final.odb ABSTRACT=$eco/views/dsd_slice.lef
+
+# own checks on the base's final database, the layout that the base configurations sign off
+step scan make scan SCAN_NETLIST=build/flow/views/dsd_slice.v
 step latency make latency
 step four-state make fourstate
-step floorplan make floorplan-check PLACED=$eco/10_final.odb ABSTRACT=$eco/views/dsd_slice.lef
-step clock-tree make clock-tree "$final"
-step port-skew make port-skew "$final"
-step port-skew-shift env SDC=constraints/shift.sdc make port-skew "$final"
-step scan-enable-timing make scan-enable-timing "$final"
-step gated-share make gated-share "$final"
-step slvt-share make slvt-share "$final"
-step power-ratios make -j 3 power-ratios CONFIG=signoff/dsd_slice_900_eco1.toml
-step power-units make power-units FINAL_NETLIST=$eco/views/dsd_slice.v
-step worst-paths make worst-paths "$final"
+step clock-tree make clock-tree
+step port-skew make port-skew
+step port-skew-shift env SDC=constraints/shift.sdc make port-skew
+step scan-enable-timing make scan-enable-timing
+step gated-share make gated-share
+step slvt-share make slvt-share
+step power-ratios make -j 3 power-ratios CONFIG=signoff/dsd_slice_900.toml
+step power-units make power-units FINAL_NETLIST=build/flow/views/dsd_slice.v
+step worst-paths make worst-paths
 step ir-sources make ir-sources-check
 
 finish
