@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
 # ECO 1's routing rounds: route the ECO's nets with every other net held, splice them into the edited DEF
 # and check the splice with every net regular again. A fault on an ECO net becomes a blockage for the
-# next round; the splice is kept only once a check finds none.
+# next round. When faults remain after the last round, its splice is kept with the faults listed in
+# reports/eco1_faults.tsv, so that the ECO's database is built and signoff's routing check judges it.
 set -u
 build=$BUILD
 logs=$build/logs
 openroad=${OPENROAD:-openroad -no_init -exit}
 rounds=${ECO1_ROUNDS:-4}
-rm -f "$build/eco1_blockages.tsv" "$build/eco1_faults.tsv"
+rm -f "$build/eco1_blockages.tsv" "$build/eco1_faults.tsv" "$build/reports/eco1_faults.tsv"
 : > "$build/eco1_blockages.tsv"
 for round in $(seq 1 "$rounds"); do
   echo "eco1 round $round: route, splice and check"
@@ -23,5 +24,7 @@ for round in $(seq 1 "$rounds"); do
   fi
   cat "$build/eco1_faults.tsv" >> "$build/eco1_blockages.tsv"
 done
-echo "eco1: faults on the ECO's nets remain after $rounds rounds"
-exit 1
+mkdir -p "$build/reports"
+cp "$build/eco1_faults.tsv" "$build/reports/eco1_faults.tsv"
+echo "eco1: $(wc -l < "$build/eco1_faults.tsv") faults on the ECO's nets remain after $rounds rounds; the splice of round $rounds is kept, and they are listed in $build/reports/eco1_faults.tsv"
+exit 0
