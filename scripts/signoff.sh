@@ -46,5 +46,6 @@ step power-ratios make -j 3 power-ratios CONFIG=signoff/dsd_slice_900.toml
 step power-units make power-units FINAL_NETLIST=build/flow/views/dsd_slice.v
 step worst-paths make worst-paths
 step ir-sources make ir-sources-check
+step regport make regport-sim
 
 finish
