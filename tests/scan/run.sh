@@ -20,7 +20,6 @@ seed=${SCAN_SEED:-1}
 for tool in yosys verilator python3 timeout sha256sum; do
   command -v "$tool" > /dev/null 2>&1 || fail "$tool not found"
 done
-[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 [ -s "$netlist" ] || fail "no netlist at $netlist"
 
 if [ $cut -eq 1 ]; then
@@ -38,21 +37,7 @@ if [ $cut -eq 1 ]; then
 fi
 
 # cell models
-# the kit's Verilog models cover RVT only, so every flavor is modeled from the kit's Liberty at TT
-library_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
-reads=""
-for flavor in RVT LVT SLVT; do
-  for family in AO INVBUF OA SIMPLE SEQ; do
-    set -- $library_dir/asap7sc7p5t_${family}_${flavor}_TT_nldm_*.lib*
-    [ $# -eq 1 ] && [ -f "$1" ] || fail "expected one $family $flavor TT library in $library_dir"
-    reads="$reads read_liberty -ignore_miss_func $1;"
-  done
-done
-yosys -q -l "$work/cells.log" -p "$reads write_verilog -noattr $work/cells.v" > /dev/null 2>&1 \
-  || fail "yosys could not read the kit's Liberty, see $work/cells.log"
-python3 tests/scan/cell_models.py "$netlist" "$work/extra_cells.v" --icg-model sim/asap7_icg.v \
-  --models "$work/cells.v" sim/asap7_icg.v sim/fakeram_256x128.v sim/fakeram_256x64.v \
-  || fail "the netlist uses cells without a model"
+reason=$(sh tests/scan/netlist_models.sh "$netlist" "$work") || fail "$reason"
 
 # build, skipped when the inputs are unchanged
 sources="rtl/dsd_pkg.sv $netlist $work/cells.v $work/extra_cells.v sim/asap7_icg.v sim/fakeram_256x128.v

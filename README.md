@@ -77,12 +77,13 @@ The project needs the EDA tools of this machine (Yosys with `read_slang`, OpenRO
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: model tests, vector check, sign-off verification (bench, coverage, mutants, faults), the 800 MHz bench, the patched copy's model tests and both ECO configurations' lock, design and bench, latency and four-state checks, the flow through detailed placement with the spare islands, the floorplan and chain check, the bad inputs of the project's own checks, and the early sign-off run |
+| `make ci` | the test command of CI: model tests, vector check, sign-off verification (bench, coverage, mutants, faults), the 800 MHz bench, the patched copy's model tests and both ECO configurations' lock, design and bench, latency and four-state checks, the register-port simulation of the RTL and its bad input, the flow through detailed placement with the spare islands, the floorplan and chain check, the bad inputs of the project's own checks, and the early sign-off run |
 | `make signoff` | hours: the base's flow to GDS and its views, their read-back, `signoff run --record` in both base configurations (`dsd_slice_900` at 1.111 ns and `dsd_slice` at 1.25 ns) beside `make eco1`, then the ECO's views' read-back, `signoff run --record` in both ECO configurations, and on the ECO's final database the scan shift simulation, the latency, four-state and floorplan checks and the project's checks of the targets that `signoff` does not measure |
 | `make verify` | `signoff run` of `dsd_slice_900` on lock, design, bench, coverage, mutants and faults |
 | `make bench-800` | `signoff run` of `dsd_slice` on lock, design and bench, at 1.25 ns |
 | `make model-test`, `make vectors` | the reference model's unit tests, and the bench vectors from the model |
 | `make latency`, `make fourstate`, `make scan` | the latency check, the four-state reset check and the scan shift simulation of the final netlist |
+| `make regport-sim`, `regport-sim-rtl`, `regport-sim-bad` | the register port under a register-port reset with inputs driven between `clk_reg` edges, on the RTL, the synthesized and the final netlist; it stands in for gatesim's `reset_reg` case (see Closed and open), and the port before its mend must fail it |
 | `make clock-tree`, `port-skew`, `scan-enable-timing`, `gated-share`, `slvt-share`, `power-ratios`, `ir-sources-check` | the project's own checks on the final database; `make own-checks-bad` shows each failing on its bad input |
 | `make power-units`, `make worst-paths` | the power of the three workloads by unit, and the worst setup and hold path of each group of paths |
 | `make tree-slews`, `make finger-drop` | reports that judge nothing: the slews of the `scan_en` tree's nets, and the drop beside the monitor's fingers from the sign-off run's voltage maps |
