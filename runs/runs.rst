@@ -231,6 +231,24 @@ One row per run that decided something. Slack is at SS with ideal clocks until t
      - 0
      - base clean; ECO: 4 Corner Spacing faults on lane 3's nets
      - 13,168
+   * - r27 register-port mend, from a clean checkout
+     - 3589125
+     - stopped after detailed placement
+     - 
+     - 
+     - not run
+     - 
+     - not run
+     - 
+   * - r28 register-port mend and ECO 1, from a clean checkout
+     - 513a956
+     - make signoff; every sign-off run SIGNOFF OPEN on gatesim's reset_reg (tool item)
+     - +16.0
+     - 0.0
+     - +12.4
+     - 0
+     - 0 router violations; ECO routing clean in its third round
+     - 13,163
 
 Records of the runs that changed the design:
 
@@ -260,3 +278,5 @@ Records of the runs that changed the design:
 - r24: release 2.0, make signoff from a clean checkout of e9d4f98 (the port registers balanced again at global route), undisturbed, every step passed in both configurations, and the --release runs
 - r25: development run of the base with 58 spare islands (not a release); SIGNOFF PASS in both base configurations, and the ECO stage's trials on its final database (equivalence, frozen and placement passed; routing rounds clean on the third)
 - r26: first attempt at release 2.1, make signoff from a clean checkout of ec25654; the base SIGNOFF PASS at both grades, both ECO configurations SIGNOFF FAIL on four corner-spacing faults of the ECO's routing, views-check and the scan check failed on the spare flops; not release 2.1
+- r27: make signoff from a clean checkout of 3589125 (the register-port mend), stopped after detailed placement: gatesim's reset_reg case fails on any netlist in signoff's simulator, and the [frozen] table named release 2.0's nets
+- r28: make signoff from a clean checkout of 513a956; the base and ECO 1 SIGNOFF OPEN at both grades on gatesim's reset_reg alone (a tool item), ECO routing, frozen and equivalence passed, the port registers 32.4 ps from the mean against 30 ps; not release 2.1
