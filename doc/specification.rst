@@ -581,7 +581,7 @@ ECO stage
 
 The ECO is a stage of its own on the base's final database, in ``build/eco1/flow``, and adds, moves, resizes and removes no cell. The edit session finds the four lanes' ``extrinsic`` registers and the nets on their ``D`` pins by name, takes for each field the unused ``NOR4xp75`` and ``AO21x1`` nearest to the centre of its six registers, and moves their inputs from the island's tie net to the data nets. A spare is dont_touch, so it is released for its own edit and marked again after it. The session writes the edited block as DEF, with the dont_touch marks and the floorplan's block properties beside it, because the DEF does not carry them.
 
-The routing session reads that DEF, holds every net but the ECO's as special wiring with the shapes of its routed wires, and routes the ECO's nets alone inside windows 10 um around their pins, the rest of the die blocked on every routing layer. The detailed router would otherwise take up every net of the block again and move clock trunks and neighbours, whatever their wire type. Every ECO net loses its wire and is routed again. The splice copies the routed nets' wiring, and the vias that the router made for them, into the edited DEF and nothing else. The router does not hold its wires to the corner spacing of special wiring, so each splice is checked with the router's rules while every net is regular again, and a fault between an ECO net and a held net comes back in the next round as a special shape of the held net over the fault, from which the router keeps its spacing. The stage runs up to four rounds and fails if a fault remains. The check reads design rules only, not connectivity, so opens are left to signoff's routing check. The final session reads the clean splice back into the ECO's final database, GDS and views, with the layer resistances that the base's stages set in its technology. The kit's LEF has no antenna rules, so antennas can only be fixed by routing, and hold must be met without new buffers, which the stage cannot add.
+The routing session reads that DEF, holds every net but the ECO's as special wiring with the shapes of its routed wires, and routes the ECO's nets alone inside windows 10 um around their pins, the rest of the die blocked on every routing layer. The detailed router would otherwise take up every net of the block again and move clock trunks and neighbours, whatever their wire type. Every ECO net loses its wire and is routed again. The splice copies the routed nets' wiring, and the vias that the router made for them, into the edited DEF and nothing else. The router does not hold its wires to the corner spacing of special wiring, so each splice is checked with the router's rules while every net is regular again, and a fault between an ECO net and a held net comes back in the next round as a special shape of the held net over the fault, from which the router keeps its spacing. The stage runs up to four rounds. If a fault remains after the fourth, its splice is kept and the faults are listed in ``reports/eco1_faults.tsv``, so that the ECO's database is built and signoff's routing check judges it. The check reads design rules only, not connectivity, so opens are left to signoff's routing check. The final session reads the kept splice back into the ECO's final database, GDS and views, with the layer resistances that the base's stages set in its technology. The kit's LEF has no antenna rules, so antennas can only be fixed by routing, and hold must be met without new buffers, which the stage cannot add.
 
 The stage's report gives the slack at the eight endpoints on the base's and the ECO's final databases at both grades, the nets rerouted, the wire added and the spares used (``make eco1`` writes it to ``build/eco1/flow/reports/eco1.txt``).
 
