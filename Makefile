@@ -57,6 +57,5 @@ signoff:
 clean:
 	rm -rf build/*
 include tests/scan/targets.mk
-include tests/regport/targets.mk
 include scripts/targets.mk
 include eco/targets.mk

@@ -113,7 +113,7 @@ $(BUILD)/10_route_spef.inputs: $(BUILD)/10_route.odb flow/eco_extract.tcl $(BACK
 $(BUILD)/10_route.spef: $(BUILD)/10_route_spef.inputs
 	$(call run,$(OPENROAD) flow/eco_extract.tcl,10_route_spef)
 
-$(BUILD)/10_eco.inputs: $(BUILD)/10_route.odb $(BUILD)/10_route.spef flow/eco.tcl constraints/func.sdc $(BACKEND) FORCE
+$(BUILD)/10_eco.inputs: $(BUILD)/10_route.odb $(BUILD)/10_route.spef flow/eco.tcl flow/port_balance.tcl constraints/func.sdc $(BACKEND) FORCE
 	$(call stamp,$(BUILD)/10_eco.odb)
 $(BUILD)/10_eco.odb: $(BUILD)/10_eco.inputs
 	$(call run,$(OPENROAD) flow/eco.tcl,10_eco)

@@ -7,6 +7,25 @@ keep_flop_sizes
 foreach corner $corner_names { read_spef -corner $corner $build/10_route.spef }
 set block [ord::get_db_block]
 
+# Each cell of swapped (instance to its old master) whose output net misses a limit that checks names
+# (options of report_check_types) takes its old cell back; returns the swaps that stand.
+proc eco_take_back {swapped checks label} {
+  tee -variable limits -quiet [list report_check_types {*}$checks -violators]
+  foreach {- name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $limits] {
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+    if {![llength $driver]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {![dict exists $swapped $inst]} continue
+    puts "$label: [$inst getName] back to [[dict get $swapped $inst] getName], its net misses a limit"
+    $inst swapMaster [dict get $swapped $inst]
+    dict unset swapped $inst
+  }
+  return $swapped
+}
+
+# the port registers' clock arrivals, before any data path is judged
+source flow/port_balance.tcl
+
 # The ECO keeps every footprint, so no wire changes and nothing is routed again. In run r12 repair_design
 # resized one buffer for a slew miss, and the router then found no access point on a neighbour's pin
 # (DRT-1231) and stopped the stage.
@@ -179,16 +198,7 @@ foreach end $hold_ends {
   if {!$done} { puts "eco: no buffer on the hold path to [get_full_name [$end pin]] could take a delay cell" }
 }
 # a delay cell whose net then misses the slew or capacitance limit takes its BUFx2 back
-tee -variable limits -quiet {report_check_types -max_slew -max_capacitance -violators}
-foreach {- name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $limits] {
-  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
-  if {![llength $driver]} continue
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-  if {![dict exists $delay_cells $inst]} continue
-  puts "eco: [$inst getName] back to [[dict get $delay_cells $inst] getName], its net misses a limit"
-  $inst swapMaster [dict get $delay_cells $inst]
-  dict unset delay_cells $inst
-}
+set delay_cells [eco_take_back $delay_cells {-max_slew -max_capacitance} eco]
 puts "eco: [dict size $delay_cells] buffers became delay cells for hold"
 report_worst_slack -max
 report_worst_slack -min

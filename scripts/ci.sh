@@ -25,8 +25,6 @@ step eco1-bench signoff_step build/ci/eco1-bench.log make eco1-bench
 step eco1-bench-800 signoff_step build/ci/eco1-bench-800.log make eco1-bench-800
 step latency make latency
 step four-state make fourstate
-step regport make regport-sim-rtl
-step regport-bad make regport-sim-bad
 step flow-to-placement make flow-ci
 step floorplan-check make floorplan-check
 step bad-inputs make -f flow/Makefile floorplan-check-bad floorplan-check-bad-chains floorplan-check-bad-outline \

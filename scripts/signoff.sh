@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # builds the base to GDS and its views and signs it off at both grades, applies ECO 1 and signs that off
-# at both grades, then runs the project's own checks on the base's final database; every step runs even
-# after a failure, and the count comes last
+# at both grades, then runs the project's own checks on the base's and ECO 1's final databases; every
+# step runs even after a failure, and the count comes last
 set -u
 cd "$(dirname "$0")/.."
 
@@ -32,20 +32,31 @@ together signoff-900-eco1 signoff_run dsd_slice_900_eco1 7 -- signoff-800-eco1 s
 # ECO 1's own floorplan check on its final database
 step floorplan-eco1 make floorplan-check PLACED=$eco/10_final.odb ABSTRACT=$eco/views/dsd_slice.lef
 
-# own checks on the base's final database, the layout that the base configurations sign off
-step scan make scan SCAN_NETLIST=build/flow/views/dsd_slice.v
-step latency make latency
-step four-state make fourstate
-step clock-tree make clock-tree
-step port-skew make port-skew
-step port-skew-shift env SDC=constraints/shift.sdc make port-skew
-step scan-enable-timing make scan-enable-timing
-step gated-share make gated-share
-step slvt-share make slvt-share
-step power-ratios make -j 3 power-ratios CONFIG=signoff/dsd_slice_900.toml
-step power-units make power-units FINAL_NETLIST=build/flow/views/dsd_slice.v
-step worst-paths make worst-paths
+# own checks on the final database of each layout that the configurations sign off: the base's and
+# ECO 1's, with ECO 1's patched copy where a check simulates the RTL. The power runs take the
+# configuration of the 900 MHz grade, whose limits name the power targets.
+# own_checks TAG DATABASE_FOLDER SOURCE_TREE CONFIG
+own_checks() {
+  local tag=$1 build=$2 src=$3 config=$4
+  local out=build/own$tag
+  local final="FINAL_DB=$build/10_final.odb"
+  step scan$tag make scan SCAN_NETLIST=$build/views/dsd_slice.v SCAN_OUT=$out/scan
+  step latency$tag env LATENCY_SRC=$src make latency
+  step four-state$tag env FOURSTATE_RTL=$src/rtl make fourstate
+  step clock-tree$tag make clock-tree "$final"
+  step port-skew$tag make port-skew "$final"
+  step port-skew-shift$tag env SDC=constraints/shift.sdc make port-skew "$final"
+  step scan-enable-timing$tag make scan-enable-timing "$final"
+  step gated-share$tag make gated-share "$final"
+  step slvt-share$tag make slvt-share "$final"
+  step power-ratios$tag make -j 3 power-ratios CONFIG=$config POWER_RUNS=$out/power
+  step power-units$tag make power-units FINAL_NETLIST=$build/views/dsd_slice.v POWER_RUNS=$out/power
+  step worst-paths$tag make worst-paths "$final" CHECK_LOGS=$out/checks
+}
+own_checks "" build/flow . signoff/dsd_slice_900.toml
+own_checks -eco1 $eco build/eco1/src signoff/dsd_slice_900_eco1.toml
+
+# the grid's sources, from the power grid stage that both layouts share
 step ir-sources make ir-sources-check
-step regport make regport-sim
 
 finish

@@ -105,12 +105,3 @@ reason = "the lockup latch where scan chain 7 passes from the clk_reg flops to t
 what = "unread_input"
 names = ["reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]"]
 reason = "control.run is the only writable bit of the register map, so writes ignore bits 15 to 1"
-
-# The locked bench drops reg_req with a nonblocking assignment at the clk_reg edge at which the port may
-# take a completion. Verilator lets the RTL's processes and the bench's monitor see the new value at that
-# edge, but in the RTL as Yosys reads it the port's flops read reg_req through continuous assignments
-# that still hold the old one, so the monitor reads reg_ack as raised while reg_req was low. Simulated as
-# written, the port sees reg_req as the monitor does.
-[[mutants.keep]]
-module = "dsd_reg_port"
-reason = "the locked bench's register-port monitor needs the RTL's scheduling of reg_req at the clk_reg edge, which the Yosys read loses in Verilator"

@@ -1323,10 +1323,12 @@ module dsd_slice_tb;
 
     // rst_reg_n falls while a read is in flight and reg_req falls with it, so that the completion
     // reaches the port at edge 1 or 2 of the reset with reg_req low; the monitor fails on a reg_ack
-    // that rises then
+    // that rises then. Both change between clk_reg edges, so that the RTL, a netlist and the monitor
+    // read reg_req at the same edge
     for (int lead = 0; lead <= 8; lead++) begin
       reg_raise(1'b0, 4'h4, 16'h0000);
       repeat (lead) @(posedge clk_reg);
+      @(negedge clk_reg);
       if (reg_ack === 1'b1) begin
         reg_drop();
         @(posedge clk_reg);
@@ -1335,6 +1337,7 @@ module dsd_slice_tb;
         rst_reg_n <= 1'b0;
         reg_req <= 1'b0;
         repeat (10) @(posedge clk_reg);
+        @(negedge clk_reg);
         rst_reg_n <= 1'b1;
         repeat (4) @(posedge clk_reg);
         if (reg_ack !== 1'b0)

@@ -2,6 +2,8 @@
 set -u
 cd "$(dirname "$0")/../.." || exit 1
 
+# FOURSTATE_RTL names another copy of the RTL, such as an ECO's
+rtl=${FOURSTATE_RTL:-rtl}
 out=build/fourstate
 mkdir -p "$out"
 rm -f "$out/dsd_slice_flat.v" "$out/fourstate.vvp" "$out/yosys.log" "$out/build.log" "$out/run.log"
@@ -17,7 +19,8 @@ done
 # and some genvar-indexed port connections, so the RTL is flattened to plain
 # Verilog first. Case statements become mux trees so that an unknown select
 # gives an unknown result, as it does in gates.
-sources="rtl/dsd_pkg.sv $(ls rtl/*.sv | grep -v '/dsd_pkg\.sv$' | tr '\n' ' ')"
+[ -f "$rtl/dsd_pkg.sv" ] || { echo "FOURSTATE FAIL no $rtl/dsd_pkg.sv"; exit 1; }
+sources="$rtl/dsd_pkg.sv $(ls "$rtl"/*.sv | grep -v '/dsd_pkg\.sv$' | tr '\n' ' ')"
 timeout 120 yosys -q -l "$out/yosys.log" -p "
   read_verilog -lib sim/asap7_icg.v sim/fakeram_256x128.v sim/fakeram_256x64.v
   read_slang -j 2 --top dsd_slice $sources
@@ -38,7 +41,7 @@ if [ $? -ne 0 ] || [ ! -s "$out/dsd_slice_flat.v" ]; then
 fi
 
 timeout 120 iverilog -g2012 -s fourstate_tb -o "$out/fourstate.vvp" \
-  rtl/dsd_pkg.sv "$out/dsd_slice_flat.v" sim/asap7_icg.v sim/fakeram_256x128.v sim/fakeram_256x64.v \
+  "$rtl/dsd_pkg.sv" "$out/dsd_slice_flat.v" sim/asap7_icg.v sim/fakeram_256x128.v sim/fakeram_256x64.v \
   tests/fourstate/fourstate_tb.sv > "$out/build.log" 2>&1
 if [ $? -ne 0 ]; then
   head -n 5 "$out/build.log"

@@ -4,7 +4,9 @@ cd "$(dirname "$0")/../.." || exit 1
 
 # the specification's limit, LATENCY_LIMIT=41 holds the RTL to its design budget instead
 limit=${LATENCY_LIMIT:-42}
-rtl=${LATENCY_RTL:-rtl}
+# LATENCY_SRC names another source tree with rtl/, tb/ and tests/cases/, such as an ECO's copy
+src=${LATENCY_SRC:-.}
+rtl=$src/rtl
 out=build/latency
 kit=$FLOW_HOME/platforms/asap7/verilog
 mkdir -p "$out"
@@ -18,8 +20,8 @@ for file in dff.v empty.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT
 done
 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD \
-  -j 4 --top-module latency_monitor -Itests/cases -Mdir "$out/obj" -o latency_monitor \
-  $sources tb/dsd_slice_tb.sv tests/latency/latency_monitor.sv \
+  -j 4 --top-module latency_monitor -I"$src/tests/cases" -Mdir "$out/obj" -o latency_monitor \
+  $sources "$src/tb/dsd_slice_tb.sv" tests/latency/latency_monitor.sv \
   -v sim/fakeram_256x128.v -v sim/fakeram_256x64.v $libraries > "$out/build.log" 2>&1
 if [ $? -ne 0 ]; then
   grep -m 5 '%Error' "$out/build.log"
