@@ -174,34 +174,34 @@ The slice architecture was reviewed against the statement of work before any des
      - serious
      - The island adds NAND3, NOR3 and NOR4, so a field takes one NOR4 and one AO21 in two levels. Two islands stand beside each lane's ``extrinsic`` register, and the base flow holds the 48 ``extrinsic`` registers to 80 ps of setup slack at SS during every repair, reported at every stage with the nearest islands.
      - the base's slack at the eight bit-0 endpoints at placement and on the final database, and the ECO's slack there in its sign-off runs at both grades
-     - run r28 (clean checkout of 513a956): 363.7 ps at SS on the worst of the eight endpoints on the final database (80 ps asked); after ECO 1, 228.0 ps at 1.111 ns and 367.0 ps at 1.25 ns in the ECO stage's report, and both ECO sign-off runs passed slack (+13.5 ps and +152.5 ps on the whole block). Both ECO runs ended SIGNOFF OPEN on gatesim's ``reset_reg`` case, a tool item, so the ECO is not signed off
+     - run r29 (clean checkout of 4eada1b): 363.7 ps at SS on the worst of the eight endpoints on the final database (80 ps asked); after ECO 1, 228.0 ps at 1.111 ns and 367.0 ps at 1.25 ns in the ECO stage's report, and both ECO sign-off runs passed slack (+13.7 ps and +152.7 ps on the whole block). ``dsd_slice_eco1`` ended SIGNOFF PASS inside ``make signoff``, and ``dsd_slice_900_eco1`` SIGNOFF PASS with 30 checks passed when run again on the same build, after its run inside ``make signoff`` was stopped by the out-of-memory killer
    * - ER2
      - The ECO's bench reads the base's vectors. The locked bench opens ``tests/cases/extrinsics.hex`` by that path from the project root, and 40,031 of its 147,456 fields are -32, the first in group 0, pass 1, position 1, where the patched RTL sends -31, so bench and gate simulation fail in the first window. With only the RTL taken from the copy, the fault patches still change ``rtl/`` and none reaches the ECO's checks.
      - serious
      - The ECO configurations take RTL, vectors and bench from the patched copy under ``build/eco1/src``. The copy's bench differs from the locked one only in the vector paths, which a check of ``make eco1-src`` enforces, and each fault's build remakes the copy.
      - ``signoff run --only lock,design,bench`` of both ECO configurations in CI, the bench-path check and its two bad inputs in CI, and the ECO configurations' faults check
-     - run in CI since the commit that adds ECO 1: both ECO configurations pass lock, design and bench, and the bench-path check rejects both bad inputs. In run r28 the faults check of ``dsd_slice_900_eco1`` caught 9 of 9, the unpatched RTL among them
+     - run in CI since the commit that adds ECO 1: both ECO configurations pass lock, design and bench, and the bench-path check rejects both bad inputs. In run r29 the faults check of ``dsd_slice_900_eco1`` caught 9 of 9, the unpatched RTL and the three-lane ECO among them
    * - ER3
      - Routing only the touched nets reroutes the block. With eight nets' wires removed in run r13, the detailed router took up every net and was stopped at 33 GB. The router moves clock trunks and neighbours whatever their wire type, and in run r23 a whole global route moved untouched clock branches by up to 20 ps. The ECO may add no buffer to recover the port-register balance (18.5 of 30 ps) or hold at FF (+8.3 ps).
      - serious
      - The ECO's nets are routed in a scratch session from the base's DEF with every other net held as special wiring, and spliced into the base's DEF. The ``[frozen]`` table keeps the wires of M1 to M9 with only the ECO's nets excepted by name.
      - the ``[frozen]`` check of both ECO configurations, and their clock and hold figures against the base's
-     - run r28: the frozen check passed 22 of 22 items in both ECO configurations (73 nets rerouted, every other wire of M1 to M9 unchanged), hold at FF stayed at +12.4 ps, and the routing check passed. The router of the scratch session does not hold its wires to the corner spacing of the held nets, so the stage checks each splice and routes again with shapes over the faults; in r28 the rounds found 5 faults, then 1, then none. In run r26, before the rounds, the routing check failed on four such faults
+     - run r29: the frozen check passed 22 of 22 items in both ECO configurations (73 nets rerouted, every other wire of M1 to M9 unchanged), hold at FF stayed at +12.4 ps, and the routing check passed. The router of the scratch session does not hold its wires to the corner spacing of the held nets, so the stage checks each splice and routes again with shapes over the faults; in r28 and r29 the rounds found 5 faults, then 1, then none. In run r26, before the rounds, the routing check failed on four such faults
    * - ER4
      - A dont_touch spare ``BUFx2`` stops detailed placement. The flow's port-buffer step takes every dont_touch ``BUFx2_ASAP7_75t_R`` as a port buffer and stops when one drives no port net.
      - moderate
      - Spares are named ``spare_*``, and no flow query for port buffers, clock cells or scan flops takes a spare. The port-buffer step and the step that frees the port buffers for repair pass over them.
      - the base's flow through detailed placement in CI
-     - run in CI and in runs r26 and r28: the flow reaches detailed placement with the 58 islands, and no step took a spare
+     - run in CI and in runs r26, r28 and r29: the flow reaches detailed placement with the 58 islands, and no step took a spare
    * - ER5
      - The floorplan check fails on the spare flops. Its scan items fail on every sequential cell that is neither a scan flop nor a chained lockup latch.
      - moderate
      - The scan items, the growth allowance, the gated share, the SLVT share and the clock-tree check list the spares apart. The floorplan check judges the islands in three items of their own and fails on an island in the keep-out, the corridor or an SRAM halo.
      - the floorplan check on the base's placed and final databases, and its bad input with an island over the keep-out
-     - run on the placed database in CI, and in run r28 on the base's and the ECO's final databases (pass, 986 spares apart, 16 in use after the ECO); the bad input fails on the spare placement item alone. The views' SDC read-back and the scan check, which failed on the spare flops in run r26, passed in r28
+     - run on the placed database in CI, and in run r29 on the base's and the ECO's final databases (pass, 986 spares apart, 16 in use after the ECO); the bad input fails on the spare placement item alone. The views' SDC read-back and the scan check, which failed on the spare flops in run r26, passed in r28 and r29
    * - ER6
      - An ECO configuration has no locked limits of its own name, while the lock says a configuration includes the locked limits of its name.
      - minor
      - ``dsd_slice_900_eco1.limits.toml`` and ``dsd_slice_eco1.limits.toml`` are locked with the bars of the base configuration of their grade, copied unchanged, and each ECO configuration includes the one of its name.
      - ``signoff lock`` in every sign-off run
-     - run: ``signoff lock`` passes with both files copied, and in every sign-off run of r28
+     - run: ``signoff lock`` passes with both files copied, and in every sign-off run of r29

@@ -3,7 +3,7 @@ Integration notes
 
 ``dsd_slice`` is delivered as a flat hard macro of 232.774 x 179.040 um in ASAP7, clocked at 900 MHz, and the DSP places 52 of them. A DSP that clocks the slice at 800 MHz places 60, and the same layout is signed off at that clock as well. Each slice takes metric words from carrier recovery on its west edge, trades LLRs with the LDPC decoder on its east edge, and is controlled through a register port and tested through eight scan chains on its north edge. What the slice does at its ports and registers is specified in Interface. These notes give what the chip needs to place, supply, clock, constrain and test the macro.
 
-Each table and figure names its run. These notes describe the base layout of run r28, a ``make signoff`` on a clean clone of commit 513a956. That base is release 2.0's design with 58 spare islands in its base layers (section Spare cells) and a mended register port, which acknowledges a completion only while ``reg_req`` is high (section Resets). Run r28 ran ``signoff run`` without ``--release`` on the one build in both configurations, ``dsd_slice_900`` with ``clk`` at 1.111 ns and ``dsd_slice`` at 1.25 ns. Both ended SIGNOFF OPEN with 28 checks passed, so the base of run r28 is not signed off. The only open items are gatesim's ``reset_reg`` runs on the synthesized and the final netlist. ``signoff/pending`` lists them as a fault of the tool, because the locked bench drops ``reg_req`` at the ``clk_reg`` edge at which the port may take a completion, and in Verilator the bench's monitor reads the new value at that edge while a netlist's flops read the old one. ``make regport-sim``, which drives the inputs between ``clk_reg`` edges, stands in for them. Release 2.0 (commit e9d4f98, run r24) is the last release with SIGNOFF PASS in both configurations, and it has the register-port fault that the mend removes. Figures that another run gave say so. Release 1.1 (commit 729b53a) has the figures of run r19 and release 1.0 (commit 885c9dd) those of run r15. Release 1.0 gives the chip no access to the monitor.
+Each table and figure names its run. These notes describe the base layout of run r29, a ``make signoff`` on a clean clone of commit 4eada1b. That base is release 2.0's design with 58 spare islands in its base layers (section Spare cells) and a register port that acknowledges a completion only while ``reg_req`` is high (section Resets). Run r29 signed the one build off in both configurations, ``dsd_slice_900`` with ``clk`` at 1.111 ns and ``dsd_slice`` at 1.25 ns: each ended SIGNOFF PASS with 29 checks passed. ECO 1 on that base ended SIGNOFF PASS in ``dsd_slice_eco1`` (30 checks passed) inside the same ``make signoff``; the sign-off run of ``dsd_slice_900_eco1`` was stopped there by the out-of-memory killer and ended SIGNOFF PASS with 30 checks passed when run again on the same build, so that ``make signoff`` did not pass every step and release 2.1 is not made. Figures that another run gave say so. Release 2.0 (commit e9d4f98) has the figures of run r24, release 1.1 (commit 729b53a) those of run r19 and release 1.0 (commit 885c9dd) those of run r15. Release 1.0 gives the chip no access to the monitor.
 
 The constraints of both modes take the core period from the Tcl variable ``clk_period``, in ps, which is 1,111 unless it is set before they are read. A chip that runs the slice at 800 MHz sets it to 1250. Timing figures below are those at 1.111 ns unless they name the 800 MHz configuration.
 
@@ -19,7 +19,7 @@ The LEF abstract obstructs M1 to M9 and the implant layers over the whole outlin
 Spare cells
 ~~~~~~~~~~~
 
-The base layers hold 58 spare islands of 17 RVT cells each (986 cells, 115.9 um2 in run r28), so that a later fix can go in through the metal layers alone. An island has inverters and buffers of two drive strengths, NAND2, NAND3, NOR2, NOR3, NOR4, AND2, OR2, AO21, OA21, AOI22, XOR2, a tie cell and one ``DFFHQNx1_ASAP7_75t_R`` flop. Every spare's instance name starts with ``spare_``. The cells are fixed and marked dont_touch, their inputs are tied through the island's tie cell, their outputs are left open, and each spare flop's clock pin is tied low, so the spares add no clock sink and no scan flop. The islands lie outside the keep-out, its corridor and the 2 um macro halos. The netlist of the hand-off views contains them, and the written SDC leaves the 58 spare flops unclocked (section Hand-off views).
+The base layers hold 58 spare islands of 17 RVT cells each (986 cells, 115.9 um2 in run r29), so that a later fix can go in through the metal layers alone. An island has inverters and buffers of two drive strengths, NAND2, NAND3, NOR2, NOR3, NOR4, AND2, OR2, AO21, OA21, AOI22, XOR2, a tie cell and one ``DFFHQNx1_ASAP7_75t_R`` flop. Every spare's instance name starts with ``spare_``. The cells are fixed and marked dont_touch, their inputs are tied through the island's tie cell, their outputs are left open, and each spare flop's clock pin is tied low, so the spares add no clock sink and no scan flop. The islands lie outside the keep-out, its corridor and the 2 um macro halos. The netlist of the hand-off views contains them, and the written SDC leaves the 58 spare flops unclocked (section Hand-off views).
 
 Keep-out of the thermal and process monitor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -30,7 +30,7 @@ The chip's thermal and process monitor sits in a 14 x 14 um keep-out inside the 
    :header-rows: 1
 
    * - item
-     - value (run r28)
+     - value (run r29)
    * - keep-out
      - x 86.110 to 100.110 um, y 100.424 to 114.424 um
    * - cells
@@ -75,7 +75,7 @@ The chip connects the monitor as follows:
 Supply drop at the fingers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The monitor's supply starts at the slice's drop at the fingers, and its own current adds to that drop. The IR analysis of run r28 (section Supplies) leaves the monitor's current out, because the slice does not know it. Its voltage map holds the supply pins of the cells and no node of the fingers. The fingers carry none of the slice's current, so each sits at the voltage of its strap, which lies between the bumps and the pins of the cells that the strap feeds. The least drop of the cell pins under a finger's strap and within 2 um of the keep-out's north or south side therefore bounds the drop at that finger from above. ``make finger-drop`` (scripts/finger_drop.tcl) reads these pins from the sign-off run's voltage maps. The table is its output for run r28's final database and the maps of the 900 MHz sign-off.
+The monitor's supply starts at the slice's drop at the fingers, and its own current adds to that drop. The IR analysis of run r29 (section Supplies) leaves the monitor's current out, because the slice does not know it. Its voltage map holds the supply pins of the cells and no node of the fingers. The fingers carry none of the slice's current, so each sits at the voltage of its strap, which lies between the bumps and the pins of the cells that the strap feeds. The least drop of the cell pins under a finger's strap and within 2 um of the keep-out's north or south side therefore bounds the drop at that finger from above. ``make finger-drop`` (scripts/finger_drop.tcl) reads these pins from the sign-off run's voltage maps. The table is its output for run r29's final database and the maps of the 900 MHz sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -116,14 +116,14 @@ The monitor's supply starts at the slice's drop at the fingers, and its own curr
 
 The drop at the fingers is therefore at most 0.59 to 1.42 mV on ``VDD`` and 0.73 to 0.86 mV on ``VSS``, against 15.6 mV and 14.2 mV at the worst cells of the slice. The ``VDD`` strap at x 96.454 to 98.054 um lies under a bump of the analysis's grid over the keep-out, so its two fingers are the best fed. The nearest ``VSS`` bumps are 14.5 um (north-west) and 24.5 um (south-west) from the keep-out.
 
-The monitor's own current adds to that drop. The following is an estimate by hand, not an analysis, made for release 1.1 (run r19) and not repeated since. The straps and fingers over the keep-out of run r28 lie where they lay in run r19. A monitor of 1 mW draws 1.43 mA at the typical 0.7 V. Its ``VDD`` current reaches the bump through a finger, its bars and cuts and the strap above, about 0.4 ohm when it enters a finger at one point, which adds about 0.6 mV. Its ``VSS`` current runs along the three ``VSS`` straps over the keep-out, 1.6 um wide at 0.401 ohm per square, north and south to the rows under the nearest bumps and then along their M8 rails to the bumps' straps, about 1 ohm in all, which adds about 1.5 mV. With the drops of run r28 at the fingers the monitor's supply therefore starts within about 2.0 mV of ``VDD`` and about 2.4 mV of ``VSS`` at 1 mW, and proportionally at less.
+The monitor's own current adds to that drop. The following is an estimate by hand, not an analysis, made for release 1.1 (run r19) and not repeated since. The straps and fingers over the keep-out of run r29 lie where they lay in run r19. A monitor of 1 mW draws 1.43 mA at the typical 0.7 V. Its ``VDD`` current reaches the bump through a finger, its bars and cuts and the strap above, about 0.4 ohm when it enters a finger at one point, which adds about 0.6 mV. Its ``VSS`` current runs along the three ``VSS`` straps over the keep-out, 1.6 um wide at 0.401 ohm per square, north and south to the rows under the nearest bumps and then along their M8 rails to the bumps' straps, about 1 ohm in all, which adds about 1.5 mV. With the drops of run r29 at the fingers the monitor's supply therefore starts within about 2.0 mV of ``VDD`` and about 2.4 mV of ``VSS`` at 1 mW, and proportionally at less.
 
 The chip must keep the monitor's own stack and grid within what its budget leaves above the drop at the fingers with the monitor's share added, because the drops add from the bump to the monitor's cells.
 
 Macros
 ~~~~~~
 
-The seven SRAMs are placed by ``flow/floorplan.tcl`` from the keep-out and the die edges. Their positions are inside the slice and are given for the chip's floorplan checks and thermal model. The table gives them as read from run r28's final database, where they stand as in releases 1.1 and 2.0.
+The seven SRAMs are placed by ``flow/floorplan.tcl`` from the keep-out and the die edges. Their positions are inside the slice and are given for the chip's floorplan checks and thermal model. The table gives them as read from run r29's final database, where they stand as in releases 1.1 and 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +172,7 @@ The seven SRAMs are placed by ``flow/floorplan.tcl`` from the keep-out and the d
 Pins
 ----
 
-The 302 signal pins are 0.024 um wide and 0.192 um deep and touch the die edge. The metric link (130 pins) is spread over the middle half of the west edge on M4, the LDPC links (112 pins) over the east edge below extrinsic bank 0 on M4, and the clocks, resets, register port and scan ports (60 pins) over the north edge between metric SRAM 1 and extrinsic bank 0 on M5. The clock domain is the clock of the port's delay in the functional constraints. ``scan_en`` is static in each mode, and ``reg_wdata[15:1]`` are read by nothing, because ``run`` is the only writable bit. The table is written by ``make -f flow/Makefile pin-table RUN=NAME`` from the final database, here that of run r28.
+The 302 signal pins are 0.024 um wide and 0.192 um deep and touch the die edge. The metric link (130 pins) is spread over the middle half of the west edge on M4, the LDPC links (112 pins) over the east edge below extrinsic bank 0 on M4, and the clocks, resets, register port and scan ports (60 pins) over the north edge between metric SRAM 1 and extrinsic bank 0 on M5. The clock domain is the clock of the port's delay in the functional constraints. ``scan_en`` is static in each mode, and ``reg_wdata[15:1]`` are read by nothing, because ``run`` is the only writable bit. The table is written by ``make -f flow/Makefile pin-table RUN=NAME`` from the final database, here that of run r29.
 
 .. include:: generated/pins.rst
 
@@ -195,16 +195,16 @@ The IR analysis feeds each net at the chip's bumps. It models a bump grid of 50 
    * - source points
      - 480
      - 480
-   * - static drop, run r28, sustained workload at TT, 900 MHz
+   * - static drop, run r29, sustained workload at TT, 900 MHz
      - 2.23% (15.6 mV)
      - 2.03% (14.2 mV)
-   * - static drop, run r28, sustained workload at TT, 800 MHz
+   * - static drop, run r29, sustained workload at TT, 800 MHz
      - 1.99%
      - 1.81%
 
-The analysis counts the standard cells at the power of the sustained workload (70.5 mW in all at 900 MHz and 62.8 mW at 800 MHz, run r28). At 900 MHz the specification's 1.8 mW for each 256x128 SRAM and 1.02 mW for the 256x64 SRAM are added to the power of each SRAM's typical view, which brings them to 4.36 to 4.39 mW and 3.58 mW (29.8 mW for the seven). The 800 MHz configuration adds 1.6 mW and 0.9 mW.
+The analysis counts the standard cells at the power of the sustained workload (70.5 mW in all at 900 MHz and 62.8 mW at 800 MHz, run r29). At 900 MHz the specification's 1.8 mW for each 256x128 SRAM and 1.02 mW for the 256x64 SRAM are added to the power of each SRAM's typical view, which brings them to 4.36 to 4.39 mW and 3.58 mW (29.8 mW for the seven). The 800 MHz configuration adds 1.6 mW and 0.9 mW.
 
-Static drops of the levels add up from the bump to the cell. The slice's limit is 3% of the supply on each net. If the chip allots 5% in total from its bumps to the cells, the slice takes 60% of it and leaves 2% (14 mV at the typical 0.7 V) for the chip's grid, package and bumps above the M9 straps. At the drop measured at 900 MHz in run r28 the slice uses 45% of such a budget. The chip's own grid must be analysed with its drop added to the slice's limit, not to the measured figure, because the slice's figure moves with any rebuild of the block.
+Static drops of the levels add up from the bump to the cell. The slice's limit is 3% of the supply on each net. If the chip allots 5% in total from its bumps to the cells, the slice takes 60% of it and leaves 2% (14 mV at the typical 0.7 V) for the chip's grid, package and bumps above the M9 straps. At the drop measured at 900 MHz in run r29 the slice uses 45% of such a budget. The chip's own grid must be analysed with its drop added to the slice's limit, not to the measured figure, because the slice's figure moves with any rebuild of the block.
 
 Clocks
 ------
@@ -216,7 +216,7 @@ The port budgets count from the mean clock arrival at the slice's registers (sec
 .. list-table::
    :header-rows: 1
 
-   * - figure (run r28, extracted)
+   * - figure (run r29, extracted)
      - SS
      - TT
      - FF
@@ -237,25 +237,25 @@ The port budgets count from the mean clock arrival at the slice's registers (sec
      - 40 to 47 ps
      - 34 to 40 ps
 
-The specification requires the registers at the ports to arrive within 30 ps of their clock's mean arrival, so that the chip can time the links against one arrival per clock. In run r28 one register misses it (see below). ``scripts/port_skew.tcl`` (``make port-skew``) measures the largest offset of a port register from the mean. Both modes give the same figures, because the clock tree is the same and every clock gate passes the clock in the shift mode. In the shift mode the script holds the scan flops' SE pins at 1 rather than ``scan_en`` itself, for the reason given in section Hand-off views.
+The specification requires the registers at the ports to arrive within 30 ps of their clock's mean arrival, so that the chip can time the links against one arrival per clock. The flow balances them at the tree, at global route and, with the routed wires, in its ECO stage (specification, section Floorplan and clocking). ``scripts/port_skew.tcl`` (``make port-skew``) measures the largest offset of a port register from the mean. Both modes give the same figures, because the clock tree is the same and every clock gate passes the clock in the shift mode. In the shift mode the script holds the scan flops' SE pins at 1 rather than ``scan_en`` itself, for the reason given in section Hand-off views.
 
 .. list-table::
    :header-rows: 1
 
-   * - check (run r28, extracted)
+   * - check (run r29, extracted)
      - port registers
      - largest offset from the mean
    * - ``make port-skew``, func, SS
-     - 749 (``clk`` mean 406.1 ps over 12,748 registers, ``clk_reg`` mean 74.3 ps over 35)
-     - 32.4 ps, over the limit of 30 ps
+     - 749 (``clk`` mean 406.0 ps over 12,748 registers, ``clk_reg`` mean 74.3 ps over 35)
+     - 19.7 ps, within the limit of 30 ps
    * - ``make port-skew SDC=constraints/shift.sdc``, shift, SS
      - 749 (means as in func)
-     - 32.4 ps, over the limit of 30 ps
+     - 19.7 ps, within the limit of 30 ps
    * - sign-off clocks check, both modes, every corner
      - 722 of ``clk`` and 27 of ``clk_reg``
-     - 32.4 ps (SS), 27.3 ps (TT), 24.5 ps (FF), within signoff's own bar (55.6 ps at 1.111 ns)
+     - 19.7 ps (SS), 19.0 ps (TT), 21.5 ps (FF), within signoff's own bar (55.6 ps at 1.111 ns)
 
-The largest offset is that of ``g_engine[2].u_engine.word[1]``, the first flop of chain 0 after ``scan_in[0]``, which is clocked 32.4 ps after the mean at SS. The next are also scan flops at the ends of chains (21.8 ps at ``scan_in[1]``, 20.4 ps at ``scan_out[0]``), and every register of the links and of the register port lies within 11.9 ps of its clock's mean. The timing models agree with the flat timing at every port (section Hand-off views), so they carry these offsets. Release 2.0 had 18.5 ps at SS (run r24) and release 1.1 25.2 ps (run r19).
+The largest offset at SS is that of ``g_engine[1].u_engine.entry_write[31]``, the last flop of chain 6 before ``scan_out[6]``, which is clocked 19.7 ps before the mean. The next are also scan flops at the ends of chains (+18.1 ps at ``scan_in[0]``, +15.7 ps at ``scan_in[2]``), and every register of the links and of the register port lies within 12.0 ps of its clock's mean. Detailed routing had left the first flop of chain 0 (``g_engine[2].u_engine.word[1]``) at +32.5 ps; the flow's ECO stage stepped the clock gate of its branch and the three buffers below the gate to SLVT, and two buffers of engine 3's ``entry_clk[5]`` branch from LVT to RVT, for the registers at ``scan_in[1]`` and ``scan_out[0]`` (-21.8 and -20.4 ps before). The timing models agree with the flat timing at every port (section Hand-off views), so they carry these offsets. Release 2.0 had 18.5 ps at SS (run r24) and release 1.1 25.2 ps (run r19).
 
 Resets
 ------
@@ -270,7 +270,7 @@ Resets
    * - ``rst_n`` (core)
      - ``met_ready``, ``post_ready`` and ``ext_valid`` fall within three ``clk`` edges and stay low until the reset ends. Beats transferred in those edges are dropped with every group in flight. The registers return to their reset values. A register access that the core had not performed is performed once after the reset, and one already performed is acknowledged once and not repeated. After the reset every link restarts empty, ``met_ready`` rises only after ``run`` is written to 1 and ``post_ready`` only after a first pass has been sent.
    * - ``rst_reg_n`` (register port)
-     - ``reg_ack`` is low from the third ``clk_reg`` edge until an access completes after the reset. The core keeps its registers and its traffic, and the links are not affected. An access in progress is performed at most once and its acknowledge is lost. The port acknowledges a completion only while ``reg_req`` is high, so a requester that drops ``reg_req`` when ``rst_reg_n`` falls sees no ``reg_ack`` for that access (release 2.0 could raise it at the first or second ``clk_reg`` edge of the reset). The port then ignores ``reg_req`` until it has seen it low.
+     - ``reg_ack`` is low from the third ``clk_reg`` edge until an access completes after the reset. The core keeps its registers and its traffic, and the links are not affected. An access in progress is performed at most once and its acknowledge is lost. The port acknowledges a completion only while ``reg_req`` is high, so a requester that drops ``reg_req`` when ``rst_reg_n`` falls sees no ``reg_ack`` for that access. The port then ignores ``reg_req`` until it has seen it low.
 
 ``rst_n`` is the reset of the DSP's core clock domain and must also reset carrier recovery and the LDPC decoder, because the slice drops every group in flight. Interface, section Resets, gives the full behaviour, including a transfer in the first cycle after each reset.
 
@@ -334,12 +334,12 @@ The metric budget is wider because carrier recovery lies across the DSP, while t
 Scan
 ----
 
-Every functional flop of the slice is a scan flop in one of eight chains, stitched by placement. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The SRAMs and the 58 spare flops are not in the chains. In run r28 the 12,782 scan flops are 12,445 ``SDFHx1_ASAP7_75t_R``, 320 ``SDFHx4_ASAP7_75t_L`` (the state-metric registers of the recursions) and 17 ``SDFHx1_ASAP7_75t_SL``.
+Every functional flop of the slice is a scan flop in one of eight chains, stitched by placement. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The SRAMs and the 58 spare flops are not in the chains. In run r29 the 12,782 scan flops are 12,445 ``SDFHx1_ASAP7_75t_R``, 320 ``SDFHx4_ASAP7_75t_L`` (the state-metric registers of the recursions) and 17 ``SDFHx1_ASAP7_75t_SL``.
 
 .. list-table::
    :header-rows: 1
 
-   * - chains (run r28)
+   * - chains (run r29)
      - flops
      - lockup latches
    * - 0 and 4
@@ -352,7 +352,7 @@ Every functional flop of the slice is a scan flop in one of eight chains, stitch
      - 1,598
      - ``scan_lockup_7``
 
-Chain 7 begins with the ``clk_reg`` flops and passes to the ``clk`` flops through the lockup latch ``scan_lockup_7`` (``DLLx1_ASAP7_75t_R``), which holds the last ``clk_reg`` flop's bit through the high phase of ``clk_reg``. Each of these scan flops has an inverted output only, and the chains are stitched from it, so each chain inverts the shifted data once per flop. A pattern therefore leaves a chain of odd length inverted (chains 0 and 4 in run r28). The chip's test logic must account for this in its patterns.
+Chain 7 begins with the ``clk_reg`` flops and passes to the ``clk`` flops through the lockup latch ``scan_lockup_7`` (``DLLx1_ASAP7_75t_R``), which holds the last ``clk_reg`` flop's bit through the high phase of ``clk_reg``. Each of these scan flops has an inverted output only, and the chains are stitched from it, so each chain inverts the shifted data once per flop. A pattern therefore leaves a chain of odd length inverted (chains 0 and 4 in run r29). The chip's test logic must account for this in its patterns.
 
 The shift mode (``constraints/shift.sdc``) runs both clocks at 100 MHz from one source with ``scan_en`` at 1, so every clock gate passes the clock. The scan ports get 4 ns each way, 40% of the shift cycle. Paths between ``clk`` and ``clk_reg`` are timed as synchronous, except hold on the D pins behind a functional crossing, which capture nothing while ``scan_en`` is 1. The chains' own crossing through the lockup latch ends on SI pins and stays timed.
 
@@ -395,7 +395,7 @@ Two inputs are left out of the comparison, and the check prints each with its re
 .. list-table::
    :header-rows: 1
 
-   * - read-back (run r28, inside ``make signoff``)
+   * - read-back (run r29, inside ``make signoff``)
      - tool
      - result
    * - LEF against the database
@@ -406,16 +406,16 @@ Two inputs are left out of the comparison, and the check prints each with its re
      - every port in all three models (304 ports, none missing or extra). Each corner's model against the flat database at that corner, 952 port figures each, the largest difference 0.20 ps at SS and TT and 0.21 ps at FF (``reg_rdata[5]``, rising clock to output), within the 5 ps tolerance
    * - netlist, SPEF and SDC per mode
      - OpenSTA
-     - every endpoint constrained in both modes, and the 58 spare flops listed apart as unclocked, with their clocks tied low. At SS func gives setup +16.0 ps and hold +36.3 ps, and shift +571.8 ps and +36.3 ps, the figures of the sign-off run in each mode
+     - every endpoint constrained in both modes, and the 58 spare flops listed apart as unclocked, with their clocks tied low. At SS func gives setup +13.7 ps and hold +33.7 ps, and shift +569.4 ps and +33.7 ps, the figures of the sign-off run in each mode
    * - GDS against the LEF outline
      - KLayout
      - one top cell of the LEF outline, 203 cells, the two SRAM masters empty, 42 layers with shapes
 
 The slow model read as the fast view was compared once, on release 1.1's views (run r19), where it failed on 816 of 948 port figures (up to 388 ps). That comparison on the slice's own views is not part of the check and was not repeated since.
 
-The written SDC holds the period and the bounds of one core period as numbers (1,111 ps in run r28), which a chip that runs the slice at 800 MHz must change to 1,250 ps.
+The written SDC holds the period and the bounds of one core period as numbers (1,111 ps in run r29), which a chip that runs the slice at 800 MHz must change to 1,250 ps.
 
-In run r10 the model was 5.0 to 13.8 ps optimistic on five ``scan_out`` ports, whose buffers stood at each chain's last flop and drove up to 35 fF of wire to the pin. The scan stitching now puts a buffer that no repair may touch at each ``scan_in``, ``scan_out`` and ``scan_en`` pin, so the long nets lie inside the slice, where the model times them exactly. In run r16 every port agreed within 4.7 ps, and in run r17 ``post_ready`` read 5.51 ps optimistic, because its buffer stood 89 um from its pin. Since commit 2a459ca the detailed-placement stage moves every port buffer beside its pin, and in run r28 every port agrees within 0.21 ps at every corner.
+In run r10 the model was 5.0 to 13.8 ps optimistic on five ``scan_out`` ports, whose buffers stood at each chain's last flop and drove up to 35 fF of wire to the pin. The scan stitching now puts a buffer that no repair may touch at each ``scan_in``, ``scan_out`` and ``scan_en`` pin, so the long nets lie inside the slice, where the model times them exactly. In run r16 every port agreed within 4.7 ps, and in run r17 ``post_ready`` read 5.51 ps optimistic, because its buffer stood 89 um from its pin. Since commit 2a459ca the detailed-placement stage moves every port buffer beside its pin, and in run r29 every port agrees within 0.21 ps at every corner.
 
 The shift SDC holds ``scan_en`` at 1 on the SE pins of the scan flops and not on the port. The kit's ICG has a falling clock arc whose condition is (ENA) + (!ENA * SE) beside its unconditioned arc. Once case analysis makes that condition true, OpenSTA drops the unconditioned arc, and the gate passes no rising edge. With ``scan_en`` itself held at 1, every register behind a clock gate is left without a clock (20,520 unconstrained SI and D pins on run r10), and the mean arrival of the port budgets is taken over the free registers alone. The written SDC therefore times ``scan_en`` at the clock gates' test enables against the mean ``clk`` arrival, as the flow's repair does, and the chip's shift timing must do the same or use a library view of the ICG without that condition. Read back this way, the shift mode gives the slack of the sign-off run.
 
@@ -424,8 +424,8 @@ Known limits
 
 - The SRAMs are the kit's ``fakeram`` macros, which have a typical view only. That view stands in at every corner, with a 10% derate, so every figure that involves an SRAM is an estimate, and the GDS holds the SRAMs as empty cells.
 - LVS traces metal and vias to the cells' pins. The kit has no device extraction, so the devices themselves are not compared.
-- The DRC deck of the sign-off run judged 87 of the die's 432 windows, as it draws them, and markers of the 19 rules that stock blocks also break (44,171 markers in run r28) are not judged.
-- ``signoff/pending`` holds one row, the tool item for gatesim's ``reset_reg`` runs on the netlists, which keeps both configurations of run r28 at SIGNOFF OPEN. The port registers of run r28 stand 32.4 ps from the mean against the 30 ps limit of ``make port-skew`` (section Clocks), and no row of ``signoff/pending`` lists that miss. Cells and taps grew 11.5% since scan against the 12% allowance, with the spares counted apart. Releases 1.0 (commit 885c9dd, run r15), 1.1 (commit 729b53a, run r19) and 2.0 (commit e9d4f98, run r24) were each signed off by a clean-checkout ``make signoff`` and a ``signoff run --release`` on its build (run records Release 1.0, Release 1.1 and Release 2.0 at 900 MHz).
-- Hold at FF is +12.4 ps in run r28, with 5% derates, on the internal path from ``u_prior.prior1[3]`` into ``g_engine[0].u_engine.entry_write[3]``. Of the inputs, ``reg_wdata[0]`` has the least, +19.4 ps into ``u_reg_port.access_data[0]``. Its data path takes 36.5 ps from the clock of the port budget's reference register, and the capture register's clock arrives 7.4 ps after that clock. ``post_valid`` follows at +19.5 ps, and ``met_data`` has at least +40.2 ps. The chip's timing of these ports at their minimum budget of 0 ps therefore has about 19 ps to spare. Release 2.0 had +8.3 ps on ``met_data[65]`` (run r24) and release 1.1 +3.2 ps on ``post_valid`` (run r19). The SRAMs' write data stand at +14.0 ps in run r28 (``wd_in[35]`` of engine 2's metric SRAM), although the flow repairs their hold with 20 ps of extra margin, and the flow's ECO stage turned one buffer on the path to that SRAM's ``wd_in[40]`` (``place10834``) into a ``HB2xp67_ASAP7_75t_R`` delay cell. Release 2.0's ECO stage swapped no cell.
-- The worst slew is 282 ps at SS against 320 ps in run r28. The flow repairs the ``scan_en`` tree with a 25% margin (worst net 242.3 ps) and repairs slew and capacitance again after the global-route stage's incremental route, which in run r18 had left one net at 336.5 ps.
-- Synthesis gives 85,471 cells in run r28, 82,617 of them logic cells, against the 52,000 of the statement of work (specification, section Function). The placed design holds 93,525 logic and spare cells, 986 of them spares.
+- The DRC deck of the sign-off run judged 87 of the die's 432 windows, as it draws them, and markers of the 19 rules that stock blocks also break (44,186 markers in run r29) are not judged.
+- ``signoff/pending`` is empty. Run r29's ``make signoff`` passed 34 of its 35 steps; the one that failed is the sign-off run of ``dsd_slice_900_eco1``, stopped by the out-of-memory killer, which ended SIGNOFF PASS with 30 checks passed when run again on the same build. Cells and taps grew 11.5% since scan against the 12% allowance, with the spares counted apart. Releases 1.0 (commit 885c9dd, run r15), 1.1 (commit 729b53a, run r19) and 2.0 (commit e9d4f98, run r24) were each signed off by a clean-checkout ``make signoff`` and a ``signoff run --release`` on its build (run records Release 1.0, Release 1.1 and Release 2.0 at 900 MHz).
+- Hold at FF is +12.4 ps in run r29, with 5% derates, on the internal path from ``u_prior.prior1[3]`` into ``g_engine[0].u_engine.entry_write[3]``. Of the inputs, ``reg_wdata[0]`` has the least, +19.4 ps into ``u_reg_port.access_data[0]``. Its data path takes 36.5 ps from the clock of the port budget's reference register, and the capture register's clock arrives 7.4 ps after that clock. ``post_valid`` follows at +20.5 ps, and ``met_data`` has at least +41.3 ps. The chip's timing of these ports at their minimum budget of 0 ps therefore has about 19 ps to spare. Release 2.0 had +8.3 ps on ``met_data[65]`` (run r24) and release 1.1 +3.2 ps on ``post_valid`` (run r19). The SRAMs' write data stand at +14.0 ps in run r29 (``wd_in[35]`` of engine 2's metric SRAM), although the flow repairs their hold with 20 ps of extra margin, and the flow's ECO stage turned one buffer on the path to that SRAM's ``wd_in[40]`` (``place10834``) into a ``HB2xp67_ASAP7_75t_R`` delay cell. Release 2.0's ECO stage swapped no cell.
+- The worst slew is 282 ps at SS against 320 ps in run r29. The flow repairs the ``scan_en`` tree with a 25% margin (worst net 242.2 ps) and repairs slew and capacitance again after the global-route stage's incremental route, which in run r18 had left one net at 336.5 ps.
+- Synthesis gives 85,471 cells in run r29, 82,617 of them logic cells, against the 52,000 of the statement of work (specification, section Function). The placed design holds 93,525 logic and spare cells, 986 of them spares.

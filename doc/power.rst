@@ -3,12 +3,12 @@ Power
 
 Most of the slice's standard-cell power is drawn by the four window engines and their LLR lanes, whose registers are clocked only while they hold symbols. Clock gates at engine, unit and register-bank level and operand isolation on the recursion and LLR adders leave the free-running clock tree, the ungated flops and leakage as the power at idle. Standard-cell power at idle must be at most 15% of the power at full load, and at half load at most 58%, both at the typical corner (Specification, section Power intent). The seven SRAMs are reported apart from the standard cells. The 986 spare cells of the base layers have every input tied and every output open, and the spare flops' clocks are tied, so they draw leakage only (Specification, section Spare islands).
 
-Every table of figures names its run. The figures are those of run r28, ``make signoff`` on commit 513a956 with ``clk`` at 1.111 ns (900 MHz), unless a table names another. Its layout is the base of that run: release 2.0's design with 58 spare islands and a mend of the register port. Both base configurations ended SIGNOFF OPEN in run r28 on a gate-level simulation case of the register port, so this layout is not signed off. Release 1.1 at 800 MHz and release 2.0 are compared in section Against release 1.1.
+Every table of figures names its run. The figures are those of run r29, ``make signoff`` on commit 4eada1b with ``clk`` at 1.111 ns (900 MHz), unless a table names another. Its layout is the base of that run: release 2.0's design with 58 spare islands and a register port that acknowledges a completion only while ``reg_req`` is high, signed off in both base configurations (SIGNOFF PASS in ``dsd_slice_900`` and ``dsd_slice``). Release 1.1 at 800 MHz and release 2.0 are compared in section Against release 1.1.
 
 Clock gates
 -----------
 
-Every gate is a ``dsd_clock_gate``, the wrapper of the kit's ``ICGx1_ASAP7_75t_R``. The clock-tree stage swaps every gate for ``ICGx2_ASAP7_75t_L``, because the gates set the depth to which the tree builder delays every branch, and a faster gate shortens the whole tree. The test enable of every gate is ``scan_en``, which makes every gate pass the clock in the shift mode. Every enable includes the synchronized reset of its domain, because reset values must reach the flops behind closed gates. With four engines the slice has 128 gates (run r28).
+Every gate is a ``dsd_clock_gate``, the wrapper of the kit's ``ICGx1_ASAP7_75t_R``. The clock-tree stage swaps every gate for ``ICGx2_ASAP7_75t_L``, because the gates set the depth to which the tree builder delays every branch, and a faster gate shortens the whole tree. The test enable of every gate is ``scan_en``, which makes every gate pass the clock in the shift mode. Every enable includes the synchronized reset of its domain, because reset values must reach the flops behind closed gates. With four engines the slice has 128 gates (run r29). The flow's ECO stage may step a gate and the buffers below it to SLVT to balance a port register's clock, which it did for engine 2's ``u_word_gate`` in run r29.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +54,7 @@ Each engine has one gate, which clocks the branch metrics, both recursions, the 
 
 Note that run r10 was built with the engine gate enabled by ``advance`` and ``busy``, which kept the whole engine clocked for the 63 drain cycles after every pass.
 
-The sequencer, the synchronizers, the register block and port, the link valid flags and the read-done flags that enable the capture gates stay on the free clock. In run r28 (commit 513a956), 12,412 of the 12,782 flops (97.1%) were behind a clock gate and 370 on the free clock, against a limit of at least 90%, as counted on the final database by ``scripts/gated_share.tcl`` (``make gated-share``). The lockup latch of chain 7 and the 58 spare flops are not counted.
+The sequencer, the synchronizers, the register block and port, the link valid flags and the read-done flags that enable the capture gates stay on the free clock. In run r29 (commit 4eada1b), 12,412 of the 12,782 flops (97.1%) were behind a clock gate and 370 on the free clock, against a limit of at least 90%, as counted on the final database by ``scripts/gated_share.tcl`` (``make gated-share``). The lockup latch of chain 7 and the 58 spare flops are not counted.
 
 Operand isolation
 -----------------
@@ -66,7 +66,7 @@ Measurement
 
 Each figure is signoff's power check on one bench run, ``signoff run signoff/dsd_slice_900.toml --only power -D workload=NAME`` (``make power-runs``), with the bench at ``+period_ns=1.111``. The check simulates the run on the final netlist without cell delays, which leaves glitch power out, and computes power in the functional mode at the TT corner with the parasitics extracted from the final database (the same SPEF as the hand-off view). The bench rounds the half period to 1 ps, so it runs ``clk`` at 1.112 ns against the mode's 1.111 ns, and ``clk_reg`` at 10.01 ns. Each run prints the steady-state window of its workload (``FIGURE window_from_ns`` and ``window_to_ns``), and the check averages the activity over that window only, so that the reset, the loading of the first groups and the drain after the last pass do not dilute the figures.
 
-The windows below hold cycles of 1.112 ns, and ``make power-ratios`` counts them at 1.111 ns (9,224, 20,081 and 24,598 in run r28).
+The windows below hold cycles of 1.112 ns, and ``make power-ratios`` counts them at 1.111 ns (9,224, 20,081 and 24,598 in run r29).
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +75,7 @@ The windows below hold cycles of 1.112 ns, and ``make power-ratios`` counts them
      - bench run
      - traffic
      - window
-     - ``clk`` cycles (run r28)
+     - ``clk`` cycles (run r29)
    * - full load
      - ``test=sustained``
      - 20 groups back to back, the link partners neither stall nor starve the slice
@@ -94,7 +94,7 @@ The windows below hold cycles of 1.112 ns, and ``make power-ratios`` counts them
 
 ``make power-ratios`` reads the three reports and compares the standard-cell power with the limits.
 
-.. list-table:: Run r28 (commit 513a956), 1.111 ns, TT, functional mode, windows as above
+.. list-table:: Run r29 (commit 4eada1b), 1.111 ns, TT, functional mode, windows as above
    :header-rows: 1
 
    * - figure
@@ -104,21 +104,21 @@ The windows below hold cycles of 1.112 ns, and ``make power-ratios`` counts them
      - of full load
      - limit
    * - full load
-     - 70.526
+     - 70.529
      - 29.795
-     - 40.731
+     - 40.734
      - 100%
      -
    * - idle
      - 32.112
      - 29.656
-     - 2.455
+     - 2.456
      - 6.0%
      - at most 15%
    * - half load
-     - 51.744
+     - 51.746
      - 29.728
-     - 22.017
+     - 22.018
      - 54.1%
      - at most 58%
 
@@ -126,7 +126,7 @@ Half of full load plus half of idle would give 53.01%, and the half-load run rea
 
 The power check reports 0.94 mW of leakage at full load, of which the SRAMs' Liberty gives 0.90 mW. The standard cells leak about 33 uW at full load and 43 uW at idle, split by threshold voltage as below. The LVT cells are mostly the clock tree, with its buffers and the 128 clock gates, and the 320 state-metric registers (``SDFHx4_ASAP7_75t_L``). The spare cells are RVT and are counted on a row of their own, as in the SLVT share. They are 1.05% of the 93,525 placed logic and spare cells and leak 0.14 uW in every run, 0.4% of the standard-cell leakage at full load.
 
-.. list-table:: Run r28 (commit 513a956), leakage by threshold voltage, fillers and taps left out
+.. list-table:: Run r29 (commit 4eada1b), leakage by threshold voltage, fillers and taps left out
    :header-rows: 1
 
    * - cells
@@ -134,17 +134,17 @@ The power check reports 0.94 mW of leakage at full load, of which the SRAMs' Lib
      - full load (uW)
      - idle (uW)
    * - RVT
-     - 88,969
+     - 88,971
      - 9.61
-     - 13.11
+     - 13.12
    * - LVT
-     - 2,673
-     - 13.56
-     - 16.87
+     - 2,667
+     - 13.52
+     - 16.82
    * - SLVT
-     - 897
-     - 9.77
-     - 12.95
+     - 901
+     - 10.02
+     - 13.26
    * - spare cells (RVT)
      - 986
      - 0.14
@@ -155,22 +155,22 @@ Power by unit
 
 The table is generated by ``scripts/power_units.py`` (``make power-units``) from the instance tables of the three power runs and the final netlist (``build/flow/views/dsd_slice.v``). Cells with a name from the RTL hierarchy are counted to their unit. Flat synthesis leaves most combinational cells with generated names (``_081040_``), and each of these is counted to the unit of the first named cell in its fanout in the final netlist, or else in its fanin. Clock buffers below a clock gate count to the unit of that gate, and the metric SRAM multiplexers to the metric loader. The clock tree above the gates, the hold buffers, the port buffers, the buffers of timing repair and the spare cells form rows of their own. Fillers, tap cells and decaps are left out, and the SRAMs are listed in the next section. The excess is the half-load power minus the mean of full load and idle. The script fails if more than 1% of the standard-cell power cannot be attributed to a unit.
 
-The table below is its output for run r28 (commit 513a956), in which all of the standard-cell power was attributed.
+The table below is its output for run r29 (commit 4eada1b), in which all of the standard-cell power was attributed.
 
 ==========================  ==========================  =========  =========  =========  ===========
 unit                        instance                    full (uW)  idle (uW)  half (uW)  excess (uW)
 ==========================  ==========================  =========  =========  =========  ===========
-engine 2                    ``g_engine[2].u_engine``      4,937.1       35.5    2,556.9         70.6
-engine 1                    ``g_engine[1].u_engine``      4,933.1       38.3    2,555.4         69.6
-engine 3                    ``g_engine[3].u_engine``      4,926.7       42.5    2,554.9         70.3
-engine 0                    ``g_engine[0].u_engine``      4,867.5       53.2    2,528.5         68.2
-repair buffers                                            4,497.3      129.5    2,367.6         54.2
-LLR lane 2                  ``g_engine[2].u_llr_lane``    3,060.8        3.4    1,539.7          7.6
+engine 2                    ``g_engine[2].u_engine``      4,938.8       35.9    2,557.9         70.6
+engine 1                    ``g_engine[1].u_engine``      4,933.2       38.3    2,555.4         69.6
+engine 3                    ``g_engine[3].u_engine``      4,926.7       42.4    2,554.9         70.3
+engine 0                    ``g_engine[0].u_engine``      4,867.7       53.2    2,528.6         68.2
+repair buffers                                            4,497.4      129.5    2,367.7         54.3
+LLR lane 2                  ``g_engine[2].u_llr_lane``    3,060.8        3.4    1,539.6          7.6
 LLR lane 3                  ``g_engine[3].u_llr_lane``    3,010.9        3.2    1,516.3          9.2
 LLR lane 0                  ``g_engine[0].u_llr_lane``    3,003.6        3.4    1,511.5          8.0
-LLR lane 1                  ``g_engine[1].u_llr_lane``    2,977.6        3.3    1,499.1          8.6
-clock tree above the gates                                1,467.3    1,467.3    1,467.3          0.0
-prior unit                  ``u_prior``                   1,093.1      200.2      685.7         39.1
+LLR lane 1                  ``g_engine[1].u_llr_lane``    2,977.8        3.3    1,499.2          8.6
+clock tree above the gates                                1,467.4    1,467.4    1,467.4          0.0
+prior unit                  ``u_prior``                   1,093.2      200.2      685.7         39.1
 output unit                 ``u_output``                    818.2       25.5      432.1         10.2
 sequencer                   ``u_sequencer``                 372.5      362.4      361.3         -6.2
 metric loader               ``u_metric_loader``             267.0       34.2      149.5         -1.1
@@ -183,17 +183,17 @@ register port               ``u_reg_port``                    5.9        5.9    
 synchronizers                                                 4.9        4.9        4.9          0.0
 spare cells                                                   0.1        0.1        0.1          0.0
 scan lockup latch                                             0.1        0.1        0.1          0.0
-standard cells                                           40,731.2    2,455.5   22,016.7        423.3
+standard cells                                           40,733.5    2,455.9   22,018.1        423.4
 ==========================  ==========================  =========  =========  =========  ===========
 
-Each engine's excess over half of full load plus half of idle is 68.2 to 70.6 uW in run r28, and that of the prior unit 39.1 uW. At idle the repair buffers draw 130 uW. The unit rows include the clock buffers below each unit's gates, which draw 7,002.1 uW at full load, 19.8 uW at idle and 3,641.6 uW at half load. The spare cells draw their leakage alone, the same in every run.
+Each engine's excess over half of full load plus half of idle is 68.2 to 70.6 uW in run r29, and that of the prior unit 39.1 uW. At idle the repair buffers draw 130 uW. The unit rows include the clock buffers below each unit's gates, which draw 7,003.4 uW at full load, 20.0 uW at idle and 3,642.4 uW at half load. The spare cells draw their leakage alone, the same in every run.
 
 SRAMs
 -----
 
-The six ``fakeram_256x128`` and the ``fakeram_256x64`` drew 29.7 to 29.8 mW in the runs of r28 (commit 513a956). Of this, 17.8 to 18.0 mW comes from their Liberty, and 11.82 mW is added by the 900 MHz sign-off configuration, 1.8 mW for each 256x128 and 1.02 mW for the 256x64, the figures that the IR analysis uses.
+The six ``fakeram_256x128`` and the ``fakeram_256x64`` drew 29.7 to 29.8 mW in the runs of r29 (commit 4eada1b). Of this, 17.8 to 18.0 mW comes from their Liberty, and 11.82 mW is added by the 900 MHz sign-off configuration, 1.8 mW for each 256x128 and 1.02 mW for the 256x64, the figures that the IR analysis uses.
 
-.. list-table:: Run r28 (commit 513a956), TT
+.. list-table:: Run r29 (commit 4eada1b), TT
    :header-rows: 1
 
    * - figure
@@ -218,12 +218,12 @@ The SRAMs are left out of the ratios for two reasons. Their Liberty has a typica
 Estimates
 ---------
 
-Figures that rest on the typical-only SRAM views are estimates. These are the SRAM power of every run and the total power (70.5, 32.1 and 51.7 mW in run r28), and with them the IR drop, which is computed at the full-load total (2.23% on VDD and 2.03% on VSS at 1.111 ns, 1.99% and 1.81% at 1.25 ns, in run r28). The standard-cell figures and the ratios use the SRAM views only for the pin capacitances and output transitions of the macros, which load the SRAM clock buffers in the clock tree above the gates, the address and data drivers and the read capture registers. That part is small, and those figures are not marked as estimates.
+Figures that rest on the typical-only SRAM views are estimates. These are the SRAM power of every run and the total power (70.5, 32.1 and 51.7 mW in run r29), and with them the IR drop, which is computed at the full-load total (2.23% on VDD and 2.03% on VSS at 1.111 ns, 1.99% and 1.81% at 1.25 ns, in run r29). The standard-cell figures and the ratios use the SRAM views only for the pin capacitances and output transitions of the macros, which load the SRAM clock buffers in the clock tree above the gates, the address and data drivers and the read capture registers. That part is small, and those figures are not marked as estimates.
 
 Against release 1.1
 -------------------
 
-Release 1.1 (commit 729b53a, run r19) was measured with the same three workloads at 1.25 ns. Release 2.0 (commit e9d4f98, run r24) is the design of run r28 at the same period without the spare cells and the register-port mend. The percentages below compare run r28 with release 1.1, except where release 2.0 is named.
+Release 1.1 (commit 729b53a, run r19) was measured with the same three workloads at 1.25 ns. Release 2.0 (commit e9d4f98, run r24) is the design of run r29 at the same period without the spare cells, the register port's acknowledge only while ``reg_req`` is high, and the port-register balance after routing. The percentages below compare run r29 with release 1.1, except where release 2.0 is named.
 
 .. list-table::
    :header-rows: 1
@@ -231,19 +231,19 @@ Release 1.1 (commit 729b53a, run r19) was measured with the same three workloads
    * - figure
      - run r19, 1.25 ns
      - run r24, 1.111 ns
-     - run r28, 1.111 ns
+     - run r29, 1.111 ns
    * - standard cells at full load
      - 39.906 mW
      - 40.888 mW
-     - 40.731 mW
+     - 40.734 mW
    * - standard cells at idle
      - 2.166 mW (5.4%)
      - 2.451 mW (6.0%)
-     - 2.455 mW (6.0%)
+     - 2.456 mW (6.0%)
    * - standard cells at half load
      - 21.377 mW (53.6%)
      - 22.095 mW (54.0%)
-     - 22.017 mW (54.1%)
+     - 22.018 mW (54.1%)
    * - gated flops
      - 97.0%
      - 97.1%
@@ -253,8 +253,8 @@ Release 1.1 (commit 729b53a, run r19) was measured with the same three workloads
      - none
      - 986, 0.14 uW of leakage
 
-At full load the standard cells draw 2.1% more than in release 1.1, where the clock alone would add 12.5%. The netlist of run r28 has 4.2% fewer cells after synthesis (85,471 against 89,177) and 6.8% less wire (565,042 against 606,511 um), and the shares of the two were not separated. At idle the standard cells draw 13.4% more, close to the clock's 12.5%, because idle power is mostly the clock tree above the gates and the flops on the free clock. Idle therefore rose from 5.4% to 6.0% of a full load that grew less. The leakage of the LVT and SLVT cells (30 uW at idle) accounts for little of it.
+At full load the standard cells draw 2.1% more than in release 1.1, where the clock alone would add 12.5%. The netlist of run r29 has 4.2% fewer cells after synthesis (85,471 against 89,177) and 6.8% less wire (565,035 against 606,511 um), and the shares of the two were not separated. At idle the standard cells draw 13.4% more, close to the clock's 12.5%, because idle power is mostly the clock tree above the gates and the flops on the free clock. Idle therefore rose from 5.4% to 6.0% of a full load that grew less. The leakage of the LVT and SLVT cells (30 uW at idle) accounts for little of it.
 
-Against release 2.0, the standard cells of run r28 draw 0.4% less at full load and at half load and 0.2% more at idle. The spare cells add 0.14 uW to each. At full load the difference lies mostly in the repair buffers (89 uW less) and the four engines (64 uW less) of the rebuilt layout.
+Against release 2.0, the standard cells of run r29 draw 0.4% less at full load, 0.3% less at half load and 0.2% more at idle. The spare cells add 0.14 uW to each. At full load the difference lies mostly in the repair buffers (89 uW less) and the four engines (about 62 uW less) of the rebuilt layout.
 
-The sign-off run of the same layout in the 800 MHz configuration (``dsd_slice``) reads 62.8 mW at the sustained workload, 36.240 mW of it in standard cells (run r28). The idle and half-load runs were made at 1.111 ns only, so the ratios of the 800 MHz configuration were not measured.
+The sign-off run of the same layout in the 800 MHz configuration (``dsd_slice``) reads 62.8 mW at the sustained workload, 36.241 mW of it in standard cells (run r29). The idle and half-load runs were made at 1.111 ns only, so the ratios of the 800 MHz configuration were not measured.

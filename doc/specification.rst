@@ -486,7 +486,7 @@ Hold at the SRAM inputs
 
 The flow repairs hold on the SRAMs' inputs with 20 ps more margin than elsewhere, as a hold uncertainty on the SRAMs' clock pins during repair. In run r13 the repair at global route left every endpoint at 17.4 ps or more with estimated wires, and detailed routing took the write data of engine 0's metric SRAM to -0.36 ps at FF, a loss of 17.8 ps. The margin covers that loss, so the routed layout meets hold without the ECO stage's buffer swaps. The scan inputs keep their own margin of 30 ps for the reason given in the flow.
 
-The clock enters at the north edge at 0.59 W (x = 137.1 um on this die, 116 um of the plan's 197), just east of metric SRAM 1 and near the center of the register mass. The tree is built with M5 wire parasitics, and the SRAM clock pins hang on the register tree rather than on a separate macro tree. The registers at the ports must receive the clock within 30 ps of their mean arrival. Cells are RVT first, with LVT and SLVT only where timing needs them, and SLVT at most 32% of cells.
+The clock enters at the north edge at 0.59 W (x = 137.1 um on this die, 116 um of the plan's 197), just east of metric SRAM 1 and near the center of the register mass. The tree is built with M5 wire parasitics, and the SRAM clock pins hang on the register tree rather than on a separate macro tree. The registers at the ports must receive the clock within 30 ps of their mean arrival. The flow balances them three times. After the tree is built, with wires estimated from the placement, and again after the first global route, with its wires, a late port register's branch takes its clock from a net higher in the tree and an early one gets delay cells in front of it, until each lies within 15 ps of the mean at SS. Detailed routing moves the arrivals again: in run r28 it took the first register of scan chain 0 to +32.4 ps, after the global-route stage had left every port register within -16.5 to +13.3 ps. The flow's ECO stage on the routed database balances them once more with the routed wires: a port register more than 20 ps from the mean at SS has the clock cells of its own branch, up to and including its clock gate, stepped one threshold voltage at a time, to a faster one where it is late and a slower one where it is early. Every threshold voltage of a cell has the same outline and pins, so no wire changes. Cells are RVT first, with LVT and SLVT only where timing needs them, and SLVT at most 32% of cells.
 
 Speed grade of 900 MHz
 ----------------------

@@ -7,3 +7,8 @@ Run r27 is ``make signoff`` on a clean clone of commit 3589125 (the register por
 - The ``[frozen]`` table of the ECO configurations named the D nets of release 2.0's netlist, whose synthesized names the mended netlist changes. The ECO edit, run on r27's detailed-placement database, found the same 73 nets under new names, and commit efeaa29 carries the table generated from that list.
 
 The next run, r28, is ``make signoff`` on a clean clone of 513a956.
+
+Correction, after run r29
+-------------------------
+
+The fault was in the locked bench's last ``reset_reg`` case, not in the simulator or the design. The case dropped ``reg_req`` and ``rst_reg_n`` by nonblocking assignments just after a rising edge of ``clk_reg``, so that the RTL and the monitor read the new ``reg_req`` at that edge while a netlist's flops read the old one. The corrected case changes both at a falling edge of ``clk_reg``. With it, gatesim passes ``reset_reg`` on both netlists and the mutants check draws from the register port; the ``tool:`` row, the mutants keep and ``make regport-sim`` were removed in commit 4eada1b (runs/r29_release_2_1.rst).

@@ -124,3 +124,8 @@ Not done
 --------
 
 The ``--release`` runs were started after ``make signoff`` and stopped, since every configuration has an open item and a release run admits none. No change was made after the run to recover the port register.
+
+Correction, after run r29
+-------------------------
+
+The fault was in the locked bench's last ``reset_reg`` case, not in the simulator or the design. The case dropped ``reg_req`` and ``rst_reg_n`` by nonblocking assignments just after a rising edge of ``clk_reg``, so that the RTL and the monitor read the new ``reg_req`` at that edge while a netlist's flops read the old one. The corrected case changes both at a falling edge of ``clk_reg``. With it, gatesim passes ``reset_reg`` on both netlists and the mutants check draws from the register port; the ``tool:`` row, the mutants keep and ``make regport-sim`` were removed in commit 4eada1b (runs/r29_release_2_1.rst).

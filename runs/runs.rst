@@ -249,6 +249,15 @@ One row per run that decided something. Slack is at SS with ideal clocks until t
      - 0
      - 0 router violations; ECO routing clean in its third round
      - 13,163
+   * - r29 register-port mend signed off, port registers balanced after routing, from a clean checkout
+     - 4eada1b
+     - make signoff, 34 of 35 steps; both base configurations and dsd_slice_eco1 SIGNOFF PASS, dsd_slice_900_eco1 stopped by the out-of-memory killer and SIGNOFF PASS with 30 checks passed when run again on the same build
+     - +13.7
+     - 0.0
+     - +12.4
+     - 0
+     - 0 router violations; ECO routing clean in its third round
+     - 13,163
 
 Records of the runs that changed the design:
 
@@ -280,3 +289,4 @@ Records of the runs that changed the design:
 - r26: first attempt at release 2.1, make signoff from a clean checkout of ec25654; the base SIGNOFF PASS at both grades, both ECO configurations SIGNOFF FAIL on four corner-spacing faults of the ECO's routing, views-check and the scan check failed on the spare flops; not release 2.1
 - r27: make signoff from a clean checkout of 3589125 (the register-port mend), stopped after detailed placement: gatesim's reset_reg case fails on any netlist in signoff's simulator, and the [frozen] table named release 2.0's nets
 - r28: make signoff from a clean checkout of 513a956; the base and ECO 1 SIGNOFF OPEN at both grades on gatesim's reset_reg alone (a tool item), ECO routing, frozen and equivalence passed, the port registers 32.4 ps from the mean against 30 ps; not release 2.1
+- r29: make signoff from a clean checkout of 4eada1b (the corrected reset_reg case, the port registers balanced in the ECO stage after routing); every step passed but the sign-off run of dsd_slice_900_eco1, which the out-of-memory killer stopped while the base's --release runs ran beside it, and which SIGNOFF PASS with 30 checks passed when run again on the same build; port registers 19.7 ps; not release 2.1
